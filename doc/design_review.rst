@@ -1,0 +1,164 @@
+==========================================
+Rhone-CST coupling streamer design review
+==========================================
+
+The streamer's plan was checked before design work by working concrete
+cases through it, and it was changed for each fault that a case could show.
+Rows R1 to R9 come from the first review of the plan, and rows R10 to R14
+from a second review of the changed plan. Bench runs are named by their
+plusarg.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With a skid buffer on the flip port and ``flip_valid`` held high,
+       flip A is accepted at edge 0 and flip B at edge 1. B waits seven
+       cycles in the buffer, so its fields leave 16 cycles after its accept
+       against the limit of 11, and each later flip does the same.
+     - serious
+     - No skid buffer. ``flip_ready`` is a register, cleared on the
+       accepting edge and set again GROUPS-1 cycles later, so each accepted
+       flip enters the pipeline at once.
+     - ``+test=back_to_back`` holds ``flip_valid`` high for the whole
+       workload, asserts an accept once in GROUPS cycles and a latency of at
+       most 11 for each flip, and prints both figures.
+   * - R2
+     - RUN is set to 1 during a load packet. The packet must finish, so its
+       beats keep writing a pointer macro or a bank while the first flip
+       reads the same single-port macro. One access is lost, and the flip
+       may read rows not yet loaded.
+     - serious
+     - One arbiter in core control. The flip port opens only with RUN = 1,
+       the parser between packets and no write left in any stage. The load
+       port opens only with RUN = 0 and no flip or clear in flight.
+     - ``+test=run_change`` sets RUN in the middle of a pointer packet and
+       of a slice packet, with pauses in ``load_tvalid``. It asserts no
+       accept before the last write lands and checks each loaded word and
+       each field.
+   * - R3
+     - A CLEAR under sustained flips waits for a gap that never comes. A
+       clear slipped in between flips would share the accumulators and the
+       field stream with a flip for seven cycles.
+     - moderate
+     - A CLEAR closes the flip port. The accepted flips finish, the clear
+       takes the next GROUPS-cycle slot through the same pipeline, emits
+       zeroed groups, and the port reopens.
+     - ``+test=clear`` writes CLEAR during back-to-back flips and checks
+       the order on the field stream and the zeroed fields.
+   * - R4
+     - A core reset cuts a packet, and the DMA engine goes on sending.
+       After the reset the parser takes a data beat for a header, and the
+       later beats overwrite pointer rows or another slice's words. A beat
+       or flip taken on the edge at which the reset is sampled is also
+       lost.
+     - serious
+     - The header carries a fixed marker. A beat without it, when a header
+       is expected, is dropped with the rest of its packet and sets a
+       sticky load error. Both ready outputs are also gated by the
+       synchronized reset.
+     - ``+test=core_reset_load`` resets the core in mid-packet while the
+       DMA model goes on. It checks that no word outside the packet
+       changed, the load error, and a correct load of the next packet.
+   * - R5
+     - With a reset synchronizer in the fabric domain, the registers stay
+       in reset for two cycles after ``fabric_rst_n`` rises. A CTRL write
+       in the first cycle ends with OKAY and is lost.
+     - serious
+     - ``fabric_rst_n`` is released on ``fabric_clk``, as AHB-Lite
+       requires, and the fabric domain uses it directly as a synchronous
+       reset.
+     - ``+test=fabric_reset`` writes CTRL in the first, second and third
+       fabric cycle after release and reads each value back.
+   * - R6
+     - A core reset alone while RUN = 1. The fabric keeps RUN, flips resume
+       on zeroed fields with m = 2, and the status bit has already cleared,
+       so the host cannot tell that the anneal is wrong.
+     - moderate
+     - A sticky CORE_WAS_RESET bit in STATUS, and the fabric clears RUN
+       when it sees a core reset, so the core comes back stopped.
+     - ``+test=core_reset_flips`` resets the core during flips and checks
+       that ``flip_ready`` stays low afterwards, the sticky bit and RUN = 0.
+   * - R7
+     - With all slice port registers ungated, about 2,200 flops stay
+       clocked when idle against about 8,500 when busy. That is 26%, above
+       the 15% target before any data power.
+     - moderate
+     - ``out_*`` on the slice's gated branch, the ``cmd_*`` and ``wr_*``
+       data behind a gate enabled by the arriving valid, and the load
+       port's data gated by ``load_tvalid``. About ten flops a slice stay
+       ungated.
+     - The idle-ratio script on the first routed layout, 2,000 idle cycles
+       against the activity of ``+test=workload``.
+   * - R8
+     - Each ``fakeram_256x128`` input needs about 50 ps of hold, about five
+       buffers. With a private bus for each bank that is 5,500 buffers a
+       slice, 22% over the cell estimate, all in the reader column.
+     - moderate
+     - Write data, the even and odd read addresses and the enables are
+       buses shared by the four banks of a side, so each hold chain is
+       built once before its fan-out. About 800 buffers a slice.
+     - The cell count and the hold-buffer count of the first routed slice,
+       in its run record.
+   * - R9
+     - The slice's supply pins are on M6 and the top's straps on M8. Both
+       layers are horizontal, so they never cross, and a stock grid leaves
+       all four slices unpowered.
+     - serious
+     - The top's grid has vertical M7 straps over each slice that cross
+       the M6 pins, then M8 and M9.
+     - The top's ``signoff run --only grid,ir`` on the first routed top,
+       and the picture of the flat grid.
+   * - R10
+     - At power-up an idle slice keeps its clock gates closed, so the
+       synchronous reset never reaches the gated flops, and they start
+       unknown.
+     - serious
+     - Every gate in front of resettable flops is forced open while the
+       synchronized core reset is asserted, and the reset is stretched by
+       four cycles.
+     - The four-state simulation from an unknown start, and the bench's
+       reset runs (``+test=core_reset_load``, ``+test=core_reset_flips``,
+       ``+test=fabric_reset``).
+   * - R11
+     - On a change of RUN a load packet and a flip can both start, one on
+       the edge that closes its port and the other on the edge that opens
+       its port, and collide in the banks.
+     - serious
+     - The open port closes first. The other opens only after its ready has
+       been low for a full cycle and everything behind it, the load input
+       register included, is empty.
+     - ``+test=run_change``.
+   * - R12
+     - A flip request held at the pins while RUN = 0 counts as a waiting
+       flip and keeps the load port closed, so no packet can ever load.
+     - serious
+     - Only accepted flips block the load port. The flip port has no skid
+       buffer, so an unaccepted request holds nothing.
+     - ``+test=run_change``.
+   * - R13
+     - An asynchronous assertion of ``core_rst_n`` reaches the handshakes
+       with the DMA engine and the trial array, and the SRAM control,
+       between clock edges, so a ready can fall in mid-cycle and a macro
+       can see its control change near its clock.
+     - serious
+     - Both edges of ``core_rst_n`` are synchronized to ``core_clk``, so
+       the ready outputs fall on a clock edge.
+     - The core reset runs (``+test=core_reset_load``,
+       ``+test=core_reset_flips``) and the sign-off crossings check.
+   * - R14
+     - The top's IR-drop run leaves out the current that the slices draw,
+       so a passing top can still exceed 3% in total.
+     - moderate
+     - Each slice's sign-off holds its drop within 1.0%, and the top's run
+       counts each slice as a macro drawing its measured power. This stays
+       an open item until the flat grid run.
+     - The top's ``signoff run --only grid,ir``.
+
+None of these runs has a result yet.
