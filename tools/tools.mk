@@ -1,0 +1,22 @@
+# Team tools and their own options
+
+# Synthesis
+SYNTH_TOOL := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT ?= medium
+SYNTH = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# Place and route, on OpenROAD's commands and the flow's variables
+export OPENROAD_EXE := /usr/local/bin/laypnr
+PNR = $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS)
+
+# Pictures: the router draws none, so OpenROAD itself reads the DEF
+IMAGE_EXE := openroad
+IMAGE = QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -exit -no_splash -threads $(THREADS)
+
+# Simulation and equivalence
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# Constraint check on the logs of synthesis and layout
+CHECK_SDC_LOGS := tools/check_sdc_logs.sh
