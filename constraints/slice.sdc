@@ -1,0 +1,98 @@
+# Slice constraints
+
+# Mode
+# SIGNOFF_MODE is set by sign-off (func or shift). The layout flow leaves it unset and gets
+# the functional clock with scan_en free, so that shift paths are repaired too.
+set mode func
+set signoff_mode [info exists ::env(SIGNOFF_MODE)]
+if {$signoff_mode} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+  error "slice.sdc: unknown mode $mode"
+}
+
+# Clock
+if {$mode eq "shift"} {
+  set core_period 10000
+} else {
+  set core_period 889
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The bank SRAM has one typical view, used at every corner, so it is derated 10% both ways.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Test mode
+if {!$signoff_mode} {
+  # Layout flow: scan_mode is static in every mode, so it is held at 0 to keep paths that exist
+  # in no mode out of repair. scan_en stays free, so that shift paths get hold repair.
+  set_case_analysis 0 [get_ports scan_mode]
+}
+if {$signoff_mode && $mode eq "func"} {
+  # Functional mode: clock gates follow their enables.
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode: scan bypasses are off.
+  set_case_analysis 0 [get_ports scan_mode]
+}
+if {$signoff_mode && $mode eq "shift"} {
+  # Shift mode: clock gates are held open while the chains shift.
+  set_case_analysis 1 [get_ports scan_en]
+  # Shift mode: scan bypasses are on.
+  set_case_analysis 1 [get_ports scan_mode]
+}
+
+# Port drive and load
+# Timing views are written without the driving cell (SDC_NO_DRIVING_CELL=1), because the view
+# would count it into every arc.
+if {![info exists ::env(SDC_NO_DRIVING_CELL)] || !$::env(SDC_NO_DRIVING_CELL)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Port budgets, against the mean clock arrival at the registers
+# One set holds in all four placements. Inputs are launched by top registers in the centre
+# column and the south strip, up to about 300 um of route away from slice 0 and 3: clock to
+# output at SS about 60 ps, about 230 ps of buffered route and 30 ps of skew between the levels
+# give 320 ps, kept as 400 ps (45% of the period). The nearest launch (slices 1 and 2 beside the
+# centre column) is taken as 20 ps after the edge. Outputs go to the top's registers in the north
+# strip right above the out_* pins, and busy and format_error to the centre column, so they get
+# the same 400 ps. The top registers' hold and skew are taken as 20 ps, which the slice must
+# hold its outputs for after the edge.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+if {$mode eq "shift"} {
+  set input_budget 3000
+  set output_budget 3000
+} else {
+  set input_budget 400
+  set output_budget 400
+}
+set input_earliest 20
+set output_hold 20
+
+# Command and write inputs
+set data_inputs [get_ports {core_rst_n cmd_valid cmd_start[*] cmd_dir cmd_init cmd_clear wr_valid wr_addr[*] wr_data[*]}]
+set_input_delay {*}$core -max $input_budget $data_inputs
+set_input_delay {*}$core -min $input_earliest $data_inputs
+
+# Field outputs and status
+set data_outputs [get_ports {out_valid out_tag[*] out_data[*] busy format_error}]
+set_output_delay {*}$core -max $output_budget $data_outputs
+set_output_delay {*}$core -min -$output_hold $data_outputs
+
+# Scan ports
+set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay {*}$core -max $input_budget $test_inputs
+set_input_delay {*}$core -min $input_earliest $test_inputs
+set_output_delay {*}$core -max $output_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min -$output_hold [get_ports {scan_out[*]}]
