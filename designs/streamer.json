@@ -1,0 +1,94 @@
+{
+  "top": "streamer",
+  "files": [
+    "rtl/common/streamer_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_256x128.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/slice/bank_reader.sv",
+    "rtl/slice/window_aligner.sv",
+    "rtl/slice/block_decoder.sv",
+    "rtl/slice/field_accumulators.sv",
+    "rtl/slice/output_stage.sv",
+    "rtl/slice/slice.sv",
+    "rtl/top/flip_port.sv",
+    "rtl/top/pointer_table.sv",
+    "rtl/top/broadcast.sv",
+    "rtl/top/load_port.sv",
+    "rtl/top/field_merge.sv",
+    "rtl/top/core_control.sv",
+    "rtl/top/ahb_regs.sv",
+    "rtl/top/fabric_core_bridge.sv",
+    "rtl/top/streamer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "streamer_tb",
+    "files": [
+      "tb/streamer_model_pkg.sv",
+      "tb/streamer_tb.sv"
+    ],
+    "inc": [],
+    "data": null,
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=rates",
+      "+test=run_switch",
+      "+test=clear",
+      "+test=core_reset_load",
+      "+test=fabric_reset",
+      "+test=core_reset_flip",
+      "+test=limits",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/streamer_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/streamer/config.mk",
+    "sdc": [
+      "constraints/streamer.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_flip_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
