@@ -66,7 +66,8 @@
       "+test=fabric_reset",
       "+test=core_reset_flip",
       "+test=limits",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
