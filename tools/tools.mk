@@ -20,3 +20,6 @@ EQUIV_TOOL := eqcheck
 
 # Constraint check on the logs of synthesis and layout
 CHECK_SDC_LOGS := tools/check_sdc_logs.sh
+
+# Hook run after the wire values are set: the router's estimates from the extraction rules
+export SET_RC_TCL := tools/hooks/extraction_rules.tcl
