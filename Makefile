@@ -2,15 +2,18 @@
 #
 # Targets, for each level (slice, streamer):
 #   make slice-synth         synthesis of the slice alone
-#   make slice-floorplan     floorplan, taps, power grid and pins
-#   make slice-place         global placement, repair and legalisation
-#   make slice-abstract      LEF abstract and slow-corner timing view, for the top
-#   make slice-image         picture of the placed level
-#   make streamer-synth      synthesis of the top, the slice as a black box
-#   make streamer-floorplan  (builds the slice's views first)
-#   make streamer-place
-#   make streamer-image
-#   make images              pictures of both placed levels
+#   make slice-floorplan     floorplan, scan flops, taps, power grid and pins
+#   make slice-place         global placement, scan stitching, repair and legalisation
+#   make slice-cts           clock tree, repair of setup and hold
+#   make slice-grt           global route, repair, antennas
+#   make slice-route         detailed route
+#   make slice-final         fill, final database, netlist, parasitics
+#   make slice-views         abstract LEF and one timing view for each corner, for the top
+#   make slice-gds           GDS of the routed level
+#   make slice-image         picture of the routed level (slice-place-image: of the placed one)
+#   make streamer-...        the same for the top (builds the slice's views and GDS first)
+#   make handoff             hand-off views of both levels in build/handoff/
+#   make images              pictures of both routed levels
 #   make ci-flow             slice through placement, then the checks that CI needs
 #   make clean-flow          removes both levels' results
 #
@@ -56,10 +59,22 @@ SS_LIBS := $(foreach vt,R L SL,\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
 
+# Fast and typical corners, for hold repair and the block's views
+FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
+TT_LIBS := $(subst _SS_,_TT_,$(SS_LIBS))
+
 # Cells kept out: the platform's list, and DFFHQx4, which has no scan twin
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-.PHONY: FORCE images ci-flow clean-flow
+# Fill cells, and the kit's cell layouts for the GDS
+export FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_MERGE := python3
+CORNERS := ss ff tt
+HANDOFF := build/handoff
+
+.PHONY: FORCE images ci-flow clean-flow handoff
 FORCE:
 
 ifndef LEVEL
@@ -67,9 +82,16 @@ ifndef LEVEL
 slice-% streamer-%: FORCE
 	@$(MAKE) --no-print-directory LEVEL=$(firstword $(subst -, ,$@)) $*
 
+slice-place-image streamer-place-image: FORCE
+	@$(MAKE) --no-print-directory LEVEL=$(firstword $(subst -, ,$@)) place-image
+
 images:
 	@$(MAKE) --no-print-directory LEVEL=slice image
 	@$(MAKE) --no-print-directory LEVEL=streamer image
+
+handoff:
+	@$(MAKE) --no-print-directory LEVEL=slice handoff-level
+	@$(MAKE) --no-print-directory LEVEL=streamer handoff-level
 
 ci-flow:
 	@$(MAKE) --no-print-directory LEVEL=slice THREADS=4 checks
@@ -82,6 +104,7 @@ else
 # Level settings; blocks and black boxes are cleared first so that none leaks from a parent make
 BLOCKS :=
 SYNTH_BLACKBOXES :=
+SCAN_EXCLUDE :=
 include flow/$(LEVEL)/config.mk
 
 D := $(BUILD)/$(LEVEL)
@@ -93,8 +116,15 @@ MACRO_LEFS := $(foreach macro,$(filter fakeram%,$(MACRO_NAMES)),$(PLATFORM_DIR)/
 MACRO_LIBS := $(foreach macro,$(filter fakeram%,$(MACRO_NAMES)),$(LIB_DIR)/$(macro).lib)
 BLOCK_LEFS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(block).lef)
 BLOCK_LIBS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(block)_ss.lib)
+BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(foreach corner,$(CORNERS),$(BUILD)/$(block)/$(block)_$(corner).lib))
+BLOCK_GDS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/6_final.gds)
+export BLOCK_LATENCY_FILES := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(block)_ss.latency)
 export ADDITIONAL_LEFS := $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)
 export LIB_FILES := $(SS_LIBS) $(MACRO_LIBS) $(BLOCK_LIBS)
+# The SRAM views are typical only and serve every corner (derated in the SDC)
+export SS_LIB_FILES := $(LIB_FILES)
+export FF_LIB_FILES := $(FF_LIBS) $(MACRO_LIBS) $(BLOCK_LIBS:_ss.lib=_ff.lib)
+export TT_LIB_FILES := $(TT_LIBS) $(MACRO_LIBS) $(BLOCK_LIBS:_ss.lib=_tt.lib)
 export SYNTH_LIB_FILES := $(SS_LIBS) $(MACRO_LIBS)
 export SYNTH_BLACKBOXES SYNTH_EFFORT
 export SYNTH_NETLIST := $(D)/1_synth.v
@@ -106,31 +136,42 @@ FLOW_VARS := $(LIB_FILES) $(ADDITIONAL_LEFS) $(DONT_USE_CELLS) $(DIE_WIDTH) $(DI
   $(CORE_MARGIN) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 synth_inputs := $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk flow/$(LEVEL)/config.mk
 synth_vars := $(SYNTH_LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_BLACKBOXES) $(SYNTH_EFFORT)
-floorplan_inputs := $(D)/1_synth.v $(SETUP) flow/common/floorplan.tcl flow/$(LEVEL)/floorplan.tcl \
+floorplan_inputs := $(D)/1_synth.v $(SETUP) flow/common/floorplan.tcl flow/$(LEVEL)/floorplan.tcl flow/common/scan_swap.tcl \
   $(BLOCK_LEFS) $(BLOCK_LIBS)
 tapcell_inputs := $(D)/2_1_floorplan.odb $(SETUP) flow/common/tapcell.tcl
 pdn_inputs := $(D)/2_2_tapcell.odb $(SETUP) flow/common/pdn.tcl flow/$(LEVEL)/pdn.tcl
 io_inputs := $(D)/2_3_pdn.odb $(SETUP) flow/common/io.tcl flow/$(LEVEL)/pins.tcl \
   $(wildcard flow/$(LEVEL)/pin_order.tcl)
-place_inputs := $(D)/2_4_io.odb $(SETUP) flow/common/place.tcl
-abstract_inputs := $(D)/3_place.odb $(SETUP) flow/common/abstract.tcl
-$(foreach stage,floorplan tapcell pdn io place abstract,$(eval $(stage)_vars := $(FLOW_VARS)))
+place_inputs := $(D)/2_4_io.odb $(SETUP) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/clock_gates.tcl \
+  flow/common/port_buffers.tcl
+cts_inputs := $(D)/3_place.odb $(SETUP) flow/common/cts.tcl $(BLOCK_LATENCY_FILES)
+grt_inputs := $(D)/4_cts.odb $(SETUP) flow/common/grt.tcl
+route_inputs := $(D)/5_1_grt.odb $(SETUP) flow/common/route.tcl
+finish_inputs := $(D)/5_2_route.odb $(SETUP) flow/common/finish.tcl flow/common/scan_trace.tcl
+abstract_inputs := $(D)/6_final.odb $(SETUP) flow/common/abstract.tcl
+$(foreach corner,$(CORNERS),$(eval view_$(corner)_inputs := $(D)/6_final.odb $(D)/6_final.spef $(SETUP) flow/common/timing_view.tcl))
+gds_inputs := $(D)/6_final.def flow/common/gds.py $(BLOCK_GDS)
+$(foreach stage,floorplan tapcell pdn io place cts grt route finish abstract $(addprefix view_,$(CORNERS)),\
+  $(eval $(stage)_vars := $(FLOW_VARS) $(FILL_CELLS)))
+gds_vars := $(CELL_GDS) $(KLAYOUT_TECH) $(ADDITIONAL_LEFS)
 
 # Rewrite a stamp only when the sums of its inputs change, so that make sees a new date only then
 .SECONDEXPANSION:
+.PRECIOUS: $(D)/%.stamp
 $(D)/%.stamp: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
 	@{ md5sum $($*_inputs) && echo '$($*_vars)'; } > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "flow: $(LEVEL) $* inputs changed"; fi
 
-# Run one stage of the layout flow with its log
+# Run one stage of the layout flow with its log; the second argument names the log if the
+# script serves several stages
 define run_stage
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
-	@echo "flow: $(LEVEL) $(1) with $(THREADS) threads, log $(LOG_DIR)/$(1).log"
+	@echo "flow: $(LEVEL) $(or $(2),$(1)) with $(THREADS) threads, log $(LOG_DIR)/$(or $(2),$(1)).log"
 	@start=$$(date +%s); \
-	$(PNR) flow/common/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 || { tail -40 $(LOG_DIR)/$(1).log; exit 1; }; \
-	grep '^flow: \|^floorplan: \|^io: \|^abstract: ' $(LOG_DIR)/$(1).log || true; \
-	echo "flow: $(LEVEL) $(1) done in $$(( $$(date +%s) - start )) s"
+	$(PNR) flow/common/$(1).tcl > $(LOG_DIR)/$(or $(2),$(1)).log 2>&1 || { tail -40 $(LOG_DIR)/$(or $(2),$(1)).log; exit 1; }; \
+	grep '^flow: \|^floorplan: \|^io: \|^abstract: \|^scan: \|^clock gates: ' $(LOG_DIR)/$(or $(2),$(1)).log || true; \
+	echo "flow: $(LEVEL) $(or $(2),$(1)) done in $$(( $$(date +%s) - start )) s"
 endef
 
 # Synthesis
@@ -152,25 +193,74 @@ $(D)/2_4_io.odb: $(D)/io.stamp
 	$(call run_stage,io)
 $(D)/3_place.odb $(D)/3_place.def &: $(D)/place.stamp
 	$(call run_stage,place)
-$(D)/$(LEVEL).lef $(D)/$(LEVEL)_ss.lib &: $(D)/abstract.stamp
+$(D)/4_cts.odb: $(D)/cts.stamp
+	$(call run_stage,cts)
+$(D)/5_1_grt.odb: $(D)/grt.stamp
+	$(call run_stage,grt)
+$(D)/5_2_route.odb: $(D)/route.stamp
+	$(call run_stage,route)
+$(D)/6_final.odb $(D)/6_final.def $(D)/6_final.v $(D)/6_final.spef $(D)/6_final.sdc &: $(D)/finish.stamp
+	$(call run_stage,finish)
+
+# Block views from the routed level: the abstract, then each corner's timing view in a session of its own
+$(D)/$(LEVEL).lef: $(D)/abstract.stamp
 	$(call run_stage,abstract)
+$(D)/$(LEVEL)_%.lib $(D)/$(LEVEL)_%.latency &: $(D)/view_%.stamp
+	@VIEW_CORNER=$* $(MAKE) --no-print-directory LEVEL=$(LEVEL) run-view-$*
+run-view-%:
+	$(call run_stage,timing_view,view_$*)
 
-# Views of the blocks that this level places, from their own flow
-$(BLOCK_LEFS) $(BLOCK_LIBS) &: FORCE
-	@$(MAKE) --no-print-directory LEVEL=$(notdir $(@D)) abstract
+# GDS: the routed DEF with the kit's cell layouts and those of the blocks
+$(D)/6_final.gds: $(D)/gds.stamp
+	@echo "flow: $(LEVEL) GDS, log $(LOG_DIR)/gds.log"
+	@GDS_DEF=$(D)/6_final.def GDS_FILE=$@ GDS_TECH=$(KLAYOUT_TECH) \
+	  GDS_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" GDS_CELLS="$(CELL_GDS)" GDS_BLOCKS="$(BLOCK_GDS)" \
+	  $(GDS_MERGE) flow/common/gds.py > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	@grep '^gds: ' $(LOG_DIR)/gds.log
 
-# Picture of the placed level, drawn from its DEF
-$(D)/$(LEVEL)_place.png: $(D)/3_place.def flow/common/image.tcl
+# Views and layouts of the blocks that this level places, from their own flow
+$(BLOCK_LEFS) $(BLOCK_VIEWS) $(BLOCK_LATENCY_FILES) &: FORCE
+	@$(MAKE) --no-print-directory LEVEL=$(notdir $(@D)) views
+$(BLOCK_GDS): FORCE
+	@$(MAKE) --no-print-directory LEVEL=$(notdir $(@D)) gds
+
+# Pictures of the level, drawn from its DEF
+$(D)/$(LEVEL)_%.png: $(D)/$$(if $$(filter place,$$*),3_place,6_final).def flow/common/image.tcl
 	@echo "flow: $(LEVEL) picture $@"
-	@IMAGE_DEF=$(D)/3_place.def IMAGE_FILE=$@ $(IMAGE) flow/common/image.tcl > $(LOG_DIR)/image.log 2>&1 \
-	  || { tail -20 $(LOG_DIR)/image.log; exit 1; }
+	@IMAGE_DEF=$< IMAGE_FILE=$@ $(IMAGE) flow/common/image.tcl > $(LOG_DIR)/image_$*.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/image_$*.log; exit 1; }
 
-.PHONY: synth floorplan place abstract image checks
+# Hand-off views of the level
+LEVEL_HANDOFF := $(HANDOFF)/$(LEVEL)
+handoff-level: $(D)/6_final.gds $(D)/$(LEVEL).lef $(foreach corner,$(CORNERS),$(D)/$(LEVEL)_$(corner).lib) \
+    $(D)/6_final.v $(D)/6_final.spef $(D)/6_final.sdc
+	@mkdir -p $(LEVEL_HANDOFF)
+	@cp $(D)/6_final.gds $(LEVEL_HANDOFF)/$(LEVEL).gds
+	@cp $(D)/$(LEVEL).lef $(LEVEL_HANDOFF)/$(LEVEL).lef
+	@for corner in $(CORNERS); do cp $(D)/$(LEVEL)_$$corner.lib $(LEVEL_HANDOFF)/$(LEVEL)_$$corner.lib; done
+	@cp $(D)/6_final.v $(LEVEL_HANDOFF)/$(LEVEL).v
+	@cp $(D)/6_final.spef $(LEVEL_HANDOFF)/$(LEVEL).spef
+	@cp $(D)/6_final.sdc $(LEVEL_HANDOFF)/$(LEVEL).sdc
+	@cp $(SDC_FILE) $(LEVEL_HANDOFF)/$(LEVEL)_modes.sdc
+	@cp $(D)/6_final_scan_chains.txt $(LEVEL_HANDOFF)/$(LEVEL)_scan_chains.txt
+	@echo "flow: $(LEVEL) hand-off views in $(LEVEL_HANDOFF)"; ls $(LEVEL_HANDOFF)
+
+.PHONY: synth floorplan place cts grt route final views gds image place-image checks handoff-level
 synth: $(D)/1_synth.v
 floorplan: $(D)/2_4_io.odb
 place: $(D)/3_place.odb
-abstract: $(D)/$(LEVEL).lef $(D)/$(LEVEL)_ss.lib
-image: $(D)/$(LEVEL)_place.png
+cts: $(D)/4_cts.odb
+grt: $(D)/5_1_grt.odb
+route: $(D)/5_2_route.odb
+final: $(D)/6_final.odb
+views: $(D)/$(LEVEL).lef $(foreach corner,$(CORNERS),$(D)/$(LEVEL)_$(corner).lib)
+	@mkdir -p $(D)/views
+	@cp $(D)/$(LEVEL).lef $(D)/views/$(LEVEL).lef
+	@for corner in $(CORNERS); do \
+	  cp $(D)/$(LEVEL)_$$corner.lib $(D)/views/$(LEVEL)_$$(echo $$corner | tr a-z A-Z).lib; done
+gds: $(D)/6_final.gds
+image: $(D)/$(LEVEL)_route.png
+place-image: $(D)/$(LEVEL)_place.png
 
 # Checks on the placed level: constraints, macros and supplies
 checks: $(D)/3_place.odb
@@ -178,3 +268,6 @@ checks: $(D)/3_place.odb
 	@$(CHECK_SDC_LOGS) $(LOG_DIR)/synth.log $(LOG_DIR)/floorplan.log $(LOG_DIR)/checks.log
 
 endif
+
+# Project checks and CI
+include scripts/ci.mk

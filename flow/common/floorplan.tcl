@@ -18,6 +18,11 @@ proc snap {value step} {
 # Build die, rows, tracks, macros and blockages of this level
 source [file join $level_dir floorplan.tcl]
 
+# Swap the flops for scan flops
+if {[info exists ::env(SCAN_CHAINS)]} {
+  source flow/common/scan_swap.tcl
+}
+
 run_hook POST_FLOORPLAN_TCL
 report_stage 2_1_floorplan
 save_stage 2_1_floorplan

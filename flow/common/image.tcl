@@ -1,4 +1,4 @@
-# Picture of a placed level
+# Picture of a level
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -6,7 +6,7 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-# Draw cells, macros and pins without the supply nets, which would hide the cells
+# Draw cells, macros, pins and signal wires without the supply nets, which would hide the cells
 save_image -width 2400 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \

@@ -9,12 +9,22 @@ set_dont_use $::env(DONT_USE_CELLS)
 run_hook PRE_GLOBAL_PLACE_TCL
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 run_hook POST_GLOBAL_PLACE_TCL
+
+# Stitch the scan chains by location and place the clock gates
+if {[info exists ::env(SCAN_CHAINS)]} {
+  source flow/common/scan_stitch.tcl
+}
+source flow/common/clock_gates.tcl
 estimate_parasitics -placement
 report_stage 3_1_global_place
+
+# Buffer high fanout nets, scan_en among them, as trees
+set_max_fanout 24 [current_design]
 
 # Repair slew, capacitance and fanout
 run_hook PRE_RESIZE_TCL
 repair_design
+source flow/common/port_buffers.tcl
 run_hook POST_RESIZE_TCL
 
 # Legalise, repair setup on the placed wires, legalise again
@@ -27,5 +37,6 @@ run_hook POST_DETAIL_PLACE_TCL
 check_placement -verbose
 
 estimate_parasitics -placement
+report_scan_enable
 report_stage 3_place
 save_stage 3_place

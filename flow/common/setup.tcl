@@ -11,8 +11,25 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+
+# Read the slow corner alone, or the corners that the stage names in ::corners
+if {[info exists ::corners]} {
+  if {[llength $::corners] > 1} {
+    define_corners {*}$::corners
+  }
+  foreach corner $::corners {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      if {[llength $::corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 # Run a hook of the flow's variables, if one is set
@@ -27,11 +44,21 @@ proc run_hook {name} {
 proc load_stage {name} {
   puts "flow: loading $name"
   read_db [file join $::env(RESULTS_DIR) $name.odb]
+  # From the tree on, port budgets count from the registers' mean clock arrival
+  if {[regexp {^[4-6]_} $name]} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(SDC_FILE)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  # Clock wires are routed on M5, whose resistance is less than half of the platform's clock figure
+  set_wire_rc -clock -layer M5
   # The platform gives M8 and M9 no resistance, which stops the grid's analysis (PSM-0021)
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  run_hook SET_RC_TCL
 }
 
 # Save the stage as a database and a DEF
@@ -90,9 +117,104 @@ proc report_stage {name} {
   dict for {kind count} $counts {
     puts $out [format "%-12s %d (%.1f%%)" $kind $count [expr {100.0 * $count / max($cells, 1)}]]
   }
+  set hold_corners ""
+  if {[info exists ::corners] && [llength $::corners] > 1} {
+    foreach corner $::corners {
+      set corner_hold [sta::worst_slack -min -corner $corner]
+      puts $out [format "hold_wns_%s_ps %.1f" $corner $corner_hold]
+      append hold_corners [format ", hold %s %.1f ps" $corner $corner_hold]
+    }
+  }
+  set hold_cells 0
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr hold_cells
+    }
+  }
+  puts $out [format "hold_buffers %d" $hold_cells]
   close $out
-  puts "flow: $name wns [format %.1f $wns] ps, tns [format %.1f $tns] ps, hold [format %.1f $hold] ps, utilization [format %.1f $util]% (rows [format %.1f $row_util]%), $cells cells, SLVT [dict get $counts SLVT]"
+  puts "flow: $name wns [format %.1f $wns] ps, tns [format %.1f $tns] ps, hold [format %.1f $hold] ps$hold_corners, utilization [format %.1f $util]% (rows [format %.1f $row_util]%), $cells cells, SLVT [dict get $counts SLVT], $hold_cells hold buffers"
 
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > [file join $::env(REPORTS_DIR) $name.setup.rpt]
   report_checks -path_delay min -group_path_count 5 -digits 1 > [file join $::env(REPORTS_DIR) $name.hold.rpt]
+}
+
+# Report the buffer tree on scan_en: depth and the largest fanout of its nets
+proc report_scan_enable {} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm scan_en]
+  if {$port eq "NULL"} {
+    return
+  }
+  set nets [list [list [$port getNet] 0]]
+  set depth 0
+  set largest 0
+  set sinks 0
+  while {[llength $nets]} {
+    set next {}
+    foreach item $nets {
+      lassign $item net level
+      set depth [expr {max($depth, $level)}]
+      set fanout 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        incr fanout
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm A]} {
+          lappend next [list [[$inst findITerm Y] getNet] [expr {$level + 1}]]
+        } else {
+          incr sinks
+        }
+      }
+      set largest [expr {max($largest, $fanout)}]
+    }
+    set nets $next
+  }
+  puts "flow: scan_en tree reaches $sinks pins, $depth buffer levels, largest fanout $largest"
+}
+
+# Report insertion delay and skew of each clock, over all registers and over those at the ports
+proc report_clock_tree {name} {
+  set file [open [file join $::env(REPORTS_DIR) $name.clock.rpt] w]
+  set port_cells {}
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en scan_mode}} {
+      lappend inputs $port
+    }
+  }
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+      [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    dict set port_cells [get_full_name $cell] 1
+  }
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    dict for {corner pins} [::clock_arrival::sinks $clock_name] {
+      set all {}
+      set ports {}
+      dict for {pin latency} $pins {
+        lappend all $latency
+        if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+          lappend ports $latency
+        }
+      }
+      set line [format "%s %s: %d registers, insertion %.1f ps mean (%.1f to %.1f), skew %.1f ps" \
+        $clock_name $corner [llength $all] [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] \
+        [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+        [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+      if {[llength $ports]} {
+        append line [format "; %d port registers, insertion %.1f ps mean (%.1f to %.1f), skew %.1f ps" \
+          [llength $ports] [expr {[tcl::mathop::+ {*}$ports] / [llength $ports]}] \
+          [tcl::mathfunc::min {*}$ports] [tcl::mathfunc::max {*}$ports] \
+          [expr {[tcl::mathfunc::max {*}$ports] - [tcl::mathfunc::min {*}$ports]}]]
+      }
+      puts $file $line
+      puts "flow: $name clock $line"
+    }
+  }
+  close $file
+  report_clock_skew >> [file join $::env(REPORTS_DIR) $name.clock.rpt]
 }

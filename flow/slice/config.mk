@@ -15,6 +15,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export MIN_CLOCK_LAYER = M4
 
 # Placement
 export PLACE_DENSITY = 0.62
@@ -24,3 +25,17 @@ export MACRO_NAMES = fakeram_256x128
 
 # Sources
 export VERILOG_FILES = $(SLICE_RTL)
+
+# Scan: six core_clk chains on scan_in[5:0] and scan_out[5:0]
+export SCAN_CHAINS = core_clk {0 1 2 3 4 5}
+
+# Clock tree: the root gate stands right behind core_clk
+export ROOT_CLOCK_GATES = root_gate.gate_cell
+
+# Clock tree and repair
+export CTS_MAX_SKEW = 30
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 15
+# Global route repairs only the ends under its margin, and extraction reads about 7 ps less hold
+# at FF than the global routes
+export GRT_HOLD_MARGIN = 20

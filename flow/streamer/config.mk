@@ -14,6 +14,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 # Routing, signals only up to M7; M8 and M9 carry power
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLOCK_LAYER = M4
 
 # Placement
 export PLACE_DENSITY = 0.55
@@ -25,3 +26,21 @@ export MACRO_NAMES = fakeram_256x64 slice
 export VERILOG_FILES = $(STREAMER_RTL)
 SYNTH_BLACKBOXES = slice
 BLOCKS = slice
+
+# Scan: three core_clk chains on bits 26:24 and one fabric_clk chain on bit 27; bits 23:0 are the
+# slices' own chains, wired through in the RTL. The reset synchroniser stays out of scan.
+export SCAN_CHAINS = core_clk {24 25 26} fabric_clk {27}
+export SCAN_EXCLUDE = u_core_reset_sync.stages*
+
+# Clock tree: the datapath gate stands right behind core_clk
+export ROOT_CLOCK_GATES = u_datapath_gate.gate_cell
+
+# Clock tree and repair
+export CTS_MAX_SKEW = 30
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 10
+# Global route repairs only the ends under its margin. Its estimates read the north strip's leaf
+# clock nets up to 50 ps later at FF than extraction and the load inputs about 9 ps better, so
+# padding beyond the margin would only buffer field registers that meet hold by far, and the
+# load inputs get their room from the margin itself.
+export GRT_HOLD_MARGIN = 20

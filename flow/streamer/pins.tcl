@@ -15,6 +15,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# South edge: each slice's scan chains right under its own scan pins
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "slice" && [regexp {slice[^0-9]*([0-9]+)} [$inst getName] -> index]} {
+    set first [[$inst findITerm "scan_in\[0\]"] getBBox]
+    set last [[$inst findITerm "scan_out\[5\]"] getBBox]
+    place_pin_row [slice_scan_pins $index] M5 south \
+      [ord::dbu_to_microns [$first xMin]] [ord::dbu_to_microns [$last xMax]]
+  }
+}
+
 # North centre, over the centre column
 place_pin_row [north_centre_pins] M5 north [expr {$centre - 8.0}] [expr {$centre + 8.0}]
 

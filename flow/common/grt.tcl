@@ -1,0 +1,38 @@
+# Global route stage
+
+set ::corners {ss ff}
+source flow/common/setup.tcl
+load_stage 4_cts
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+run_hook PRE_GLOBAL_ROUTE_TCL
+
+# Leave room on the lower layers for pin access
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.2
+
+# Route and report congestion
+global_route -congestion_report_file [file join $::env(REPORTS_DIR) congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_stage 5_1_grt_first
+
+# Repair on the routed wires, then route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Repair only the ends under the margin; padding beyond it would answer the estimates' pessimism
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -hold_missed_only -setup_margin 0
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_repair.rpt]
+check_placement -verbose
+
+# Antennas on the global routes
+repair_antennas -ratio_margin 10
+
+estimate_parasitics -global_routing
+report_clock_tree 5_1_grt
+report_stage 5_1_grt
+run_hook POST_GLOBAL_ROUTE_TCL
+save_stage 5_1_grt
