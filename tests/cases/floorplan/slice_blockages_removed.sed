@@ -1,0 +1,4 @@
+# Gaps behind the inner columns left open
+# input: def
+# fails: inner gap blockages
+/^BLOCKAGES/,/^END BLOCKAGES/d
