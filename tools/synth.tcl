@@ -30,6 +30,13 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Keep the library cells that the RTL instantiates outside clock gating
+set kept_cells [get_cells -hierarchical *bypass_gate]
+puts "synth: [llength $kept_cells] instantiated cells kept"
+if {[llength $kept_cells]} {
+  set_dont_touch $kept_cells
+}
+
 # Build
 synthesize -effort $::env(SYNTH_EFFORT)
 write_netlist $::env(SYNTH_NETLIST)
