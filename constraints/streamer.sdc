@@ -147,41 +147,6 @@ if {$mode eq "func"} {
 # core_rst_n: asynchronous input, so it has no hold relation to either clock.
 set_false_path -hold -from [get_ports core_rst_n]
 
-# Reset bypass
-if {$mode eq "func"} {
-  # Tools differ in how they escape the brackets of flat names, so the first stages are found
-  # by a pattern that takes either form
-  set entry_pattern {^(u_core_reset_sync\.stages\\?\[0\\?\]|u_bridge\.u_core_reset_sync\.first_stage)}
-  set bypass_ends [all_outputs]
-  set reset_entries {}
-  foreach pin [all_registers -data_pins] {
-    set cell_name [get_full_name [get_cells -of_objects $pin]]
-    if {[regexp $entry_pattern $cell_name]} {
-      dict set reset_entries $cell_name 1
-    } else {
-      lappend bypass_ends $pin
-    }
-  }
-  if {[dict size $reset_entries] != 2} {
-    error "streamer.sdc: expected the two synchronisers of core_rst_n, found [dict keys $reset_entries]"
-  }
-  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-    lappend bypass_ends {*}[get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
-  }
-  foreach slice [get_cells u_slice*] {
-    foreach pin [get_pins -of_objects $slice -filter "direction == input"] {
-      if {[get_property $pin lib_pin_name] ni {core_clk scan_mode}} {
-        lappend bypass_ends $pin
-      }
-    }
-  }
-  # With scan_mode at 0, core_rst_n enters the core only through the reset synchroniser and the
-  # fabric domain only through its own synchroniser. Synthesis builds the bypass multiplexer with
-  # a consensus term that case analysis cannot turn off, so every other path from core_rst_n is
-  # false in this mode.
-  set_false_path -from [get_ports core_rst_n] -to $bypass_ends
-}
-
 # Clock domain crossings
 # core_clk and fabric_clk are asynchronous. Every crossing ends in a two-flop synchroniser or a
 # four-phase handshake whose data is stable while its request is synchronised, so each direction

@@ -22,5 +22,6 @@ rtl/top/streamer.sv
 tb/models/fakeram_256x128.sv
 tb/models/fakeram_256x64.sv
 tb/models/icg_cell.sv
+tb/models/and2_cell.sv
 tb/streamer_model_pkg.sv
 tb/streamer_tb.sv
