@@ -271,3 +271,13 @@ endif
 
 # Project checks and CI
 include scripts/ci.mk
+include scripts/own_checks.mk
+
+# Full sign-off: both levels to GDS and their views, sign-off of the slice and then the top,
+# then the project's own checks
+.PHONY: signoff
+signoff:
+	@$(MAKE) --no-print-directory handoff THREADS=8
+	signoff run signoff/slice.toml
+	signoff run signoff/streamer.toml
+	@$(MAKE) --no-print-directory own-checks

@@ -1,0 +1,131 @@
+# Project's own checks
+
+include tools/sim.mk
+
+# Sub-makes read the same makefile as this one
+OWN_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+OWN := build/own
+OWN_FLOW := build/flow
+OWN_PLATFORM = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
+OWN_LIB_DIR = $(OWN_PLATFORM)/lib/NLDM
+OWN_MACRO_LIBS = $(OWN_LIB_DIR)/fakeram_256x128.lib $(OWN_LIB_DIR)/fakeram_256x64.lib
+OWN_CHECKS := slvt-share idle-ratio xcheck scan-shift flat-timing
+
+.PHONY: own-checks own-cases $(OWN_CHECKS) scan-shift-slice scan-shift-streamer own-cell-models
+
+# Run every check, then a summary
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own checks: $$check"; \
+	  $(OWN_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own checks: PASS"
+
+# Cell models for netlist simulation
+# The kit has Verilog for its RVT cells only. The LVT and SLVT cells have the same functions,
+# so their models are copies under the other names, written outside the repository.
+OWN_CELLS := $(OWN)/cells
+OWN_CELL_SOURCES = $(wildcard $(OWN_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) \
+  $(OWN_PLATFORM)/verilog/stdcell/empty.v
+
+$(OWN_CELLS)/cells.f: $(OWN_CELL_SOURCES)
+	@mkdir -p $(OWN_CELLS)
+	@test -n "$(OWN_CELL_SOURCES)" || { echo "cells: no cell models in $(OWN_PLATFORM)/verilog/stdcell"; exit 1; }
+	@rm -f $@.new
+	@for source in $(OWN_CELL_SOURCES); do \
+	  for vt in R L SL; do \
+	    copy=$(OWN_CELLS)/$$(basename $$source .v)_$$vt.v; \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$source > $$copy || exit 1; \
+	    echo "$(CURDIR)/$$copy" >> $@.new; \
+	  done; \
+	done
+	@mv $@.new $@
+	@echo "cells: models of $(words $(OWN_CELL_SOURCES)) files in three threshold voltages, list $@"
+
+own-cell-models: $(OWN_CELLS)/cells.f
+
+# SLVT share
+OWN_SLVT_INPUTS = $(OWN_FLOW)/slice/1_synth.v $(OWN_FLOW)/streamer/1_synth.v \
+  $(OWN_FLOW)/slice/3_place.def $(OWN_FLOW)/streamer/3_place.def \
+  $(wildcard $(OWN_FLOW)/slice/6_final.def $(OWN_FLOW)/streamer/6_final.def)
+
+slvt-share:
+	@tclsh scripts/slvt_share.tcl -limit 25 $(OWN_SLVT_INPUTS)
+
+# Idle ratio
+idle-ratio: $(OWN_CELLS)/cells.f
+	@OWN_WORK=$(OWN)/idle_ratio OWN_FLOW=$(OWN_FLOW) OWN_CELLS_F=$(OWN_CELLS)/cells.f \
+	  OWN_TT_LIBS="$(TT_LIBS) $(OWN_MACRO_LIBS)" IDLE_LIMIT_PCT=15 \
+	  bash scripts/idle_ratio.sh
+
+# Reset check
+xcheck:
+	@tclsh scripts/xcheck.tcl -work $(OWN)/xcheck
+
+# Scan shift
+scan-shift:
+	@status=0; \
+	$(OWN_MAKE) scan-shift-slice || status=1; \
+	$(OWN_MAKE) scan-shift-streamer || status=1; \
+	exit $$status
+
+scan-shift-slice scan-shift-streamer: scan-shift-%: $(OWN_CELLS)/cells.f
+	@tclsh scripts/scan_shift.tcl -level $* -flow $(OWN_FLOW) -cells $(OWN_CELLS)/cells.f -work $(OWN)/scan_shift/$*
+
+# Flat timing: each mode and corner in a session of its own, four at a time
+OWN_FLAT_RUNS := func_ss func_ff shift_ss shift_ff
+OWN_FLAT_ENV = FLAT_SS_LIBS="$(SS_LIBS) $(OWN_MACRO_LIBS)" FLAT_FF_LIBS="$(FF_LIBS) $(OWN_MACRO_LIBS)"
+
+flat-timing:
+	@mkdir -p $(OWN)/flat_timing
+	@for run in $(OWN_FLAT_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  echo "flat: $$mode $$corner, log $(OWN)/flat_timing/$$run.log"; \
+	  ( $(OWN_FLAT_ENV) SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner \
+	    sta -no_splash -exit scripts/flat_timing.tcl > $(OWN)/flat_timing/$$run.log 2>&1; \
+	    echo "flat: exit $$?" >> $(OWN)/flat_timing/$$run.log ) & \
+	done; wait
+	@status=0; \
+	for run in $(OWN_FLAT_RUNS); do \
+	  log=$(OWN)/flat_timing/$$run.log; \
+	  grep -h '^flat: \|^FIGURE ' $$log | grep -v '^flat: exit'; \
+	  grep -q '^flat: exit 0$$' $$log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "flat: FAIL"; else echo "flat: PASS"; fi; \
+	exit $$status
+
+# Bad inputs, each of which its check must refuse for the reason given
+own-cases: $(OWN_CELLS)/cells.f
+	@failed=""; \
+	expect_fail() { name=$$1; reason=$$2; shift 2; echo "case: $$name"; \
+	  if "$$@" > $(OWN)/cases/$$name.log 2>&1; then \
+	    echo "case: $$name PASSED, the check missed it"; failed="$$failed $$name"; \
+	  elif ! grep -q "$$reason" $(OWN)/cases/$$name.log; then \
+	    tail -3 $(OWN)/cases/$$name.log; echo "case: $$name failed, but not on '$$reason'"; failed="$$failed $$name"; \
+	  else grep -h "$$reason" $(OWN)/cases/$$name.log | head -2; echo "case: $$name refused, as it must be"; fi; }; \
+	mkdir -p $(OWN)/cases/idle_netlists; \
+	expect_fail slvt_share 'SLVT cells, over' tclsh scripts/slvt_share.tcl tests/cases/slvt_share/slvt_heavy.v; \
+	expect_fail xcheck 'unknown control output' tclsh scripts/xcheck.tcl -work $(OWN)/cases/xcheck \
+	  -replace rtl/common/reset_sync.sv=tests/cases/xcheck/reset_sync_stuck.sv; \
+	expect_fail scan_shift 'chain 2 FAILS' tclsh scripts/scan_shift.tcl -level slice -cells $(OWN_CELLS)/cells.f \
+	  -netlist tests/cases/scan_shift/slice_broken_chain.v -chains tests/cases/scan_shift/slice_chains.txt \
+	  -work $(OWN)/cases/scan_shift; \
+	expect_fail flat_timing 'setup WNS' env $(OWN_FLAT_ENV) SIGNOFF_MODE=func FLAT_CORNER=ss FLAT_CORE_PERIOD_PS=600 \
+	  sta -no_splash -exit scripts/flat_timing.tcl; \
+	for level in slice streamer; do \
+	  final=$(OWN_FLOW)/$$level/6_final; \
+	  [ -r $$final.v ] && [ -r $$final.spef ] || { echo "case: no final netlist and parasitics in $(OWN_FLOW)/$$level"; failed="$$failed idle_ratio"; continue; }; \
+	  sed -f tests/cases/idle_ratio/ungate.sed $$final.v > $(OWN)/cases/idle_netlists/$$level.v; \
+	  cp $$final.spef $(OWN)/cases/idle_netlists/$$level.spef; \
+	  grep -q "ENA(1'b1)" $(OWN)/cases/idle_netlists/$$level.v || { echo "case: no root gate tied in $$final.v"; failed="$$failed idle_ratio"; }; \
+	done; \
+	expect_fail idle_ratio 'of the sustained power, over' env OWN_WORK=$(OWN)/cases/idle_ratio OWN_FLOW=$(OWN_FLOW) \
+	  OWN_CELLS_F=$(OWN_CELLS)/cells.f OWN_TT_LIBS="$(TT_LIBS) $(OWN_MACRO_LIBS)" IDLE_LIMIT_PCT=15 \
+	  IDLE_TOP_NETLIST=$(OWN)/cases/idle_netlists/streamer.v IDLE_SLICE_NETLIST=$(OWN)/cases/idle_netlists/slice.v \
+	  IDLE_TOP_SPEF=$(OWN)/cases/idle_netlists/streamer.spef IDLE_SLICE_SPEF=$(OWN)/cases/idle_netlists/slice.spef \
+	  bash scripts/idle_ratio.sh; \
+	if [ -n "$$failed" ]; then echo "own cases: FAIL:$$failed"; exit 1; fi; \
+	echo "own cases: PASS, every check refused its bad input"
