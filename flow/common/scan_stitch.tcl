@@ -95,6 +95,42 @@ foreach clock [dict keys $by_clock] {
 }
 
 set out [open $chain_file w]
+# Remove a net that nothing reads, with its tie or buffer driver, back along the chain
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads {}
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] > 0} {
+      return
+    }
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} {
+      return
+    }
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 puts $out "# scan chains of $::env(DESIGN_NAME): chain, clock, scan_in port, scan_out port, flops; then each flop from scan_in to scan_out"
 puts $out "# every flop is SDFH, whose QN output inverts the shifted bit; the scan_out buffer does not invert"
 
@@ -169,20 +205,11 @@ dict for {clock ports} $::env(SCAN_CHAINS) {
       puts $out "  [string map {\\ {}} [$inst getName]]"
     }
 
-    # Last flop to the scan output port through a buffer; the tie cell of the RTL goes
+    # Last flop to the scan output port through a buffer; the tie cell of the RTL goes, with
+    # the buffers that synthesis put behind it
     set old_net [$scan_out getNet]
     $scan_out disconnect
-    if {$old_net ne "NULL"} {
-      foreach iterm [$old_net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
-          odb::dbInst_destroy $inst
-        }
-      }
-      if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-        odb::dbNet_destroy $old_net
-      }
-    }
+    remove_dead_drivers $old_net
     set out_net [odb::dbNet_create $block "scan_out_net_$port"]
     $scan_out connect $out_net
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port"]
