@@ -61,13 +61,15 @@
       "+test=workload",
       "+test=rates",
       "+test=run_switch",
+      "+test=run_phase",
       "+test=clear",
       "+test=core_reset_load",
       "+test=fabric_reset",
       "+test=core_reset_flip",
       "+test=limits",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -16,6 +16,31 @@ module streamer_tb;
   localparam int RESET_SYNC_STAGES = 2;
   localparam int RESET_STRETCH_CYCLES = 4;
 
+  // Core reset at the pins, in edges after core_rst_n rises
+  localparam int RESET_FIRST_BEAT_EDGE = 8;
+  localparam int RESET_READY_EDGE = 10;
+
+  // Edges from the last data beat of a packet to the earliest flip, while the write stages drain.
+  // The interface's section Where requests meet names the stages but gives no figure, so these
+  // are the design's own.
+  localparam int SLICE_WRITE_TO_FLIP_CYCLES = 5;
+  localparam int POINTER_WRITE_TO_FLIP_CYCLES = 4;
+
+  // A CLEAR written to an idle handshake has reached the core after this many fabric cycles
+  localparam int CLEAR_SENT_FABRIC_CYCLES = 12;
+
+  // RUN phases: core cycles swept, packets in each stream and their beats, rows the phases point at
+  localparam int PHASES = 24;
+  localparam int PACKETS = 10;
+  localparam int PACKET_BEATS = 5;
+  localparam int BASE_ROWS = 64;
+
+  // Core reset at power-up, in core cycles
+  localparam int POWER_UP_RESET_CYCLES = 8;
+
+  // Longest counter read while the core is out of reset
+  localparam int COUNT_READ_LIMIT = 16;
+
   // Bench bounds
   localparam int IDLE_MARGIN_CYCLES = 200;
   localparam int RESET_READY_LIMIT = 16;
@@ -110,6 +135,7 @@ module streamer_tb;
   string test_name;
   int errors = 0;
   real core_period_ns = CORE_PERIOD_NS;
+  real core_rise_ns = -1.0;
   real core_drive_ns = 0.1;
   real fabric_drive_ns = 0.2;
   bit ctrl_run = 0;
@@ -126,7 +152,9 @@ module streamer_tb;
     low_ns = core_period_ns - high_ns;
     core_drive_ns = core_period_ns * 0.15;
     forever begin
-      #(low_ns) core_clk = 1;
+      #(low_ns);
+      core_rise_ns = $realtime;
+      core_clk = 1;
       #(high_ns) core_clk = 0;
     end
   end
@@ -279,6 +307,14 @@ module streamer_tb;
   int reset_rise = -1000;
   int first_tready_after_reset = -1;
   int first_accept_after_reset = -1;
+  int last_field_cycle = -1000;
+  int header_cycle = -1;
+  int last_write_beat = -1000;
+  bit last_write_pointer = 0;
+  int flip_after_write_gap = -1;
+  int load_after_flip_gap = -1;
+  bit previous_flip_ready = 0;
+  bit previous_load_tready = 0;
 
   function automatic string lane_difference(field_data_t seen, field_data_t expected);
     for (int k = 0; k < SLICES; k++)
@@ -302,9 +338,13 @@ module streamer_tb;
     flips_in_flight.delete();
     spread_queue.delete();
     command_active = 0;
-    clears_optional += clears_required;
+    if (clears_required + clears_optional != 0)
+      note($sformatf("core reset: %0d requested clears are dropped", clears_required + clears_optional));
     clears_required = 0;
+    clears_optional = 0;
     last_accept = -1;
+    last_write_beat = -1000;
+    last_field_cycle = -1000;
     model.core_reset();
   endfunction
 
@@ -471,12 +511,25 @@ module streamer_tb;
         if (flip_ready !== 1'b0 || load_tready !== 1'b0 || field_valid !== 1'b0)
           report_error($sformatf("%0d cycles after core_rst_n rose: flip_ready %b, load_tready %b, field_valid %b",
                                  cycle - reset_rise, flip_ready, load_tready, field_valid));
+      end else if (cycle - reset_rise + 1 < RESET_FIRST_BEAT_EDGE && (flip_ready !== 1'b0 || load_tready !== 1'b0)) begin
+        report_error($sformatf("edge %0d after core_rst_n rose: flip_ready %b, load_tready %b", cycle - reset_rise + 1,
+                               flip_ready, load_tready));
       end
       if ($isunknown({flip_ready, load_tready, field_valid}))
         report_error($sformatf("unknown control output: flip_ready %b, load_tready %b, field_valid %b",
                                flip_ready, load_tready, field_valid));
       if (load_tready === 1'b1 && first_tready_after_reset < 0)
         first_tready_after_reset = cycle - reset_rise;
+      if (cycle - reset_rise + 1 == RESET_READY_EDGE && first_tready_after_reset < 0)
+        report_error($sformatf("load_tready is still 0 at edge %0d after core_rst_n rose", RESET_READY_EDGE));
+
+      // the two ports change over with an edge at which both readies are 0
+      if (flip_ready === 1'b1 && load_tready === 1'b1)
+        report_error("flip_ready and load_tready are 1 at the same edge");
+      else if (flip_ready === 1'b1 && previous_load_tready)
+        report_error("flip_ready is 1 at the edge after load_tready was 1");
+      else if (load_tready === 1'b1 && previous_flip_ready)
+        report_error("load_tready is 1 at the edge after flip_ready was 1");
 
       // accepted flip
       if (flip_taken) begin
@@ -490,6 +543,16 @@ module streamer_tb;
           report_error("flip accepted while a load packet is open");
         if (expect_no_accept)
           report_error($sformatf("flip of row %0d accepted while the flip port must stay closed", flip_index));
+        if (last_write_beat > last_accept) begin
+          int limit;
+          string kind;
+          flip_after_write_gap = cycle - last_write_beat;
+          limit = last_write_pointer ? POINTER_WRITE_TO_FLIP_CYCLES : SLICE_WRITE_TO_FLIP_CYCLES;
+          kind = last_write_pointer ? "pointer" : "slice";
+          if (flip_after_write_gap < limit)
+            report_error($sformatf("flip accepted %0d cycles after the last %s beat, the write stages need %0d",
+                                   flip_after_write_gap, kind, limit));
+        end
         record.index = flip_index;
         record.dir = flip_dir;
         record.init = core_init;
@@ -511,12 +574,26 @@ module streamer_tb;
       if (last_accept >= 0 && cycle - last_accept > 0 && cycle - last_accept < FLIP_INTERVAL && flip_ready !== 1'b0)
         report_error($sformatf("flip_ready is %b %0d cycles after an accept", flip_ready, cycle - last_accept));
 
+      // an open packet keeps the load port open
+      if (model.packet_open() && load_tready !== 1'b1)
+        report_error($sformatf("load_tready is %b inside a packet", load_tready));
+
       // accepted load beat
       if (beat_taken) begin
         string text;
         accepted_beats++;
         if (flips_in_flight.size() != 0 || command_active)
           report_error("load beat accepted while a flip or clear is in flight");
+        else if (cycle - last_field_cycle < 2)
+          report_error($sformatf("load beat accepted %0d cycle after the field merge held a group", cycle - last_field_cycle));
+        if (last_accept >= 0 && last_load_accept < last_accept)
+          load_after_flip_gap = cycle - last_accept;
+        if (model.parse_state == PARSE_HEADER)
+          header_cycle = cycle;
+        if (model.parse_state == PARSE_DATA) begin
+          last_write_beat = cycle;
+          last_write_pointer = model.target == TARGET_POINTER;
+        end
         text = model.load_beat(load_tdata, load_tlast);
         if (text != "")
           note($sformatf("load %s", text));
@@ -525,6 +602,7 @@ module streamer_tb;
 
       // field stream
       if (field_valid === 1'b1) begin
+        last_field_cycle = cycle;
         if (!command_active)
           start_command();
         if (command_active)
@@ -546,6 +624,8 @@ module streamer_tb;
       end
       evaluate_spread();
     end
+    previous_flip_ready = flip_ready === 1'b1;
+    previous_load_tready = load_tready === 1'b1;
     if (errors >= ERROR_LIMIT) begin
       $display("too many errors, stopping");
       finish_bench();
@@ -561,6 +641,14 @@ module streamer_tb;
     fabric_out_of_reset = fabric_rst_n === 1'b1;
   end
 
+  // Handshake outputs are registers on core_clk, so they change only at its rising edge, and
+  // never where core_rst_n falls between two edges
+  always @(flip_ready or load_tready or field_valid) begin : output_edges
+    if ($realtime > 0 && $realtime != core_rise_ns)
+      report_error($sformatf("flip_ready %b, load_tready %b, field_valid %b change %0.3f ns after a core_clk edge (core_rst_n %b)",
+                             flip_ready, load_tready, field_valid, $realtime - core_rise_ns, core_rst_n));
+  end
+
   // AHB-Lite master on the fabric clock
 
   task automatic ahb_transfer(input logic [11:0] address, input bit write, input logic [2:0] size,
@@ -568,9 +656,13 @@ module streamer_tb;
                               output bit aborted, input bit aligned = 0);
     int waited;
     bit error_first;
+    bit counter;
+    bit core_steady;
     error = 0;
     aborted = 0;
     rdata = 'x;
+    counter = address == REG_FLIP_COUNT || address == REG_LOAD_COUNT;
+    core_steady = !in_core_reset && core_rst_n === 1'b1 && cycle - reset_rise > SETTLE_CYCLES;
     if (!aligned) begin
       @(posedge fabric_clk);
       #(fabric_drive_ns);
@@ -632,6 +724,15 @@ module streamer_tb;
     rdata = ahb_hrdata;
     if (error && !error_first)
       report_error($sformatf("AHB: ERROR response to %h lacks its first cycle (hreadyout low, hresp high)", address));
+
+    // wait states: none for CTRL and STATUS, one for an ERROR, a bounded number for a counter read
+    core_steady = core_steady && !in_core_reset && core_rst_n === 1'b1;
+    if (!counter && !error && waited != 0)
+      report_error($sformatf("AHB: transfer to %h (write %0d) took %0d wait states", address, write, waited));
+    if (!counter && error && waited != 1)
+      report_error($sformatf("AHB: ERROR response to %h took %0d cycles", address, waited + 1));
+    if (counter && !write && !error && core_steady && waited + 1 > COUNT_READ_LIMIT)
+      report_error($sformatf("AHB: counter read of %h took %0d cycles", address, waited + 1));
   endtask
 
   task automatic ahb_write(logic [11:0] address, logic [31:0] data, bit aligned = 0);
@@ -783,6 +884,24 @@ module streamer_tb;
   task automatic request_clear();
     note("CLEAR requested");
     write_ctrl(ctrl_run, ctrl_init, 1);
+  endtask
+
+  // Write CLEAR when the number of clears that it adds is known
+  task automatic write_clear(int runs, bit aligned = 0);
+    note($sformatf("CLEAR written, %0d more clears expected", runs));
+    clears_required += runs;
+    ahb_write(REG_CTRL, {29'b0, 1'b1, ctrl_init, ctrl_run}, aligned);
+  endtask
+
+  // Poll STATUS until CORE_RESET reads a level
+  task automatic wait_core_reset_status(bit level, int limit = 40);
+    logic [31:0] value;
+    for (int i = 0; i < limit; i++) begin
+      ahb_read(REG_STATUS, value);
+      if (value[STATUS_CORE_RESET] === level)
+        return;
+    end
+    report_error($sformatf("STATUS.CORE_RESET never reads %0d", level));
   endtask
 
   task automatic check_ctrl(string when, int clear_pending = -1);
@@ -967,16 +1086,20 @@ module streamer_tb;
 
   // Reset tasks
 
-  // Drop core_rst_n between two edges, hold it, and raise it between two edges
+  // Drop core_rst_n at a random point between two edges, hold it, and raise it the same way
   task automatic core_reset_pulse(int count);
+    int fall_percent;
+    int rise_percent;
+    fall_percent = rng.range(5, 95);
+    rise_percent = rng.range(5, 95);
     @(posedge core_clk);
-    #(core_period_ns * 0.3);
-    note($sformatf("core_rst_n low for %0d cycles", count));
+    #(core_period_ns * fall_percent / 100.0);
+    note($sformatf("core_rst_n low for %0d cycles, %0d%% into a cycle", count, fall_percent));
     core_rst_n = 0;
     repeat (count) @(posedge core_clk);
-    #(core_period_ns * 0.6);
+    #(core_period_ns * rise_percent / 100.0);
     core_rst_n = 1;
-    note("core_rst_n high");
+    note($sformatf("core_rst_n high, %0d%% into a cycle", rise_percent));
   endtask
 
   task automatic fabric_reset_assert();
@@ -1151,6 +1274,28 @@ module streamer_tb;
     wait_flips_done();
     set_run(0);
 
+    note("a request held with RUN = 0 leaves the open load port alone, and a packet goes in at full rate");
+    queue_flip(rng.below(256), 1);
+    for (int i = 0; i < 4 * GROUPS; i++) begin
+      @(posedge core_clk);
+      if (load_tready !== 1'b1 || flip_ready !== 1'b0)
+        report_error($sformatf("request held with RUN = 0: load_tready %b, flip_ready %b", load_tready, flip_ready));
+    end
+    for (int r = 30; r <= 40; r++)
+      refresh_row(1, r);
+    first = first_word_of(row_start[1][30]);
+    count = words_between(row_start[1][30], row_start[1][40] + rows[1][40].length());
+    send_slice_words(1, first, count, 0, 1);
+    wait_dma_done(count + 16);
+    if (last_load_accept - header_cycle != count)
+      report_error($sformatf("a packet of %0d beats took %0d cycles with a request held", count + 1,
+                             last_load_accept - header_cycle + 1));
+    if (flip_pending.size() == 0)
+      report_error("bench sequence: the request was not held during the packet");
+    set_run(1);
+    wait_flips_done();
+    set_run(0);
+
     note("RUN = 1 in the middle of a pointer packet, with a request held on its last row");
     for (int r = 0; r < 256; r++)
       for (int k = 0; k < SLICES; k++)
@@ -1210,6 +1355,8 @@ module streamer_tb;
   // CLEAR during back-to-back flips, while idle, and while a packet is open
   task automatic run_clear();
     int first_packet;
+    int beats;
+    int seen;
     int start[SLICES];
     int finish[SLICES];
     word_t data[$];
@@ -1277,6 +1424,28 @@ module streamer_tb;
     wait_dma_done();
     wait_clears_done();
 
+    note("three CLEAR writes behind a stalled packet: the second is queued and the third merges with it");
+    wait_core(SETTLE_CYCLES);
+    check_ctrl("before the stalled packet", 0);
+    beats = accepted_beats;
+    seen = clears_seen;
+    send_slice_words(3, first_word_of(start[3]), 4, 0, 1, 300);
+    wait_beats(beats + 4);
+    write_clear(1);
+    wait_fabric(CLEAR_SENT_FABRIC_CYCLES);
+    check_ctrl("first clear waiting for the stalled packet", 1);
+    check_status("first clear waiting for the stalled packet", 0, 0, 0, 1);
+    write_clear(1);
+    write_clear(0);
+    check_ctrl("second clear queued", 1);
+    send_slice_bytes(2, start[2], start[2] + 64, 0, 1);
+    wait_dma_done();
+    wait_clears_done();
+    wait_core(SETTLE_CYCLES);
+    check_ctrl("after the queued clear", 0);
+    if (clears_seen != seen + 2)
+      report_error($sformatf("%0d clears ran for three CLEAR writes behind a packet, expected 2", clears_seen - seen));
+
     note("flips from cleared fields, with one more clear among them");
     set_run(1);
     queue_random_flips(60, 0, 126);
@@ -1285,8 +1454,8 @@ module streamer_tb;
     wait_flips_done();
     wait_clears_done();
     wait_quiet();
-    if (clears_seen != 7)
-      report_error($sformatf("%0d clears on the field stream, expected 7", clears_seen));
+    if (clears_seen != 9)
+      report_error($sformatf("%0d clears on the field stream, expected 9", clears_seen));
     check_counters("after the clears");
     check_status("after the clears", 0, 0, 1, 0);
     check_ctrl("after the clears", 0);
@@ -1385,6 +1554,29 @@ module streamer_tb;
     check_status("after the load behind the reset", 0, 1, 0, 0);
     ahb_write(REG_STATUS, 32'h1 << STATUS_CORE_WAS_RESET);
 
+    note("core reset with a clear waiting behind a stalled packet and a second one queued");
+    beats = accepted_beats;
+    send_slice_words(2, first_word_of(row_start[2][10]), 3, 0, 1, 400);
+    wait_beats(beats + 3);
+    write_clear(1);
+    wait_fabric(CLEAR_SENT_FABRIC_CYCLES);
+    write_clear(1);
+    check_ctrl("two clears waiting", 1);
+    fork
+      core_reset_pulse(30);
+      begin
+        wait_core_reset_status(1);
+        check_ctrl("CORE_RESET reads 1", 0);
+      end
+    join
+    note("the reset drops both clears, and the stalled last beat goes in as a bad header");
+    wait_dma_done();
+    wait_core(200);
+    check_ctrl("after the reset that dropped the clears", 0);
+    check_status("after the reset that dropped the clears", 0, 1, 0, 0);
+    check_counters("after the reset that dropped the clears");
+    ahb_write(REG_STATUS, 32'h1 << STATUS_CORE_WAS_RESET);
+
     note("flip every row: rows 0 to 240 cover every byte of every slice");
     set_run(1);
     for (int r = 0; r < ROWS; r++)
@@ -1400,6 +1592,8 @@ module streamer_tb;
 
   // Fabric reset alone, with flips, a packet, a clear and a counter read under way
   task automatic run_fabric_reset();
+    int beats;
+    int seen;
     int start[SLICES];
     int finish[SLICES];
     int first;
@@ -1486,6 +1680,30 @@ module streamer_tb;
     set_run(1);
     request_clear();
     wait_clears_done();
+
+    note("fabric reset with a clear waiting behind a stalled packet, then CLEAR in the first cycle after release");
+    set_run(0);
+    wait_core(SETTLE_CYCLES);
+    beats = accepted_beats;
+    seen = clears_seen;
+    send_slice_words(1, first_word_of(row_start[1][5]), 3, 0, 1, 400);
+    wait_beats(beats + 3);
+    // the core sees the request drop long before the packet ends, so this clear never runs
+    write_clear(0);
+    wait_fabric(CLEAR_SENT_FABRIC_CYCLES);
+    check_ctrl("clear waiting for the stalled packet", 1);
+    fabric_reset_assert();
+    wait_fabric(3);
+    fabric_reset_release();
+    write_clear(1, 1);
+    check_ctrl("CLEAR written in the first cycle after the fabric reset", 1);
+    wait_dma_done();
+    wait_clears_done();
+    wait_core(SETTLE_CYCLES);
+    check_ctrl("after the clear behind the fabric reset", 0);
+    if (clears_seen != seen + 1)
+      report_error($sformatf("%0d clears ran around the fabric reset, expected 1", clears_seen - seen));
+    set_run(1);
 
     note("fabric reset during a counter read");
     queue_random_flips(10, 0, 62);
@@ -1736,7 +1954,8 @@ module streamer_tb;
       queue_flip(0, 1);
     for (int i = 0; i < 3; i++)
       queue_flip(0, 0);
-    for (int i = 0; i < 20; i++)
+    // 40 more take the even lanes to the lower limit and the odd lanes to the upper one
+    for (int i = 0; i < 40; i++)
       queue_flip(0, 0);
     for (int i = 0; i < 40; i++)
       queue_flip(1, 0);
@@ -1935,6 +2154,245 @@ module streamer_tb;
     check_status("at the end", 0, 0, 1, 0);
   endtask
 
+  // Row with the given block widths in random block positions
+  function automatic row_spec row_of_widths(int widths[GROUPS]);
+    row_spec row;
+    int order[GROUPS];
+    row = new();
+    foreach (order[g])
+      order[g] = g;
+    for (int g = GROUPS - 1; g > 0; g--) begin
+      int other;
+      int kept;
+      other = rng.below(g + 1);
+      kept = order[g];
+      order[g] = order[other];
+      order[other] = kept;
+    end
+    foreach (widths[i]) begin
+      int code;
+      code = widths[i] == 8 ? 4 : widths[i] == 4 ? 3 : widths[i];
+      row.random_block(rng, order[i], code, rng.range(0, 7));
+    end
+    return row;
+  endfunction
+
+  // RUN changes at every phase of a stream of back-to-back packets and of back-to-back flips
+  task automatic run_run_phase();
+    // block widths of a 48-byte and of a 16-byte row
+    int long_widths[5][GROUPS] = '{'{8, 8, 4, 0, 0, 0, 0, 0}, '{8, 4, 4, 4, 0, 0, 0, 0}, '{8, 8, 2, 2, 0, 0, 0, 0},
+                                   '{4, 4, 4, 4, 4, 0, 0, 0}, '{8, 4, 4, 2, 1, 1, 0, 0}};
+    int short_widths[4][GROUPS] = '{'{4, 0, 0, 0, 0, 0, 0, 0}, '{2, 2, 0, 0, 0, 0, 0, 0}, '{1, 1, 2, 0, 0, 0, 0, 0},
+                                    '{1, 1, 1, 1, 0, 0, 0, 0}};
+    int start[SLICES];
+    int finish[SLICES];
+    int target[PHASES];
+    int address[PHASES];
+    int row_a[PHASES];
+    int row_b[PHASES];
+    int pointer_phases;
+    int load_gap;
+    bit stream_phase_seen[PACKET_BEATS];
+    bit slot_phase_seen[GROUPS];
+
+    note("place 64 rows in every slice and point every other row at them");
+    for (int k = 0; k < SLICES; k++) begin
+      start[k] = rng.below(4096);
+      finish[k] = place_rows(k, 0, BASE_ROWS, start[k], STYLE_MIXED, 2);
+    end
+    for (int r = BASE_ROWS; r < ROWS; r++)
+      for (int k = 0; k < SLICES; k++)
+        source.set_start(r, k, row_start[k][rng.below(BASE_ROWS)]);
+
+    note("give each phase four words: a 48-byte row and a 16-byte row, or eight pointer rows");
+    pointer_phases = 0;
+    for (int p = 0; p < PHASES; p++) begin
+      target[p] = p % 6 == 5 ? TARGET_POINTER : p % 6;
+      if (target[p] == TARGET_POINTER) begin
+        address[p] = 160 + 4 * pointer_phases;
+        row_a[p] = 2 * address[p];
+        row_b[p] = 2 * address[p] + 7;
+        pointer_phases++;
+      end else begin
+        int slice;
+        row_spec row;
+        slice = target[p] == TARGET_ALL ? 0 : target[p];
+        address[p] = 1024 + 8 * p;
+        row_a[p] = 100 + 2 * p;
+        row_b[p] = 101 + 2 * p;
+        row = row_of_widths(long_widths[rng.below(5)]);
+        place_row(slice, row_a[p], address[p] * WORD_BYTES, row);
+        row = row_of_widths(short_widths[rng.below(4)]);
+        place_row(slice, row_b[p], address[p] * WORD_BYTES + 48, row);
+        if (target[p] == TARGET_ALL)
+          for (int k = 1; k < SLICES; k++) begin
+            source.set_start(row_a[p], k, address[p] * WORD_BYTES);
+            source.set_start(row_b[p], k, address[p] * WORD_BYTES + 48);
+          end
+      end
+    end
+    send_pointer_words(0, POINTER_WORDS);
+    for (int k = 0; k < SLICES; k++)
+      send_slice_bytes(k, start[k], finish[k]);
+    for (int p = 0; p < PHASES; p++)
+      if (target[p] != TARGET_POINTER)
+        send_slice_words(target[p], address[p], 4, 0, 1);
+    wait_dma_done();
+    wait_core(SETTLE_CYCLES);
+
+    for (int p = 0; p < PHASES; p++) begin
+      int slice;
+      int beats;
+      int flips;
+      int written;
+      int stream_start;
+      slice = target[p] == TARGET_ALL ? 0 : target[p];
+      note($sformatf("phase %0d: target %0d, words from %0d", p, target[p], address[p]));
+
+      // a held request leaves the idle load port open
+      queue_flip(row_b[p], rng.chance(50));
+      for (int i = 0; i < 2 * GROUPS; i++) begin
+        @(posedge core_clk);
+        if (load_tready !== 1'b1 || flip_ready !== 1'b0)
+          report_error($sformatf("request held with RUN = 0: load_tready %b, flip_ready %b", load_tready, flip_ready));
+      end
+
+      // back-to-back packets, each with new contents for the same words
+      beats = accepted_beats;
+      for (int packet = 0; packet < PACKETS; packet++) begin
+        if (target[p] == TARGET_POINTER) begin
+          for (int r = row_a[p]; r <= row_b[p]; r++)
+            for (int k = 0; k < SLICES; k++)
+              source.set_start(r, k, row_start[k][rng.below(BASE_ROWS)]);
+          send_pointer_words(address[p], PACKET_BEATS - 1, 0, 1);
+        end else begin
+          refresh_row(slice, row_a[p]);
+          refresh_row(slice, row_b[p]);
+          send_slice_words(target[p], address[p], PACKET_BEATS - 1, 0, 1);
+        end
+      end
+
+      // RUN = 1 at phase p of the stream; the first flip reads the word of the last beat
+      wait_beats(beats + 1);
+      stream_start = cycle;
+      wait_core(p);
+      flips = accepted_flips;
+      write_ctrl(1, 0);
+      written = cycle - stream_start;
+      stream_phase_seen[written % PACKET_BEATS] = 1;
+      wait_accepted(flips + 1, 400);
+      note($sformatf("RUN = 1 written %0d cycles into the stream (beat %0d of a packet), first flip %0d cycles after the last beat",
+                     written, written % PACKET_BEATS, flip_after_write_gap));
+      if (flip_after_write_gap != (target[p] == TARGET_POINTER ? POINTER_WRITE_TO_FLIP_CYCLES : SLICE_WRITE_TO_FLIP_CYCLES))
+        report_error($sformatf("first flip %0d cycles after the last beat of a packet cut short by RUN",
+                               flip_after_write_gap));
+      if (dma_pending.size() == 0)
+        report_error("bench sequence: no header waits behind the packet that RUN cut short");
+
+      // RUN = 0 at phase p of the flip slots, with requests held and the next header offered
+      if (target[p] == TARGET_POINTER)
+        for (int r = row_a[p]; r < row_b[p]; r++)
+          queue_flip(r, rng.chance(50));
+      else
+        queue_flip(row_a[p], rng.chance(50));
+      queue_random_flips(8, 0, BASE_ROWS - 1);
+      wait_accepted(accepted_flips + 2);
+      while (cycle != last_accept + 1)
+        @(posedge core_clk);
+      wait_core(p);
+      load_after_flip_gap = -1;
+      beats = accepted_beats;
+      flips = last_accept;
+      write_ctrl(0, 0);
+      written = cycle - flips;
+      slot_phase_seen[written % GROUPS] = 1;
+      wait_beats(beats + 1, 400);
+      load_gap = fixed_latency + GROUPS + 2;
+      note($sformatf("RUN = 0 written %0d cycles after a flip (slot phase %0d), header accepted %0d cycles after the last flip",
+                     written, written % GROUPS, load_after_flip_gap));
+      if (load_after_flip_gap != load_gap)
+        report_error($sformatf("the waiting header went in %0d cycles after the last flip, expected %0d",
+                               load_after_flip_gap, load_gap));
+      if (flip_pending.size() == 0)
+        report_error("bench sequence: no request held when the load port opened");
+      wait_dma_done();
+      write_ctrl(1, 0);
+      wait_flips_done();
+      set_run(0);
+    end
+
+    foreach (stream_phase_seen[i])
+      if (!stream_phase_seen[i])
+        report_error($sformatf("bench sequence: RUN = 1 never written at beat %0d of a packet", i));
+    foreach (slot_phase_seen[i])
+      if (!slot_phase_seen[i])
+        report_error($sformatf("bench sequence: RUN = 0 never written at cycle %0d of a flip slot", i));
+
+    note("flip every row of every phase and every base row");
+    set_run(1);
+    for (int p = 0; p < PHASES; p++)
+      for (int r = row_a[p]; r <= row_b[p]; r++)
+        if (target[p] == TARGET_POINTER || r == row_a[p] || r == row_b[p])
+          queue_flip(r, rng.chance(50));
+    for (int r = 0; r < BASE_ROWS; r++)
+      queue_flip(r, rng.chance(50));
+    wait_flips_done();
+    wait_quiet();
+    check_counters("after the RUN phases");
+    check_status("after the RUN phases", 0, 0, 1, 0);
+  endtask
+
+  // Power-up from the simulator's start state, with a short core reset and the clocks running
+  task automatic power_up_start();
+    core_rst_n = 0;
+    fabric_rst_n = 0;
+    wait_fabric(1);
+    fabric_reset_release();
+    while (cycle < POWER_UP_RESET_CYCLES)
+      @(posedge core_clk);
+    #(core_period_ns * rng.range(5, 95) / 100.0);
+    core_rst_n = 1;
+    note($sformatf("core_rst_n high after %0d core cycles", cycle));
+    wait_core(SETTLE_CYCLES);
+    check_status("after power-up", 0, 1, 0, 0);
+    ahb_write(REG_STATUS, 32'h1 << STATUS_CORE_WAS_RESET);
+    check_ctrl("after power-up", 0);
+    check_counters("after power-up");
+  endtask
+
+  // Idle after power-up, then flips from the zeroed fields, a clear and more flips
+  task automatic run_power_up();
+    int start[SLICES];
+    int finish[SLICES];
+
+    note("no command for 64 cycles");
+    wait_core(64);
+    check_status("idle after power-up", 0, 0, 0, 0);
+
+    note("place 64 rows in every slice");
+    for (int k = 0; k < SLICES; k++) begin
+      start[k] = rng.below(SLICE_BYTES);
+      finish[k] = place_rows(k, 0, 64, start[k], STYLE_MIXED, 2);
+    end
+    send_pointer_words(0, 32);
+    for (int k = 0; k < SLICES; k++)
+      send_slice_bytes(k, start[k], finish[k]);
+    wait_dma_done();
+
+    note("flips from the fields that the reset cleared");
+    set_run(1);
+    queue_random_flips(24, 0, 63);
+    wait_flips_done();
+    request_clear();
+    wait_clears_done();
+    note("flips after the clear");
+    queue_random_flips(24, 0, 63);
+    wait_flips_done();
+    wait_quiet();
+    check_counters("after the flips");
+    check_status("after the flips", 0, 0, 1, 0);
+  endtask
+
   // Main
 
   initial begin : main
@@ -1953,7 +2411,10 @@ module streamer_tb;
     #(0.01);
     $display("streamer_tb: run %s, seed %0d, core period %0.3f ns, fabric period %0.3f ns", test_name, seed,
              core_period_ns, FABRIC_PERIOD_NS);
-    start_up();
+    if (test_name == "power_up")
+      power_up_start();
+    else
+      start_up();
     case (test_name)
       "workload": run_workload();
       "rates": run_rates();
@@ -1964,6 +2425,8 @@ module streamer_tb;
       "core_reset_flip": run_core_reset_flip();
       "limits": run_limits();
       "random": run_random();
+      "run_phase": run_run_phase();
+      "power_up": run_power_up();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_bench();
