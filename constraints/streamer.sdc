@@ -134,18 +134,35 @@ set_output_delay {*}$fabric -max $other_budget [get_ports {scan_out[27]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[27]}]
 
 # Core reset
-# core_rst_n gets the ports' budget on core_clk, so that its endpoints count as timed, and the
-# bound below.
-set_input_delay {*}$core -max $other_budget [get_ports core_rst_n]
-set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 if {$mode eq "func"} {
-  # core_rst_n is asynchronous to both clocks and enters only through the reset synchroniser, so
-  # its route is bounded by one core period. In shift mode it passes the bypass as a test input
-  # and is timed at the shift clock.
+  # core_rst_n is asynchronous to both clocks and enters only through the reset synchronisers,
+  # so it has no input delay and its route is bounded by one core period.
   set_max_delay 889 -ignore_clock_latency -from [get_ports core_rst_n]
+  # core_rst_n: asynchronous input, so it has no hold relation to either clock.
+  set_false_path -hold -from [get_ports core_rst_n]
+} else {
+  # In shift mode core_rst_n passes the scan bypass and is timed as a test input.
+  set_input_delay {*}$core -max $other_budget [get_ports core_rst_n]
+  set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+
+  # Find the first stages of the two synchronisers of core_rst_n; flat names escape their
+  # brackets differently from tool to tool, so a pattern takes either form
+  set first_stage_pattern {^(u_core_reset_sync\.stages\\?\[0\\?\]|u_bridge\.u_core_reset_sync\.first_stage)}
+  set first_stages {}
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin lib_pin_name] eq "D"
+        && [regexp $first_stage_pattern [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend first_stages $pin
+    }
+  }
+  if {[llength $first_stages] != 2} {
+    error "streamer.sdc: expected the first stages of the two synchronisers of core_rst_n, found [llength $first_stages]"
+  }
+  # The first stages sample core_rst_n asynchronously in every mode, so they have no hold
+  # relation to it; in shift mode the reset reaches the core through the bypass, which keeps
+  # its hold check.
+  set_false_path -hold -from [get_ports core_rst_n] -to $first_stages
 }
-# core_rst_n: asynchronous input, so it has no hold relation to either clock.
-set_false_path -hold -from [get_ports core_rst_n]
 
 # Clock domain crossings
 # core_clk and fabric_clk are asynchronous. Every crossing ends in a two-flop synchroniser or a

@@ -48,9 +48,9 @@ ci-step-%:
 	echo $$result > $(CI_DIR)/steps/$*; \
 	echo "test: $* $$result in $$(( $$(date +%s) - start )) s"
 
-# Bench and mutants of the top, from the sources alone
+# Bench, mutants and coverage of the top, from the sources alone (coverage since RTL freeze)
 ci-function:
-	signoff run signoff/streamer.toml --only lock,design,bench,mutants --out $(CI_FUNCTION_OUT)
+	signoff run signoff/streamer.toml --only lock,design,bench,mutants,coverage --out $(CI_FUNCTION_OUT)
 
 # Placed slice netlist against the slice RTL
 ci-equivalence:
