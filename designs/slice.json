@@ -38,7 +38,20 @@
     "data": null,
     "seconds": 40,
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=rates",
+      "+test=run_switch",
+      "+test=run_phase",
+      "+test=clear",
+      "+test=core_reset_load",
+      "+test=fabric_reset",
+      "+test=core_reset_flip",
+      "+test=limits",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+11"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/streamer_model_pkg.sv",

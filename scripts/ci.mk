@@ -48,9 +48,11 @@ ci-step-%:
 	echo $$result > $(CI_DIR)/steps/$*; \
 	echo "test: $* $$result in $$(( $$(date +%s) - start )) s"
 
-# Bench, mutants and coverage of the top, from the sources alone (coverage since RTL freeze)
+# Bench, mutants and coverage of both levels, from the sources alone (coverage since RTL freeze)
+# The slice's mutants are drawn from the slice's RTL and judged by the same twelve bench runs.
 ci-function:
 	signoff run signoff/streamer.toml --only lock,design,bench,mutants,coverage --out $(CI_FUNCTION_OUT)
+	signoff run signoff/slice.toml --only lock,design,bench,mutants,coverage --out $(CI_FUNCTION_OUT)_slice
 
 # Placed slice netlist against the slice RTL
 ci-equivalence:
