@@ -1,0 +1,40 @@
+Runs
+====
+
+Every layout run that decided something is listed here, newest last. Setup is the worst
+slack at SS with 5% derates and 27 ps uncertainty, hold the worst at SS and FF, both in ps,
+from the flow's own report of the stage named. Area is the standard-cell count and the
+utilization of the core with its macros. Runs 1 to 5 of each level used the settings of
+their time, and only the final runs match the committed scripts. The records beside this table
+give the paths and the reasoning.
+
+.. table:: Layout runs
+
+   ========  ===  ========  =========================  =======  =============  ========  ===  ==================  =============================
+   Level     Run  Stage     Setup                      TNS      Hold SS/FF     Overflow  DRC  Cells, utilization  Record
+   ========  ===  ========  =========================  =======  =============  ========  ===  ==================  =============================
+   slice     0    3_place   +93.7                      0        +0.3 (SS)      n/r       n/r  17,631, 52.0%       first placement, no scan
+   streamer  0    3_place   +28.6                      0        -19.8 (SS)     n/r       n/r  6,434, 78.0%        first placement, no scan
+   slice     1    4_cts     +39.8                      0        29.0/15.0      n/r       n/r  22,430              slice_scan_order.rst
+   slice     2    6_final   +111.4 *                   n/r      -23.8/-19.8 *  0         n/r  20,022 (4_cts)      slice_scan_order.rst
+   slice     3    6_final   +20.4                      0        24.2/13.8      0         0    20,698              slice_sram_clock.rst
+   slice     4    6_final   +17.0                      0        26.5/13.3      0         0    20,609              slice_sram_clock.rst
+   streamer  1    6_final   -431.5                     -35,033  35.1/12.6      n/r       n/r  13,318              streamer_reset_bypass.rst
+   streamer  2    6_final   -5.0                       n/r      -14.1/-36.6    n/r       n/r  13,284              streamer_slice_balance.rst
+   streamer  3    6_final   +30.7                      n/r      39.4/14.9      n/r       n/r  11,557              streamer_slice_balance.rst
+   streamer  4    6_final   +4.8                       0        14.8/6.9       0         0    9,007, 78.2%        streamer_slice_balance.rst
+   both      5    sign-off  slack and electrical only                                                             port_buffers.rst
+   slice     6    6_final   +15.7                      0        19.0/18.5      0         0    20,170, 54.3%       slice_signoff.rst
+   streamer  6    6_final   +74.8                      0        19.4/14.9      0         0    9,760, 78.3%        streamer_signoff.rst
+   slice     7    6_final   +22.4                      0        16.4/17.7      0         0    20,037, 54.2%       slice_signoff.rst
+   streamer  7    6_final   +46.4                      0        36.8/12.0      0         0    9,986, 78.3%        streamer_signoff.rst
+   ========  ===  ========  =========================  =======  =============  ========  ===  ==================  =============================
+
+Figures marked * were timed without wire parasitics (the SPEF was not read back), and n/r
+marks a figure that the run's notes did not record.
+
+Run 7 of both levels is the one that sign-off reads and that the committed scripts rebuild. It
+differs from run 6 by the scan stitch that removes the tie and buffer chain behind each scan
+output, the reset bypass built around a library AND cell, and the top's constraints on
+core_rst_n. The slice of run 7 has 879 hold buffers, the top 1,168. Its figures at sign-off are
+in the record of each sign-off run.

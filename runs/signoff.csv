@@ -1,0 +1,42 @@
+name,figure,value
+slice,bench_cycles,15871
+slice,bench_flip_interval_cycles,8
+slice,bench_flip_latency_cycles,9
+slice,bench_idle_end_ns,14072.4
+slice,bench_idle_start_ns,12116.6
+slice,bench_slice_latency_spread_cycles,0
+slice,bench_sustained_end_ns,12102.4
+slice,bench_sustained_start_ns,9247.37
+slice,cell_area_um2,3425.89
+slice,core_area_um2,27285.6
+slice,die_area_um2,28026.1
+slice,excepted_endpoints,0
+slice,exceptions,4
+slice,hold_slack_ns,0.016555
+slice,period_ns,0.889
+slice,power_mw,36.9697
+slice,setup_slack_ns,0.028593
+slice,synth_cells,16682
+slice,timed_endpoints,23330
+slice,wire_length_um,229985
+streamer,bench_cycles,15871
+streamer,bench_flip_interval_cycles,8
+streamer,bench_flip_latency_cycles,9
+streamer,bench_idle_end_ns,14072.4
+streamer,bench_idle_start_ns,12116.6
+streamer,bench_slice_latency_spread_cycles,0
+streamer,bench_sustained_end_ns,12102.4
+streamer,bench_sustained_start_ns,9247.37
+streamer,cell_area_um2,1354.06
+streamer,core_area_um2,147045
+streamer,die_area_um2,148885
+streamer,excepted_endpoints,177
+streamer,exceptions,11
+streamer,hold_slack_ns,0.011041
+streamer,max_delays_ns,0.889
+streamer,period_ns,0.889
+streamer,power_mw,163.155
+streamer,setup_slack_ns,0.047575
+streamer,synth_cells,4390
+streamer,timed_endpoints,11837
+streamer,wire_length_um,178416
