@@ -26,7 +26,7 @@ plusarg.
      - No skid buffer. ``flip_ready`` is a register, cleared on the
        accepting edge and set again GROUPS-1 cycles later, so each accepted
        flip enters the pipeline at once.
-     - ``+test=back_to_back`` holds ``flip_valid`` high for the whole
+     - ``+test=rates`` holds ``flip_valid`` high for the whole
        workload, asserts an accept once in GROUPS cycles and a latency of at
        most 11 for each flip, and prints both figures.
    * - R2
@@ -38,7 +38,7 @@ plusarg.
      - One arbiter in core control. The flip port opens only with RUN = 1,
        the parser between packets and no write left in any stage. The load
        port opens only with RUN = 0 and no flip or clear in flight.
-     - ``+test=run_change`` sets RUN in the middle of a pointer packet and
+     - ``+test=run_switch`` sets RUN in the middle of a pointer packet and
        of a slice packet, with pauses in ``load_tvalid``. It asserts no
        accept before the last write lands and checks each loaded word and
        each field.
@@ -83,7 +83,7 @@ plusarg.
      - moderate
      - A sticky CORE_WAS_RESET bit in STATUS, and the fabric clears RUN
        when it sees a core reset, so the core comes back stopped.
-     - ``+test=core_reset_flips`` resets the core during flips and checks
+     - ``+test=core_reset_flip`` resets the core during flips and checks
        that ``flip_ready`` stays low afterwards, the sticky bit and RUN = 0.
    * - R7
      - With all slice port registers ungated, about 2,200 flops stay
@@ -94,8 +94,9 @@ plusarg.
        data behind a gate enabled by the arriving valid, and the load
        port's data gated by ``load_tvalid``. About ten flops a slice stay
        ungated.
-     - The idle-ratio script on the first routed layout, 2,000 idle cycles
-       against the activity of ``+test=workload``.
+     - The idle-ratio check (``make idle-ratio``) on the routed netlists of
+       layout run 7: about 2,200 idle cycles against the sustained window of
+       ``+test=workload``. Passed at 2.00% (1.123 mW idle).
    * - R8
      - Each ``fakeram_256x128`` input needs about 50 ps of hold, about five
        buffers. With a private bus for each bank that is 5,500 buffers a
@@ -104,8 +105,8 @@ plusarg.
      - Write data, the even and odd read addresses and the enables are
        buses shared by the four banks of a side, so each hold chain is
        built once before its fan-out. About 800 buffers a slice.
-     - The cell count and the hold-buffer count of the first routed slice,
-       in its run record.
+     - The cell count and the hold-buffer count of the routed slice, in the
+       runs table: run 7 has 20,037 cells, 879 of them hold buffers.
    * - R9
      - The slice's supply pins are on M6 and the top's straps on M8. Both
        layers are horizontal, so they never cross, and a stock grid leaves
@@ -113,8 +114,9 @@ plusarg.
      - serious
      - The top's grid has vertical M7 straps over each slice that cross
        the M6 pins, then M8 and M9.
-     - The top's ``signoff run --only grid,ir`` on the first routed top,
-       and the picture of the flat grid.
+     - The top's whole sign-off on layout run 7: grid found both supplies
+       fed and connected, and ir read 1.21% on VDD and 1.02% on VSS, within
+       2.0%. Passed. No picture of the grid was made.
    * - R10
      - At power-up an idle slice keeps its clock gates closed, so the
        synchronous reset never reaches the gated flops, and they start
@@ -123,9 +125,12 @@ plusarg.
      - Every gate in front of resettable flops is forced open while the
        synchronized core reset is asserted, and the reset is stretched by
        four cycles.
-     - The four-state simulation from an unknown start, and the bench's
-       reset runs (``+test=core_reset_load``, ``+test=core_reset_flips``,
-       ``+test=fabric_reset``).
+     - ``+test=power_up`` from a random two-state start, and
+       ``tests/reset_gating/run.sh``, which shows that run failing on a copy
+       of the RTL whose slice gates stay closed in reset. A four-state start
+       does not show the fault, because an unknown enable still clocks the
+       flops. Sign-off's gatesim runs every test from three random starts.
+       Passed.
    * - R11
      - On a change of RUN a load packet and a flip can both start, one on
        the edge that closes its port and the other on the edge that opens
@@ -134,14 +139,17 @@ plusarg.
      - The open port closes first. The other opens only after its ready has
        been low for a full cycle and everything behind it, the load input
        register included, is empty.
-     - ``+test=run_change``.
+     - ``+test=run_phase`` sets RUN at every beat of a packet and every
+       phase of a flip slot, with packets offered back to back and a flip
+       request held, and checks every word and field after. Passed.
    * - R12
      - A flip request held at the pins while RUN = 0 counts as a waiting
        flip and keeps the load port closed, so no packet can ever load.
      - serious
      - Only accepted flips block the load port. The flip port has no skid
        buffer, so an unaccepted request holds nothing.
-     - ``+test=run_change``.
+     - ``+test=run_switch`` holds a request with RUN = 0 and checks that
+       the load port stays open and loads at full rate. Passed.
    * - R13
      - An asynchronous assertion of ``core_rst_n`` reaches the handshakes
        with the DMA engine and the trial array, and the SRAM control,
@@ -150,15 +158,19 @@ plusarg.
      - serious
      - Both edges of ``core_rst_n`` are synchronized to ``core_clk``, so
        the ready outputs fall on a clock edge.
-     - The core reset runs (``+test=core_reset_load``,
-       ``+test=core_reset_flips``) and the sign-off crossings check.
+     - Every bench run drives ``core_rst_n`` at a random point inside a
+       core cycle and checks that the readies and ``field_valid`` change
+       only on a ``core_clk`` edge, and sign-off's crossings check finds
+       the raw reset reaching only the synchronisers. Both passed.
    * - R14
      - The top's IR-drop run leaves out the current that the slices draw,
        so a passing top can still exceed 3% in total.
      - moderate
      - Each slice's sign-off holds its drop within 1.0%, and the top's run
-       counts each slice as a macro drawing its measured power. This stays
-       an open item until the flat grid run.
-     - The top's ``signoff run --only grid,ir``.
+       counts each slice as a macro drawing the power of its own run
+       (36.97 mW, its eight banks' 24 mW included), which is the sign-off
+       command's rule for a hardened block, so no setting is needed.
+     - The top's sign-off (power and ir), whose report notes that each
+       slice counts with 36.97 mW. Passed.
 
-None of these runs has a result yet.
+Results are those of the runs of the current layout, listed in the runs table.

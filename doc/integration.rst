@@ -159,23 +159,31 @@ Hand-off views
    =========  ===============================================================
    View       Contents
    =========  ===============================================================
-   GDS        The merged layout of the top with its four slices
+   GDS        The merged layout of each level (``LEVEL.gds``); the top's
+              holds the four slices
    LEF        Outline, pins, routing blockages and supply straps
-   Liberty    Timing of the ports at the slow and the fast corner
-   Netlist    Verilog of the top and the slice, with the scan chains stitched
-   SPEF       Parasitics of the top and of the slice, for each corner
-   SDC        Constraints for ``func`` and for ``shift``
+              (``LEVEL.lef``)
+   Liberty    Timing of the ports at SS, TT and FF (``LEVEL_ss.lib``,
+              ``LEVEL_tt.lib``, ``LEVEL_ff.lib``)
+   Netlist    Verilog with the scan chains stitched (``LEVEL.v``), and the
+              chain order (``LEVEL_scan_chains.txt``)
+   SPEF       Parasitics extracted from the routed level (``LEVEL.spef``)
+   SDC        The constraints as the layout last read them (``LEVEL.sdc``)
+              and the source constraints for ``func`` and ``shift``
+              (``LEVEL_modes.sdc``, mode chosen by ``SIGNOFF_MODE``)
    =========  ===============================================================
 
-The Makefile builds these views under ``build/handoff/``. The target and
-file names are to be confirmed with the first complete run of the flow. The
-kit's SRAM model is typical-only, so the timing margins of the paths through
-the banks remain estimates even after sign-off.
+``make handoff`` builds these views under ``build/handoff/LEVEL/`` for
+``slice`` and ``streamer``. The kit's SRAM models are typical-only, so the
+timing margins of the paths through the banks remain estimates even after
+sign-off.
 
 
 Status
 ======
 
-Sign-off has not run yet. No figure in these notes has been measured, and
-the measured results will be listed here once both the slice and the top
-have been signed off.
+The sign-off command passed on the slice and on the top of layout run 7,
+and the project's own checks passed on the same layout; the README's table
+gives the figures with the run behind each, and the runs table gives the
+layout runs. The other figures in these notes are the plan's, not
+measurements.

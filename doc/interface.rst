@@ -265,6 +265,14 @@ edge, and at least one edge with both at 0 lies between a 1 on one and a 1
 on the other. A flip reads the memories as written by all data beats
 accepted before it.
 
+The change-over takes a fixed number of edges. With RUN = 1 seen by the core
+before the last beat of a packet is accepted at edge B, ``flip_ready`` is 0
+until the last word has been written and then rises, so a flip can be
+accepted from edge B+5 after a slice or all-slices packet and from edge B+4
+after a pointer packet. With RUN = 0 seen by the core before edge
+E+GROUPS, where edge E accepted the last flip, and no CLEAR pending, a beat
+can be accepted from edge E+11+GROUPS (E+19 at 128 fields).
+
 .. list-table:: Outcomes
    :header-rows: 1
    :widths: 35 65
@@ -303,10 +311,11 @@ accepted before it.
      - The packet completes, then the clear runs and emits its zero groups.
        The load port opens again once the clear has left the pipeline.
    * - CLEAR written again while CTRL.CLEAR reads 1
-     - If the first clear has not yet been sent to the core, the two merge.
-       Otherwise the new one is queued and runs after the first. At most
-       one clear waits behind the one in progress, so one or two clears
-       run.
+     - A CLEAR written while CTRL.CLEAR reads 0 is sent to the core when its
+       write completes, so a CLEAR written in a later transfer while
+       CTRL.CLEAR still reads 1 is queued and runs after the first. At most
+       one clear waits behind the one in progress, so further writes merge
+       with the queued one.
    * - A clear against FORMAT_ERROR and LOAD_ERROR
      - Both are cleared by the clear. Errors from later commands and
        packets set them again.

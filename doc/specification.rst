@@ -73,7 +73,7 @@ A reserved width code is decoded as w = 0 with an empty payload, so the rest
 of the row is still found at the right byte, and it sets the slice's sticky
 format error. Rows are byte aligned and may start at any byte. A row is 8 to
 136 bytes long, from eight 1-byte blocks to eight 17-byte blocks. The
-bench's ``+test=corners`` run covers the corners of the format, such as
+bench's ``+test=limits`` run covers the corners of the format, such as
 reserved codes, saturation and the address wrap.
 
 Pointer table
@@ -364,7 +364,7 @@ beyond 2, and the later slots hold words that the row does not use.
 
 The field stream carries the groups of A on edges 9 to 16, of B on 17 to 24
 and of C on 25 to 32, with ``field_valid`` high throughout. The bench's
-``+test=back_to_back`` run checks this pattern with random rows.
+``+test=rates`` run checks this pattern with random rows.
 
 
 Clocks and modes
