@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline fixed at RTL freeze from the 52% starting utilization: 130.896 x 214.110 um
+[[goal]]
+figure = "die_area_um2"
+max = 28030

@@ -92,3 +92,8 @@ max = 11
 [[goal]]
 figure = "bench_max_slice_latency_spread_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: four slices, two 12 um channels, centre column, 2.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 148890
