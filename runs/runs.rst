@@ -28,10 +28,15 @@ give the paths and the reasoning.
    streamer  6    6_final   +74.8                      0        19.4/14.9      0         0    9,760, 78.3%        streamer_signoff.rst
    slice     7    6_final   +22.4                      0        16.4/17.7      0         0    20,037, 54.2%       slice_signoff.rst
    streamer  7    6_final   +46.4                      0        36.8/12.0      0         0    9,986, 78.3%        streamer_signoff.rst
+   slice     8    6_final   +22.4                      0        16.4/17.7      0         0    20,037, 54.2%       clean_rebuild.rst
+   streamer  8    6_final   +46.4                      0        36.8/12.0      0         0    9,986, 78.3%        clean_rebuild.rst
    ========  ===  ========  =========================  =======  =============  ========  ===  ==================  =============================
 
 Figures marked * were timed without wire parasitics (the SPEF was not read back), and n/r
 marks a figure that the run's notes did not record.
+
+Run 8 rebuilt run 7 from a clean checkout of commit 42acb56 and gave the same figures (see
+its record).
 
 Run 7 of both levels is the one that sign-off reads and that the committed scripts rebuild. It
 differs from run 6 by the scan stitch that removes the tie and buffer chain behind each scan
