@@ -10,6 +10,11 @@ SYNTH = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 export OPENROAD_EXE := /usr/local/bin/laypnr
 PNR = $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS)
 
+# Extraction for the views and the hand-off: the router's own extraction differed from sign-off's
+# by about 17% of capacitance on the same layout, so OpenROAD extracts
+EXTRACT_EXE := openroad
+EXTRACT = $(EXTRACT_EXE) -exit -no_splash -threads 1
+
 # Pictures: the router draws none, so OpenROAD itself reads the DEF
 IMAGE_EXE := openroad
 IMAGE = QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -exit -no_splash -threads $(THREADS)
