@@ -12,7 +12,8 @@
 #   make slice-gds           GDS of the routed level
 #   make slice-image         picture of the routed level (slice-place-image: of the placed one)
 #   make streamer-...        the same for the top (builds the slice's views and GDS first)
-#   make handoff             hand-off views of both levels in build/handoff/
+#   make handoff             hand-off views of both levels in build/handoff/, then their read-back
+#                            against the sign-off reports (handoff-views: the views alone)
 #   make images              pictures of both routed levels
 #   make ci-flow             slice through placement, then the checks that CI needs
 #   make clean-flow          removes both levels' results
@@ -74,7 +75,7 @@ GDS_MERGE := python3
 CORNERS := ss ff tt
 HANDOFF := build/handoff
 
-.PHONY: FORCE images ci-flow clean-flow handoff
+.PHONY: FORCE images ci-flow clean-flow handoff handoff-views
 FORCE:
 
 ifndef LEVEL
@@ -89,9 +90,18 @@ images:
 	@$(MAKE) --no-print-directory LEVEL=slice image
 	@$(MAKE) --no-print-directory LEVEL=streamer image
 
-handoff:
+handoff-views:
 	@$(MAKE) --no-print-directory LEVEL=slice handoff-level
 	@$(MAKE) --no-print-directory LEVEL=streamer handoff-level
+
+# Read back both levels, so that a failure of the slice still shows the top's figures
+handoff: handoff-views
+	@start=$$(date +%s); status=0; \
+	for level in slice streamer; do \
+	  $(MAKE) --no-print-directory LEVEL=$$level handoff-readback || status=1; \
+	done; \
+	echo "handoff: read-back done in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 
 ci-flow:
 	@$(MAKE) --no-print-directory LEVEL=slice THREADS=4 checks
@@ -115,7 +125,10 @@ LOG_DIR := $(D)/logs
 MACRO_LEFS := $(foreach macro,$(filter fakeram%,$(MACRO_NAMES)),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_LIBS := $(foreach macro,$(filter fakeram%,$(MACRO_NAMES)),$(LIB_DIR)/$(macro).lib)
 BLOCK_LEFS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(block).lef)
-BLOCK_LIBS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(block)_ss.lib)
+# The layout stages time each block by its budget views, and the views and the hand-off by the real
+# ones (see flow/common/budget_view.tcl)
+BLOCK_REAL_LIBS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(block)_ss.lib)
+BLOCK_LIBS := $(BLOCK_REAL_LIBS:_ss.lib=_ss_budget.lib)
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(foreach corner,$(CORNERS),$(BUILD)/$(block)/$(block)_$(corner).lib))
 BLOCK_GDS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/6_final.gds)
 export BLOCK_LATENCY_FILES := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(block)_ss.latency)
@@ -123,21 +136,24 @@ export ADDITIONAL_LEFS := $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)
 export LIB_FILES := $(SS_LIBS) $(MACRO_LIBS) $(BLOCK_LIBS)
 # The SRAM views are typical only and serve every corner (derated in the SDC)
 export SS_LIB_FILES := $(LIB_FILES)
-export FF_LIB_FILES := $(FF_LIBS) $(MACRO_LIBS) $(BLOCK_LIBS:_ss.lib=_ff.lib)
-export TT_LIB_FILES := $(TT_LIBS) $(MACRO_LIBS) $(BLOCK_LIBS:_ss.lib=_tt.lib)
+export FF_LIB_FILES := $(FF_LIBS) $(MACRO_LIBS) $(BLOCK_LIBS:_ss_budget.lib=_ff_budget.lib)
+export TT_LIB_FILES := $(TT_LIBS) $(MACRO_LIBS) $(BLOCK_REAL_LIBS:_ss.lib=_tt.lib)
+REAL_LIB_FILES := $(SS_LIBS) $(MACRO_LIBS) $(BLOCK_REAL_LIBS)
+REAL_FF_LIB_FILES := $(FF_LIBS) $(MACRO_LIBS) $(BLOCK_REAL_LIBS:_ss.lib=_ff.lib)
 export SYNTH_LIB_FILES := $(SS_LIBS) $(MACRO_LIBS)
 export SYNTH_BLACKBOXES SYNTH_EFFORT
 export SYNTH_NETLIST := $(D)/1_synth.v
 export SYNTH_DIR := $(D)/synth
 
 # Stage inputs; the flow's settings count as one more input
-SETUP := flow/common/setup.tcl flow/$(LEVEL)/config.mk $(SDC_FILE) $(wildcard tools/hooks/*.tcl)
+SETUP := flow/common/setup.tcl flow/$(LEVEL)/config.mk $(SDC_FILE) $(wildcard tools/hooks/*.tcl) \
+  $(BLOCK_LIBS) $(BLOCK_LIBS:_ss_budget.lib=_ff_budget.lib)
 FLOW_VARS := $(LIB_FILES) $(ADDITIONAL_LEFS) $(DONT_USE_CELLS) $(DIE_WIDTH) $(DIE_HEIGHT) \
   $(CORE_MARGIN) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 synth_inputs := $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk flow/$(LEVEL)/config.mk
 synth_vars := $(SYNTH_LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_BLACKBOXES) $(SYNTH_EFFORT)
 floorplan_inputs := $(D)/1_synth.v $(SETUP) flow/common/floorplan.tcl flow/$(LEVEL)/floorplan.tcl flow/common/scan_swap.tcl \
-  $(BLOCK_LEFS) $(BLOCK_LIBS)
+  $(BLOCK_LEFS) $(BLOCK_LIBS) $(BLOCK_LIBS:_ss_budget.lib=_ff_budget.lib)
 tapcell_inputs := $(D)/2_1_floorplan.odb $(SETUP) flow/common/tapcell.tcl
 pdn_inputs := $(D)/2_2_tapcell.odb $(SETUP) flow/common/pdn.tcl flow/$(LEVEL)/pdn.tcl
 io_inputs := $(D)/2_3_pdn.odb $(SETUP) flow/common/io.tcl flow/$(LEVEL)/pins.tcl \
@@ -148,11 +164,14 @@ cts_inputs := $(D)/3_place.odb $(SETUP) flow/common/cts.tcl $(BLOCK_LATENCY_FILE
 grt_inputs := $(D)/4_cts.odb $(SETUP) flow/common/grt.tcl
 route_inputs := $(D)/5_1_grt.odb $(SETUP) flow/common/route.tcl
 finish_inputs := $(D)/5_2_route.odb $(SETUP) flow/common/finish.tcl flow/common/scan_trace.tcl
+extract_inputs := $(D)/6_final.def flow/common/extract.tcl $(BLOCK_LEFS)
+extract_vars := $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 abstract_inputs := $(D)/6_final.odb $(SETUP) flow/common/abstract.tcl
 $(foreach corner,$(CORNERS),$(eval view_$(corner)_inputs := $(D)/6_final.odb $(D)/6_final.spef $(SETUP) flow/common/timing_view.tcl))
 gds_inputs := $(D)/6_final.def flow/common/gds.py $(BLOCK_GDS)
 $(foreach stage,floorplan tapcell pdn io place cts grt route finish abstract $(addprefix view_,$(CORNERS)),\
   $(eval $(stage)_vars := $(FLOW_VARS) $(FILL_CELLS)))
+$(foreach corner,$(CORNERS),$(eval view_$(corner)_vars += $(REAL_LIB_FILES) $(REAL_FF_LIB_FILES)))
 gds_vars := $(CELL_GDS) $(KLAYOUT_TECH) $(ADDITIONAL_LEFS)
 
 # Rewrite a stamp only when the sums of its inputs change, so that make sees a new date only then
@@ -169,8 +188,8 @@ define run_stage
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	@echo "flow: $(LEVEL) $(or $(2),$(1)) with $(THREADS) threads, log $(LOG_DIR)/$(or $(2),$(1)).log"
 	@start=$$(date +%s); \
-	$(PNR) flow/common/$(1).tcl > $(LOG_DIR)/$(or $(2),$(1)).log 2>&1 || { tail -40 $(LOG_DIR)/$(or $(2),$(1)).log; exit 1; }; \
-	grep '^flow: \|^floorplan: \|^io: \|^abstract: \|^scan: \|^clock gates: ' $(LOG_DIR)/$(or $(2),$(1)).log || true; \
+	$(or $(3),$(PNR)) flow/common/$(1).tcl > $(LOG_DIR)/$(or $(2),$(1)).log 2>&1 || { tail -40 $(LOG_DIR)/$(or $(2),$(1)).log; exit 1; }; \
+	grep '^flow: \|^floorplan: \|^io: \|^abstract: \|^scan: \|^clock gates: \|^extract: ' $(LOG_DIR)/$(or $(2),$(1)).log || true; \
 	echo "flow: $(LEVEL) $(or $(2),$(1)) done in $$(( $$(date +%s) - start )) s"
 endef
 
@@ -199,14 +218,21 @@ $(D)/5_1_grt.odb: $(D)/grt.stamp
 	$(call run_stage,grt)
 $(D)/5_2_route.odb: $(D)/route.stamp
 	$(call run_stage,route)
-$(D)/6_final.odb $(D)/6_final.def $(D)/6_final.v $(D)/6_final.spef $(D)/6_final.sdc &: $(D)/finish.stamp
+$(D)/6_final.odb $(D)/6_final.def $(D)/6_final.v $(D)/6_final_router.spef $(D)/6_final.sdc &: $(D)/finish.stamp
 	$(call run_stage,finish)
+
+# Parasitics of the routed level for its views, the hand-off and the checks
+$(D)/6_final.spef: $(D)/extract.stamp
+	$(call run_stage,extract,,$(EXTRACT))
 
 # Block views from the routed level: the abstract, then each corner's timing view in a session of its own
 $(D)/$(LEVEL).lef: $(D)/abstract.stamp
 	$(call run_stage,abstract)
 $(D)/$(LEVEL)_%.lib $(D)/$(LEVEL)_%.latency &: $(D)/view_%.stamp
 	@VIEW_CORNER=$* $(MAKE) --no-print-directory LEVEL=$(LEVEL) run-view-$*
+run-view-% run-sdc-%: export LIB_FILES := $(REAL_LIB_FILES)
+run-view-% run-sdc-%: export SS_LIB_FILES := $(REAL_LIB_FILES)
+run-view-% run-sdc-%: export FF_LIB_FILES := $(REAL_FF_LIB_FILES)
 run-view-%:
 	$(call run_stage,timing_view,view_$*)
 
@@ -221,6 +247,14 @@ $(D)/6_final.gds: $(D)/gds.stamp
 # Views and layouts of the blocks that this level places, from their own flow
 $(BLOCK_LEFS) $(BLOCK_VIEWS) $(BLOCK_LATENCY_FILES) &: FORCE
 	@$(MAKE) --no-print-directory LEVEL=$(notdir $(@D)) views
+# Budget views of the blocks, for the layout stages only; the margin tightens every port budget
+BUDGET_MARGIN_ss := 15
+BUDGET_MARGIN_ff := 5
+$(BUILD)/%_budget.lib: $(BUILD)/%.lib flow/common/budget_view.tcl scripts/slice_budget_reader.tcl \
+    constraints/$$(notdir $$(*D)).sdc
+	@tclsh flow/common/budget_view.tcl $< $(BUILD)/$*.latency constraints/$(notdir $(*D)).sdc \
+	  $(lastword $(subst _, ,$*)) $(BUDGET_MARGIN_$(lastword $(subst _, ,$*))) $@
+
 $(BLOCK_GDS): FORCE
 	@$(MAKE) --no-print-directory LEVEL=$(notdir $(@D)) gds
 
@@ -232,20 +266,65 @@ $(D)/$(LEVEL)_%.png: $(D)/$$(if $$(filter place,$$*),3_place,6_final).def flow/c
 
 # Hand-off views of the level
 LEVEL_HANDOFF := $(HANDOFF)/$(LEVEL)
+HANDOFF_MODES := func shift
+READBACK_CORNERS := ss ff
+READBACK_RUNS := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(READBACK_CORNERS)))
+SIGNOFF_REPORT := build/signoff/$(LEVEL)/report.json
+
+# Constraints of each mode as plain commands, read on the routed level in a session of their own
+$(foreach mode,$(HANDOFF_MODES),$(eval sdc_$(mode)_inputs := $(D)/6_final.odb $(D)/6_final.spef $(SETUP) \
+  flow/common/handoff_sdc.tcl))
+$(foreach mode,$(HANDOFF_MODES),$(eval sdc_$(mode)_vars := $(REAL_LIB_FILES) $(REAL_FF_LIB_FILES) $(ADDITIONAL_LEFS)))
+$(D)/$(LEVEL)_%.sdc: $(D)/sdc_%.stamp
+	@HANDOFF_MODE=$* $(MAKE) --no-print-directory LEVEL=$(LEVEL) run-sdc-$*
+run-sdc-%:
+	$(call run_stage,handoff_sdc,sdc_$*)
+
+# Pin assignment from the routed DEF and the ports of the RTL
+pins_inputs := $(D)/6_final.def scripts/pin_table.py $(VERILOG_FILES)
+$(D)/$(LEVEL)_pins.csv: $(D)/pins.stamp
+	@echo "flow: $(LEVEL) pin table"
+	@python3 scripts/pin_table.py -design $(DESIGN_NAME) -def $(D)/6_final.def -out $@ $(VERILOG_FILES)
+
 handoff-level: $(D)/6_final.gds $(D)/$(LEVEL).lef $(foreach corner,$(CORNERS),$(D)/$(LEVEL)_$(corner).lib) \
-    $(D)/6_final.v $(D)/6_final.spef $(D)/6_final.sdc
+    $(D)/6_final.v $(D)/6_final.spef $(foreach mode,$(HANDOFF_MODES),$(D)/$(LEVEL)_$(mode).sdc) $(D)/$(LEVEL)_pins.csv
+	@rm -rf $(LEVEL_HANDOFF)
 	@mkdir -p $(LEVEL_HANDOFF)
 	@cp $(D)/6_final.gds $(LEVEL_HANDOFF)/$(LEVEL).gds
 	@cp $(D)/$(LEVEL).lef $(LEVEL_HANDOFF)/$(LEVEL).lef
 	@for corner in $(CORNERS); do cp $(D)/$(LEVEL)_$$corner.lib $(LEVEL_HANDOFF)/$(LEVEL)_$$corner.lib; done
 	@cp $(D)/6_final.v $(LEVEL_HANDOFF)/$(LEVEL).v
 	@cp $(D)/6_final.spef $(LEVEL_HANDOFF)/$(LEVEL).spef
-	@cp $(D)/6_final.sdc $(LEVEL_HANDOFF)/$(LEVEL).sdc
-	@cp $(SDC_FILE) $(LEVEL_HANDOFF)/$(LEVEL)_modes.sdc
+	@for mode in $(HANDOFF_MODES); do cp $(D)/$(LEVEL)_$$mode.sdc $(LEVEL_HANDOFF)/$(LEVEL)_$$mode.sdc; done
 	@cp $(D)/6_final_scan_chains.txt $(LEVEL_HANDOFF)/$(LEVEL)_scan_chains.txt
+	@cp $(D)/$(LEVEL)_pins.csv $(LEVEL_HANDOFF)/$(LEVEL)_pins.csv
 	@echo "flow: $(LEVEL) hand-off views in $(LEVEL_HANDOFF)"; ls $(LEVEL_HANDOFF)
 
-.PHONY: synth floorplan place cts grt route final views gds image place-image checks handoff-level
+# Read-back of the hand-off: each mode's SDC with the level's netlist and SPEF in a new timing
+# session, one mode and one corner a session, the top with each block by its view of the corner
+READBACK_LIBS_ss = $(SS_LIBS) $(MACRO_LIBS)
+READBACK_LIBS_ff = $(FF_LIBS) $(MACRO_LIBS)
+READBACK_VIEWS = $(foreach block,$(BLOCKS),$(HANDOFF)/$(block)/$(block)_$(1).lib)
+$(foreach run,$(READBACK_RUNS),$(eval readback_$(run)_inputs := scripts/handoff_readback.tcl \
+  $(LEVEL_HANDOFF)/$(LEVEL)_$(word 1,$(subst _, ,$(run))).sdc $(LEVEL_HANDOFF)/$(LEVEL).v $(LEVEL_HANDOFF)/$(LEVEL).spef \
+  $(call READBACK_VIEWS,$(word 2,$(subst _, ,$(run))))))
+$(foreach run,$(READBACK_RUNS),$(eval readback_$(run)_vars := $(READBACK_LIBS_$(word 2,$(subst _, ,$(run))))))
+
+$(REPORTS_DIR)/readback_%.txt: $(D)/readback_%.stamp
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	@echo "handoff: $(LEVEL) read-back $*, log $(LOG_DIR)/readback_$*.log"
+	@READBACK_DESIGN=$(DESIGN_NAME) READBACK_MODE=$(word 1,$(subst _, ,$*)) READBACK_CORNER=$(word 2,$(subst _, ,$*)) \
+	  READBACK_SDC=$(LEVEL_HANDOFF)/$(LEVEL)_$(word 1,$(subst _, ,$*)).sdc READBACK_NETLIST=$(LEVEL_HANDOFF)/$(LEVEL).v \
+	  READBACK_SPEF=$(LEVEL_HANDOFF)/$(LEVEL).spef READBACK_RESULT=$@ \
+	  READBACK_LIBS="$(READBACK_LIBS_$(word 2,$(subst _, ,$*))) $(call READBACK_VIEWS,$(word 2,$(subst _, ,$*)))" \
+	  sta -no_splash -exit scripts/handoff_readback.tcl > $(LOG_DIR)/readback_$*.log 2>&1; \
+	  status=$$?; grep '^handoff: ' $(LOG_DIR)/readback_$*.log; exit $$status
+
+handoff-readback: $(foreach run,$(READBACK_RUNS),$(REPORTS_DIR)/readback_$(run).txt)
+	@python3 scripts/handoff_compare.py -report $(SIGNOFF_REPORT) -tolerance 1 $^
+
+.PHONY: synth floorplan place cts grt route final views gds image place-image checks handoff-level \
+  handoff-readback
 synth: $(D)/1_synth.v
 floorplan: $(D)/2_4_io.odb
 place: $(D)/3_place.odb
@@ -273,11 +352,12 @@ endif
 include scripts/ci.mk
 include scripts/own_checks.mk
 
-# Full sign-off: both levels to GDS and their views, sign-off of the slice and then the top,
-# then the project's own checks
+# Full sign-off: both levels to GDS and their views, sign-off of the slice and then the top, the
+# read-back of the hand-off against both sign-off reports, then the project's own checks
 .PHONY: signoff
 signoff:
-	@$(MAKE) --no-print-directory handoff THREADS=8
+	@$(MAKE) --no-print-directory handoff-views THREADS=8
 	signoff run signoff/slice.toml
 	signoff run signoff/streamer.toml
+	@$(MAKE) --no-print-directory handoff THREADS=8
 	@$(MAKE) --no-print-directory own-checks

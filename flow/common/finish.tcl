@@ -39,8 +39,8 @@ write_verilog -include_pwr_gnd [file join $::env(RESULTS_DIR) 6_final_pg.v]
 
 # Extract and time the routed design at each corner
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef [file join $::env(RESULTS_DIR) 6_final.spef]
-read_spef [file join $::env(RESULTS_DIR) 6_final.spef]
+write_spef [file join $::env(RESULTS_DIR) 6_final_router.spef]
+read_spef [file join $::env(RESULTS_DIR) 6_final_router.spef]
 report_clock_tree 6_final
 report_stage 6_final
 write_sdc [file join $::env(RESULTS_DIR) 6_final.sdc]
