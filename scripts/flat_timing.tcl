@@ -1,126 +1,90 @@
 # Flat timing across both levels
 
-proc fail {message} {
-  puts "flat: FAIL, $message"
-  exit 1
-}
-
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    fail "$name is not set"
-  }
-  return $default
-}
-
-set mode [setting SIGNOFF_MODE]
-set corner [setting FLAT_CORNER]
-if {$mode ni {func shift}} {
-  fail "unknown mode $mode"
-}
-if {$corner ni {ss ff}} {
-  fail "unknown corner $corner"
-}
-set top_netlist [setting FLAT_TOP_NETLIST build/flow/streamer/6_final.v]
-set top_spef [setting FLAT_TOP_SPEF build/flow/streamer/6_final.spef]
-set block_netlist [setting FLAT_BLOCK_NETLIST build/flow/slice/6_final.v]
-set block_spef [setting FLAT_BLOCK_SPEF build/flow/slice/6_final.spef]
-set sdc [setting FLAT_SDC constraints/streamer.sdc]
-set libs [setting FLAT_[string toupper $corner]_LIBS]
+set prefix flat
+source [file join [file dirname [info script]] flat_session.tcl]
 set label "flat_${mode}_${corner}"
+puts "FIGURE ${label}_sdc_warnings $sdc_warnings"
 
-# Check every input before the long steps. A SPEF variable set to none times without parasitics.
-set parasitics [expr {$top_spef ne "none" && $block_spef ne "none"}]
-set inputs [list $top_netlist $block_netlist $sdc {*}$libs]
-if {$parasitics} {
-  lappend inputs $top_spef $block_spef
-}
-foreach file $inputs {
-  if {![file readable $file]} {
-    fail "missing input $file"
+# Clock insertion at the registers of each level, in func only
+# Each register counts with its arrival midway between early and late, for the mean and the range.
+if {$mode eq "func"} {
+  set arrivals [register_arrivals]
+  set levels {}
+  dict for {cell time} $arrivals {
+    dict lappend levels [owner_of $cell] $time
   }
-}
-puts "flat: $mode mode, $corner corner"
-puts "flat: top $top_netlist, slice $block_netlist"
-
-# Read the corner's cells and macros, then both netlists
-foreach lib $libs {
-  read_liberty $lib
-}
-read_verilog $block_netlist
-read_verilog $top_netlist
-if {[catch {link_design streamer} message]} {
-  fail "link: $message"
-}
-set slices [get_cells -quiet -filter "ref_name == slice" *]
-if {[llength $slices] != 4} {
-  fail "[llength $slices] slice instances in the top, 4 expected"
-}
-foreach slice $slices {
-  if {![get_property $slice is_hierarchical]} {
-    fail "[get_full_name $slice] is not linked to the slice netlist"
+  foreach owner [lsort [dict keys $levels]] {
+    set times [dict get $levels $owner]
+    set name [regsub {^u_} $owner {}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    puts [format "flat: insertion at %s, mean %.1f ps, %.1f to %.1f ps over %d registers" \
+      $owner $mean $earliest $latest [llength $times]]
+    puts [format "FIGURE %s_insertion_%s_mean_ps %.1f" $label $name $mean]
+    puts [format "FIGURE %s_insertion_%s_min_ps %.1f" $label $name $earliest]
+    puts [format "FIGURE %s_insertion_%s_max_ps %.1f" $label $name $latest]
   }
-}
 
-# Read parasitics, the slice's once for each placement
-if {$parasitics} {
-  puts "flat: parasitics $top_spef, and $block_spef for each slice"
-  read_spef $top_spef
+  # Compare the top's registers at each slice boundary with the slice's port registers
   foreach slice $slices {
-    read_spef -path [get_full_name $slice] $block_spef
-  }
+    set instance [get_full_name $slice]
+    set name [regsub {^u_} $instance {}]
 
-  # Drivers without parasitics count only where their net has a load
-  sta::with_output_to_variable text {report_parasitic_annotation -report_unannotated}
-  set missing 0
-  set examples {}
-  foreach line [split $text \n] {
-    if {![regexp {^\s+(\S+)$} $line -> pin_name]} {
-      continue
-    }
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq "" || $pin eq "NULL"} {
-      continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
-      incr missing
-      if {[llength $examples] < 5} {
-        lappend examples $pin_name
+    # Collect the leaf pins just inside the slice's data pins
+    set loads {}
+    set drivers {}
+    foreach pin [get_pins $instance/*] {
+      lassign [boundary_leaves $pin] inside outside
+      if {![llength $inside] || [llength [get_property [lindex $inside 0] clocks]]} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        lappend loads {*}$inside
+      } else {
+        lappend drivers {*}$inside
       }
     }
-  }
-  if {![regexp {Found (\d+) unannotated drivers} $text -> drivers]} {
-    fail "no parasitic annotation report"
-  }
-  puts "flat: $drivers drivers without parasitics, $missing of them with loads"
-  if {$missing} {
-    fail "$missing loaded nets have no parasitics, for example $examples"
-  }
-} else {
-  puts "flat: no parasitics, so these figures are not sign-off figures"
-}
 
-# Read the top's constraints for the mode, with the clocks propagated as after the tree
-set ::clock_tree_built 1
-sta::redirect_string_begin
-set status [catch {read_sdc $sdc} message]
-set text [sta::redirect_string_end]
-if {$status} {
-  puts $text
-  fail "$sdc: $message"
-}
-set_propagated_clock [all_clocks]
-set sdc_warnings [regexp -all -line {^Warning} $text]
-if {$sdc_warnings} {
-  puts "flat: $sdc_warnings warnings while reading $sdc, first ones:"
-  foreach line [lrange [lsearch -all -inline [split $text \n] Warning*] 0 4] {
-    puts "flat: | $line"
+    # Sort the registers that launch into or capture from these pins by level
+    set sides {top {} port {}}
+    set reached [concat \
+      [get_fanin -to $loads -startpoints_only -flat] [get_fanout -from $loads -endpoints_only -flat] \
+      [get_fanin -to $drivers -startpoints_only -flat] [get_fanout -from $drivers -endpoints_only -flat]]
+    foreach pin $reached {
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {![dict exists $arrivals $cell]} {
+        continue
+      }
+      set owner [owner_of $cell]
+      if {$owner eq "top"} {
+        dict set sides top $cell [dict get $arrivals $cell]
+      } elseif {$owner eq $instance} {
+        dict set sides port $cell [dict get $arrivals $cell]
+      }
+    }
+    set top_times [dict values [dict get $sides top]]
+    set port_times [dict values [dict get $sides port]]
+    if {![llength $top_times] || ![llength $port_times]} {
+      fail "no registers found at the boundary of $instance"
+    }
+    set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
+    set port_mean [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]
+    set skew_min [expr {[tcl::mathfunc::min {*}$port_times] - [tcl::mathfunc::max {*}$top_times]}]
+    set skew_max [expr {[tcl::mathfunc::max {*}$port_times] - [tcl::mathfunc::min {*}$top_times]}]
+    puts [format "flat: %s boundary, %d top registers at %.1f ps, %d port registers at %.1f ps, skew %+.1f ps (%+.1f to %+.1f)" \
+      $instance [llength $top_times] $top_mean [llength $port_times] $port_mean \
+      [expr {$port_mean - $top_mean}] $skew_min $skew_max]
+    puts [format "FIGURE %s_boundary_%s_top_mean_ps %.1f" $label $name $top_mean]
+    puts [format "FIGURE %s_boundary_%s_port_mean_ps %.1f" $label $name $port_mean]
+    puts [format "FIGURE %s_boundary_%s_skew_ps %.1f" $label $name [expr {$port_mean - $top_mean}]]
+    puts [format "FIGURE %s_boundary_%s_skew_min_ps %.1f" $label $name $skew_min]
+    puts [format "FIGURE %s_boundary_%s_skew_max_ps %.1f" $label $name $skew_max]
   }
 }
-puts "FIGURE ${label}_sdc_warnings $sdc_warnings"
 
 # A tighter core period, for trials
 if {[info exists ::env(FLAT_CORE_PERIOD_PS)] && $::env(FLAT_CORE_PERIOD_PS) ne ""} {

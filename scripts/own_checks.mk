@@ -10,9 +10,9 @@ OWN_FLOW := build/flow
 OWN_PLATFORM = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 OWN_LIB_DIR = $(OWN_PLATFORM)/lib/NLDM
 OWN_MACRO_LIBS = $(OWN_LIB_DIR)/fakeram_256x128.lib $(OWN_LIB_DIR)/fakeram_256x64.lib
-OWN_CHECKS := slvt-share idle-ratio xcheck scan-shift flat-timing
+OWN_CHECKS := slvt-share idle-ratio xcheck scan-shift flat-timing slice-budget
 
-.PHONY: own-checks own-cases $(OWN_CHECKS) scan-shift-slice scan-shift-streamer own-cell-models
+.PHONY: own-checks own-cases $(OWN_CHECKS) scan-shift-slice scan-shift-streamer own-cell-models tag-proofs
 
 # Run every check, then a summary
 own-checks:
@@ -97,6 +97,38 @@ flat-timing:
 	if [ $$status -ne 0 ]; then echo "flat: FAIL"; else echo "flat: PASS"; fi; \
 	exit $$status
 
+# Slice port budgets in the same flat sessions, against the slice's own constraints
+# A session that runs past the time-out is stopped and counts as a failure.
+OWN_BUDGET_SDC := constraints/slice.sdc
+
+slice-budget:
+	@mkdir -p $(OWN)/slice_budget
+	@start=$$(date +%s); \
+	for run in $(OWN_FLAT_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  echo "budget: $$mode $$corner, log $(OWN)/slice_budget/$$run.log"; \
+	  ( $(OWN_FLAT_ENV) SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner BUDGET_SLICE_SDC=$(OWN_BUDGET_SDC) \
+	    timeout 3600 sta -no_splash -exit scripts/slice_budget.tcl > $(OWN)/slice_budget/$$run.log 2>&1; \
+	    echo "budget: exit $$?" >> $(OWN)/slice_budget/$$run.log ) & \
+	done; wait; \
+	echo "budget: sessions done in $$(( $$(date +%s) - start )) s"
+	@status=0; \
+	for run in $(OWN_FLAT_RUNS); do \
+	  log=$(OWN)/slice_budget/$$run.log; \
+	  grep -h '^budget: \|^FIGURE ' $$log | grep -v '^budget: exit\|^budget: |\|, worst pat\|, worst pins'; \
+	  grep -q '^budget: PASS' $$log && grep -q '^budget: exit 0$$' $$log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "budget: FAIL, worst pins and paths in $(OWN)/slice_budget"; else echo "budget: PASS"; fi; \
+	exit $$status
+
+# Tag register: mutants that change out_tag only while out_valid is low, proved from reset
+tag-proofs:
+	@status=0; \
+	for variant in tests/formal/variants/*.sed; do \
+	  bash tests/formal/tag_proof.sh $$variant $(OWN)/formal/$$(basename $$variant .sed) || status=1; \
+	done; \
+	exit $$status
+
 # Bad inputs, each of which its check must refuse for the reason given
 own-cases: $(OWN_CELLS)/cells.f
 	@failed=""; \
@@ -113,8 +145,15 @@ own-cases: $(OWN_CELLS)/cells.f
 	expect_fail scan_shift 'chain 2 FAILS' tclsh scripts/scan_shift.tcl -level slice -cells $(OWN_CELLS)/cells.f \
 	  -netlist tests/cases/scan_shift/slice_broken_chain.v -chains tests/cases/scan_shift/slice_chains.txt \
 	  -work $(OWN)/cases/scan_shift; \
+	expect_fail tag_proof 'Assert failed' bash tests/formal/tag_proof.sh tests/cases/formal/tag_wrong.sed \
+	  $(OWN)/cases/tag_proof; \
 	expect_fail flat_timing 'setup WNS' env $(OWN_FLAT_ENV) SIGNOFF_MODE=func FLAT_CORNER=ss FLAT_CORE_PERIOD_PS=600 \
 	  sta -no_splash -exit scripts/flat_timing.tcl; \
+	mkdir -p $(OWN)/cases/budget; \
+	sed -f tests/cases/budget/slice_output_tight.sed constraints/slice.sdc > $(OWN)/cases/budget/slice.sdc; \
+	grep -q 'output_budget 200$$' $(OWN)/cases/budget/slice.sdc || { echo "case: no output budget tightened in constraints/slice.sdc"; failed="$$failed slice_budget"; }; \
+	expect_fail slice_budget 'u_slice1 output setup -' env $(OWN_FLAT_ENV) SIGNOFF_MODE=func FLAT_CORNER=ss \
+	  BUDGET_SLICE_SDC=$(OWN)/cases/budget/slice.sdc sta -no_splash -exit scripts/slice_budget.tcl; \
 	for level in slice streamer; do \
 	  final=$(OWN_FLOW)/$$level/6_final; \
 	  [ -r $$final.v ] && [ -r $$final.spef ] || { echo "case: no final netlist and parasitics in $(OWN_FLOW)/$$level"; failed="$$failed idle_ratio"; continue; }; \
@@ -127,5 +166,18 @@ own-cases: $(OWN_CELLS)/cells.f
 	  IDLE_TOP_NETLIST=$(OWN)/cases/idle_netlists/streamer.v IDLE_SLICE_NETLIST=$(OWN)/cases/idle_netlists/slice.v \
 	  IDLE_TOP_SPEF=$(OWN)/cases/idle_netlists/streamer.spef IDLE_SLICE_SPEF=$(OWN)/cases/idle_netlists/slice.spef \
 	  bash scripts/idle_ratio.sh; \
+	mkdir -p $(OWN)/cases/handoff; \
+	for case in slice_port_misspelled slice_output_unconstrained; do \
+	  sed -f tests/cases/handoff/$$case.sed build/handoff/slice/slice_func.sdc > $(OWN)/cases/handoff/$$case.sdc \
+	    || { echo "case: no hand-off SDC in build/handoff/slice"; failed="$$failed handoff_$$case"; }; \
+	done; \
+	for case in port_misspelled:'unmatched objects' output_unconstrained:'unconstrained or incomplete'; do \
+	  expect_fail handoff_$${case%%:*} "$${case#*:}" env READBACK_DESIGN=slice READBACK_MODE=func READBACK_CORNER=ss \
+	    READBACK_SDC=$(OWN)/cases/handoff/slice_$${case%%:*}.sdc READBACK_NETLIST=build/handoff/slice/slice.v \
+	    READBACK_SPEF=build/handoff/slice/slice.spef READBACK_RESULT=$(OWN)/cases/handoff/readback.txt \
+	    READBACK_LIBS="$(SS_LIBS) $(OWN_LIB_DIR)/fakeram_256x128.lib" sta -no_splash -exit scripts/handoff_readback.tcl; \
+	done; \
+	expect_fail handoff_figure 'has no figure' python3 scripts/handoff_compare.py \
+	  -report tests/cases/handoff/report_no_hold.json -tolerance 1 tests/cases/handoff/readback_func_ff.txt; \
 	if [ -n "$$failed" ]; then echo "own cases: FAIL:$$failed"; exit 1; fi; \
 	echo "own cases: PASS, every check refused its bad input"
