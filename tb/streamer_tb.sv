@@ -29,6 +29,9 @@ module streamer_tb;
   // A CLEAR written to an idle handshake has reached the core after this many fabric cycles
   localparam int CLEAR_SENT_FABRIC_CYCLES = 12;
 
+  // The core sees a CTRL write at the second or third core edge after the fabric edge that writes it
+  localparam int CTRL_SEEN_EDGE_LAST = 3;
+
   // RUN phases: core cycles swept, packets in each stream and their beats, rows the phases point at
   localparam int PHASES = 24;
   localparam int PACKETS = 10;
@@ -141,6 +144,9 @@ module streamer_tb;
   bit ctrl_run = 0;
   bit ctrl_init = 0;
   bit core_init = 0;
+  bit init_in_flight = 0;
+  bit init_written = 0;
+  int init_edges = 0;
 
   // Core clock from +period_ns
   initial begin : core_clock
@@ -307,6 +313,7 @@ module streamer_tb;
   int reset_rise = -1000;
   int first_tready_after_reset = -1;
   int first_accept_after_reset = -1;
+  int first_beat_after_reset = -1;
   int last_field_cycle = -1000;
   int header_cycle = -1;
   int last_write_beat = -1000;
@@ -506,6 +513,7 @@ module streamer_tb;
         reset_rise = cycle;
         first_tready_after_reset = -1;
         first_accept_after_reset = -1;
+        first_beat_after_reset = -1;
       end
       if (cycle - reset_rise < RESET_SYNC_STAGES + RESET_STRETCH_CYCLES) begin
         if (flip_ready !== 1'b0 || load_tready !== 1'b0 || field_valid !== 1'b0)
@@ -530,6 +538,18 @@ module streamer_tb;
         report_error("flip_ready is 1 at the edge after load_tready was 1");
       else if (load_tready === 1'b1 && previous_flip_ready)
         report_error("load_tready is 1 at the edge after flip_ready was 1");
+
+      // INIT written during a stream takes effect for flips from the edge after the core sees it
+      if (init_in_flight) begin
+        init_edges++;
+        if (init_edges > CTRL_SEEN_EDGE_LAST) begin
+          core_init = init_written;
+          init_in_flight = 0;
+        end else if (flip_taken && init_edges >= CTRL_SEEN_EDGE_LAST - 1) begin
+          report_error($sformatf("bench sequence: flip accepted at edge %0d after an INIT write, where either INIT may hold",
+                                 init_edges));
+        end
+      end
 
       // accepted flip
       if (flip_taken) begin
@@ -582,6 +602,8 @@ module streamer_tb;
       if (beat_taken) begin
         string text;
         accepted_beats++;
+        if (first_beat_after_reset < 0)
+          first_beat_after_reset = cycle - reset_rise + 1;
         if (flips_in_flight.size() != 0 || command_active)
           report_error("load beat accepted while a flip or clear is in flight");
         else if (cycle - last_field_cycle < 2)
@@ -725,9 +747,10 @@ module streamer_tb;
     if (error && !error_first)
       report_error($sformatf("AHB: ERROR response to %h lacks its first cycle (hreadyout low, hresp high)", address));
 
-    // wait states: none for CTRL and STATUS, one for an ERROR, a bounded number for a counter read
+    // wait states: none for CTRL, STATUS and a counter write, one for an ERROR, a bounded number for a
+    // counter read, which alone sends a request to the core
     core_steady = core_steady && !in_core_reset && core_rst_n === 1'b1;
-    if (!counter && !error && waited != 0)
+    if ((!counter || write) && !error && waited != 0)
       report_error($sformatf("AHB: transfer to %h (write %0d) took %0d wait states", address, write, waited));
     if (!counter && error && waited != 1)
       report_error($sformatf("AHB: ERROR response to %h took %0d cycles", address, waited + 1));
@@ -879,6 +902,29 @@ module streamer_tb;
     write_ctrl(ctrl_run, init);
     wait_core(SETTLE_CYCLES);
     core_init = init;
+  endtask
+
+  // Write INIT while flips go back to back, so that the core sees it between two accepting edges.
+  // The write completes on the second fabric edge after the start, which must fall between 1.25 and
+  // 1.75 cycles after an accepting edge, so both neighbouring flips are clear of the edges at which the
+  // core may or may not see it.
+  task automatic write_init_between_flips(bit init);
+    real position;
+    forever begin
+      @(posedge fabric_clk);
+      position = (cycle - last_accept) + ($realtime + 2 * FABRIC_PERIOD_NS - core_rise_ns) / core_period_ns;
+      position = position - FLIP_INTERVAL * $floor(position / FLIP_INTERVAL);
+      if (last_accept >= 0 && flip_pending.size() > 1 && position > 1.25 && position < 1.75)
+        break;
+    end
+    #(fabric_drive_ns);
+    note($sformatf("INIT = %0d written %0d cycles after flip %0d, with flips going on", init, cycle - last_accept,
+                   accepted_flips));
+    ctrl_init = init;
+    ahb_write(REG_CTRL, {29'b0, 1'b0, init, ctrl_run}, 1);
+    init_written = init;
+    init_edges = 0;
+    init_in_flight = 1;
   endtask
 
   task automatic request_clear();
@@ -1244,6 +1290,13 @@ module streamer_tb;
     expect_full_rate = 0;
     if (sustained_count != 384)
       report_error($sformatf("%0d of 384 flips were accepted at full rate", sustained_count));
+
+    note("INIT changed four times between back-to-back flips on wide rows");
+    queue_random_flips(48, 0, 63);
+    for (int i = 0; i < 4; i++)
+      write_init_between_flips(!ctrl_init);
+    wait_flips_done();
+    check_ctrl("after the INIT changes", 0);
     wait_quiet();
     check_counters("after the full-rate flips");
     check_status("after the full-rate flips", 0, 0, 1, 0);
@@ -1548,6 +1601,9 @@ module streamer_tb;
                    first_tready_after_reset));
     if (first_tready_after_reset > RESET_READY_LIMIT)
       report_error($sformatf("load_tready rose %0d cycles after core_rst_n", first_tready_after_reset));
+    if (first_beat_after_reset != RESET_FIRST_BEAT_EDGE && first_beat_after_reset != RESET_FIRST_BEAT_EDGE + 1)
+      report_error($sformatf("the waiting header went in at edge %0d after core_rst_n rose, expected %0d or %0d",
+                             first_beat_after_reset, RESET_FIRST_BEAT_EDGE, RESET_FIRST_BEAT_EDGE + 1));
     wait_dma_done();
     wait_core(SETTLE_CYCLES);
     check_counters("after the load behind the reset");
