@@ -166,6 +166,12 @@ own-cases: $(OWN_CELLS)/cells.f
 	  IDLE_TOP_NETLIST=$(OWN)/cases/idle_netlists/streamer.v IDLE_SLICE_NETLIST=$(OWN)/cases/idle_netlists/slice.v \
 	  IDLE_TOP_SPEF=$(OWN)/cases/idle_netlists/streamer.spef IDLE_SLICE_SPEF=$(OWN)/cases/idle_netlists/slice.spef \
 	  bash scripts/idle_ratio.sh; \
+	mkdir -p $(OWN)/cases/root_gate; \
+	sed -f tests/cases/idle_ratio/root_gate_open.sed $(OWN_FLOW)/slice/6_final.v > $(OWN)/cases/root_gate/slice.v; \
+	grep -q "ENA(1'b1)" $(OWN)/cases/root_gate/slice.v || { echo "case: no root gate tied in the slice netlist"; failed="$$failed idle_ratio_root"; }; \
+	expect_fail idle_ratio_root 'of the sustained power, over' env OWN_WORK=$(OWN)/cases/idle_ratio_root OWN_FLOW=$(OWN_FLOW) \
+	  OWN_CELLS_F=$(OWN_CELLS)/cells.f OWN_TT_LIBS="$(TT_LIBS) $(OWN_MACRO_LIBS)" IDLE_LIMIT_PCT=15 \
+	  IDLE_SLICE_NETLIST=$(OWN)/cases/root_gate/slice.v IDLE_SLICE_SPEF=$(OWN_FLOW)/slice/6_final.spef bash scripts/idle_ratio.sh; \
 	mkdir -p $(OWN)/cases/handoff; \
 	for case in slice_port_misspelled slice_output_unconstrained; do \
 	  sed -f tests/cases/handoff/$$case.sed build/handoff/slice/slice_func.sdc > $(OWN)/cases/handoff/$$case.sdc \
