@@ -40,9 +40,53 @@ act on clock edges and the fabric domain sees a core reset only through
 its synchronizer. You do not need to stop a clock to save power when the
 streamer is idle, since the block gates its clocks internally.
 
-The two resets are independent, and either may be asserted alone. After a
-core reset the block comes back with RUN = 0 and STATUS.CORE_WAS_RESET set,
-so the host can tell that the fields have been cleared.
+The two resets are independent, and either may be asserted alone.
+
+.. table:: What each reset does alone
+
+   ==================  =============================================================
+   Reset               Effect
+   ==================  =============================================================
+   ``core_rst_n``      Zeroes the fields and clears the counters, the sticky errors,
+                       the pipeline and the load parser. The banks and the pointer
+                       table keep their contents. The core comes back stopped, with
+                       RUN = 0 and STATUS.CORE_WAS_RESET set, and counter accesses
+                       get ERROR while STATUS.CORE_RESET reads 1.
+   ``fabric_rst_n``    Clears CTRL and STATUS in the fabric domain. The core, its
+                       fields and its counters keep running and keep their values.
+   ==================  =============================================================
+
+The interface document gives the edge-by-edge behaviour of a core reset
+(section Core reset) and of the AHB port after either reset.
+
+Clock insertion
+---------------
+
+The block's clocks are propagated, and a port budget is measured from the
+mean arrival of the clock at the registers, so you only need to know the
+insertion delay if you balance the block against your own registers. The
+figures below are from the flat timing run of the project's own checks on
+layout run 9, in ``func``, with both netlists and the extracted parasitics
+of both levels, each register's arrival taken midway between early and
+late.
+
+.. table:: Clock insertion at the registers, ``core_clk``, layout run 9
+
+   ==============  =====================  =====================
+   Registers       SS, mean (min-max)     FF, mean (min-max)
+   ==============  =====================  =====================
+   Top             445.4 (434.9-456.7)    262.6 (250.6-272.4)
+   Slice 0         474.7 (467.9-483.8)    293.9 (286.1-299.4)
+   Slice 1         470.9 (464.1-480.0)    291.6 (283.8-297.1)
+   Slice 2         474.1 (467.3-483.2)    290.6 (282.8-296.1)
+   Slice 3         474.1 (467.3-483.2)    290.0 (282.2-295.5)
+   ==============  =====================  =====================
+
+At each slice boundary the slice's port registers are clocked 27.3 to 31.2 ps
+later than the top registers that launch into the slice or capture from it
+at SS, and 25.4 to 30.7 ps at FF. The top's clock tree balances each slice's
+clock pin against the latency of the slice's own view. ``fabric_clk`` reaches
+its 60 registers with about 90 ps of insertion at SS.
 
 
 Port timing budgets
@@ -74,6 +118,91 @@ which leaves 6,973 ps inside. The flip and field budgets are short because
 the trial array abuts the north edge. The load port has more, because the
 DMA engine sits across the network. Each port of the block meets a register
 close to its pin, so the budgets inside are used mainly by wire.
+
+
+Slice budgets
+-------------
+
+Each slice is timed at its own sign-off against one set of port budgets,
+which holds in all four placements. The budgets are stated in
+``constraints/slice.sdc`` and are measured, like the top's, from the mean
+clock arrival at the slice's registers.
+
+.. table:: Slice port budgets
+
+   ======================  =========  ============  ============================================
+   Pins                    Mode       Budget        Reason
+   ======================  =========  ============  ============================================
+   Inputs, latest          ``func``   400 ps        A top register in the centre column or the
+                                                    south strip up to about 300 um away: about
+                                                    60 ps clock to output, 230 ps of buffered
+                                                    route and 30 ps of skew, rounded up to 45%
+                                                    of the period
+   Inputs, earliest        both       20 ps         The nearest launch, beside slices 1 and 2
+   Outputs, latest         ``func``   400 ps        The capturing registers stand in the north
+                                                    strip above ``out_*`` and in the centre
+                                                    column for ``busy`` and ``format_error``
+   Outputs, hold           both       20 ps         Hold time and skew of the top's registers,
+                                                    which the slice covers by holding its
+                                                    outputs
+   All pins                ``shift``  3.0 ns        The same share of the 10 ns period as the
+                                                    top's ports
+   ======================  =========  ============  ============================================
+
+The top's side of each port path is held to these budgets in two ways. The
+top's layout stages time each slice through a budget view, a copy of the
+slice's timing view in which every functional port takes exactly its
+budget, so that repair works on the top's side of the path. The project's
+budget check (``make slice-budget``) then measures every slice pin in each
+placement on the routed top, flat with the extracted parasitics of both
+levels: in each mode, at SS for the latest arrival and at SS and FF for the
+earliest. An input's latest arrival and an output's hold requirement are
+taken from the slice's mean late clock arrival, an input's earliest arrival
+and an output's setup requirement from the mean early one, as the slice's
+sign-off takes each budget from its reference register.
+
+On layout run 9 every functional pin of every placement meets its budgets
+but one, and three classes of pins miss. All are listed in
+``signoff/pending``.
+
+.. table:: Budget misses on layout run 9
+
+   ==================================  ===============  ===========================================
+   Pins                                Worst margin     Cause
+   ==================================  ===============  ===========================================
+   Slice 0 ``out_valid``, ``func`` SS  -13.7 ps         It feeds the enable of the top's datapath
+                                                        clock gate, whose clock arrives about
+                                                        250 ps before the registers' because the
+                                                        gate is the root of the gated tree
+   ``scan_in``, ``func`` SS            -64.1 ps         They come straight from the top's
+                                                        ``scan_in`` ports, whose own budget takes
+                                                        310 ps. In ``func`` they feed only the scan
+                                                        multiplexers, which ``scan_en`` holds off
+   ``scan_in``, hold at FF             -7.4 ps          The same ports, with a minimum external
+                                                        delay of 0 at the top
+   ``core_rst_n`` and ``scan_in``,     -454.8 ps        They come straight from the top's ports,
+   ``shift`` SS                                         whose own 3.0 ns budget leaves nothing for
+                                                        the route to the slice
+   ==================================  ===============  ===========================================
+
+The last three are feed-through pins, for which the slice's budgets assume a
+top register that the design does not have. They do not limit the design:
+flat timing with both netlists passes in both modes.
+
+
+Slice pins
+----------
+
+The slice's pin assignment serves all four placements, and
+``build/handoff/slice/slice_pins.csv`` lists each pin with its edge, layer
+and position. The 324 outputs ``out_valid``, ``out_tag`` and ``out_data``
+stand on the north edge on M5, in lane and bit order from west to east, so
+that each bit meets its field merge register in the top's north strip
+directly above it. The 177 other pins stand on the south edge on M5,
+between 45 and 86 um from the west edge, under the reader column, where the
+command and write buses arrive from the top's centre column and south
+strip. The top's pin table (``streamer_pins.csv``) gives each field pin's
+slice, lane and bit and is the pin order for the spin-trial array.
 
 
 Pin placement
@@ -130,8 +259,23 @@ In ``func`` hold ``scan_en`` and ``scan_mode`` at 0. In ``shift`` hold both
 at 1 and run both clocks at 100 MHz. ``scan_en`` opens all clock gates, and
 ``scan_mode`` passes ``core_rst_n`` straight to the core's reset, so that
 the tester controls the reset. The two flops of the core reset synchronizer
-are the only flops outside the chains. The chain lengths come with the
-netlist view.
+are the only flops outside the chains.
+
+.. table:: Chain lengths as routed
+
+   ==============  ======  ==================================
+   Chains          Clock   Flops
+   ==============  ======  ==================================
+   Each slice, 6   core    852, 852, 852, 852, 852 and 849
+   Top [26:24]     core    606, 606 and 605
+   Top [27]        fabric  60
+   ==============  ======  ==================================
+
+``LEVEL_scan_chains.txt`` lists the flops of each chain in shift order, with
+the inverters between them, since the kit's scan flop has only an inverted
+output. ``LEVEL_shift.sdc`` constrains shift mode on its own. The project's
+scan check shifts a pattern through every chain of both routed netlists in
+simulation. No test patterns come with the block.
 
 
 Power and IR drop
@@ -150,40 +294,89 @@ and so are the IR results that rest on them. The standard-cell power comes
 from the activity of the bench's sustained workload run
 (``+test=workload``).
 
+The top's sign-off counts each slice as a macro that draws the power of the
+slice's own sign-off run, 36.97 mW at TT, which includes its banks. The
+drops add up per rail.
+
+.. table:: Static IR drop, layout run 9
+
+   ======  ===========  ===========  ==============  =======
+   Rail    Slice        Top          Added up        Limit
+   ======  ===========  ===========  ==============  =======
+   VDD     0.19%        1.21%        1.40%           3.0%
+   VSS     0.19%        1.02%        1.20%           3.0%
+   ======  ===========  ===========  ==============  =======
+
 
 Hand-off views
 ==============
 
-.. table:: Views
+``make handoff`` writes the views of each level into ``build/handoff/LEVEL/``
+and then reads each SDC back with its netlist and parasitics. ``make
+handoff-views`` writes the views alone.
 
-   =========  ===============================================================
-   View       Contents
-   =========  ===============================================================
-   GDS        The merged layout of each level (``LEVEL.gds``); the top's
-              holds the four slices
-   LEF        Outline, pins, routing blockages and supply straps
-              (``LEVEL.lef``)
-   Liberty    Timing of the ports at SS, TT and FF (``LEVEL_ss.lib``,
-              ``LEVEL_tt.lib``, ``LEVEL_ff.lib``)
-   Netlist    Verilog with the scan chains stitched (``LEVEL.v``), and the
-              chain order (``LEVEL_scan_chains.txt``)
-   SPEF       Parasitics extracted from the routed level (``LEVEL.spef``)
-   SDC        The constraints as the layout last read them (``LEVEL.sdc``)
-              and the source constraints for ``func`` and ``shift``
-              (``LEVEL_modes.sdc``, mode chosen by ``SIGNOFF_MODE``)
-   =========  ===============================================================
+.. table:: Views and what each is built from
 
-``make handoff`` builds these views under ``build/handoff/LEVEL/`` for
-``slice`` and ``streamer``. The kit's SRAM models are typical-only, so the
-timing margins of the paths through the banks remain estimates even after
-sign-off.
+   ======================  ===============================================================
+   View                    Built from
+   ======================  ===============================================================
+   ``LEVEL.gds``           The routed DEF, merged by KLayout with the kit's cell layouts and,
+                           at the top, the slice's GDS
+   ``LEVEL.lef``           The abstract of the routed database: outline, pins, blockages and
+                           supply straps
+   ``LEVEL_ss.lib``,       The routed database with the parasitics of ``LEVEL.spef``, one
+   ``LEVEL_tt.lib``,       corner a timing session, written from the constraints without a
+   ``LEVEL_ff.lib``        driving cell
+   ``LEVEL.v``             The routed netlist, with the scan chains stitched
+   ``LEVEL.spef``          OpenROAD's extraction of the routed DEF with the kit's rules and via
+                           resistances, which equals the extraction of the sign-off command
+   ``LEVEL_func.sdc``,     The committed constraints read on the routed database in one mode,
+   ``LEVEL_shift.sdc``     written back as plain commands (see below)
+   ``LEVEL_scan_chains``   The chains as routed: ports, clock and the flops in shift order
+   ``LEVEL_pins.csv``      The routed DEF and the RTL's ports, by ``scripts/pin_table.py``
+   ======================  ===============================================================
+
+Each SDC stands alone. Clocks, uncertainties, derates, port delays and
+exceptions are resolved to plain commands, every port delay names the
+register that the clock's mean arrival was taken from (``-reference_pin``),
+and each exception keeps its written reason as a comment. No file is
+sourced and no environment variable is read. The read-back times each SDC
+in a new session at SS and FF, the top with each slice by its Liberty view
+of the corner, and fails on an unmatched object, an unconstrained endpoint
+or a worst slack more than 1 ps from the sign-off report's.
+
+The kit's clock gates make their clock arc conditional on an open gate. With
+``scan_en`` held at 1, OpenSTA then passes no clock edge through a gate, and
+every register behind it is left untimed in ``shift``. The read-back, the
+flat timing and the budget check therefore read the kit's SEQ libraries
+with that condition removed from the ten clock-gate arcs of each library.
+You will meet the same problem if you time ``shift`` in OpenSTA with the
+stock libraries.
+
+The kit's SRAM models are typical-only. Every figure of a path through a
+bank or a pointer memory, the Liberty views' arcs through them and the
+power and IR figures that rest on the SRAM power are estimates.
+
+
+What sign-off did not judge
+===========================
+
+* The DRC deck runs on a fifth of each die's windows, drawn by the sign-off
+  command. Layout run 9 was checked under three draws at each level; the
+  runs table names the windows covered.
+* The banks and the pointer memories are black boxes in DRC and LVS, and
+  the slices are traced only to their pins at the top.
+* The SRAM timing and power views are typical-only, so every slack through
+  a memory and the power and IR figures are estimates.
+* There is no LVS deck for the kit. The GDS's metal and vias were traced to
+  the cells' pins, and no device was extracted.
+* Glitch power is left out, since the activity comes from a simulation
+  without cell delays.
 
 
 Status
 ======
 
-The sign-off command passed on the slice and on the top of layout run 7,
-and the project's own checks passed on the same layout; the README's table
-gives the figures with the run behind each, and the runs table gives the
-layout runs. The other figures in these notes are the plan's, not
-measurements.
+The README gives the targets against the measured results of layout run 9,
+the release build, with the run behind each figure, and the runs table
+lists every layout run.

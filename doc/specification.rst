@@ -17,10 +17,11 @@ Each slice owns 128 of the fields and the matching 128 columns of the matrix.
 All four slices take each command on the same clock edge, so the updated
 fields of all slices leave the top together and with one fixed latency.
 
-As placed, the design has about 114,000 cells and 34 SRAM macros: four slices
-of about 25,000 cells with eight ``fakeram_256x128`` banks each, and about
-14,000 cells at the top level with two ``fakeram_256x64``. The cell counts are
-estimates until the first synthesis counts them.
+As placed, the design has about 92,000 cells and 34 SRAM macros: four slices
+of about 20,000 cells with eight ``fakeram_256x128`` banks each, and about
+12,000 cells at the top level with two ``fakeram_256x64``. These are the
+counts of the routed layout. The first estimate, made before the RTL, was
+114,000, and section Budgets says where it differs.
 
 The names of levels, clocks, modes, ports and bench figures in this document
 are fixed, because the sign-off limits use them. What you see at the ports
@@ -612,54 +613,86 @@ power that the slice's sign-off measured.
 Budgets
 =======
 
+The plan column gives the target, and the measured column the figure of
+layout run 9, the release build that sign-off and the project's own checks
+judged. The runs table in ``runs/`` lists that run.
+
 .. list-table:: Budgets
    :header-rows: 1
-   :widths: 26 37 37
+   :widths: 22 40 38
 
    * - Item
      - Plan
-     - Measured by
+     - Measured, layout run 9
    * - Cells, slice
-     - About 25,000, with 2,560 field flops and about 800 hold buffers.
-       The ceiling in the limits is 50,000.
-     - Synthesis and the routed slice
+     - About 17,000 synthesized and 20,000 routed, with 2,560 field flops
+       and about 900 hold buffers. The ceiling in the limits is 50,000.
+     - 16,682 synthesized (5,109 flops), 20,037 routed with 879 hold
+       buffers and 489 port buffers
    * - Cells, top level without slices
-     - About 14,000, likely less. The ceiling in the limits is 28,000.
-     - Synthesis and the routed top
+     - About 4,400 synthesized and 12,000 routed, of which about 3,600 hold
+       buffers. The ceiling in the limits is 28,000.
+     - 4,390 synthesized (1,879 flops), 12,164 routed with 3,634 hold
+       buffers and 1,505 port buffers
+   * - Cells and SRAMs as placed
+     - About 92,000 cells and 34 SRAMs
+     - 92,312 cells (four slices of 20,037 and the top's 12,164), 32 banks
+       and 2 pointer memories
    * - Slice area
-     - 11,236 um2 of banks and about 3,500 um2 of cells
-     - The routed slice
+     - 11,236 um2 of banks and about 3,500 um2 of cells, in an outline of
+       28,030 um2 at most
+     - 11,236 um2 of banks, 3,426 um2 of cells, outline 130.896 x
+       214.110 um = 28,026 um2 (54.2% of the core used)
+   * - Top area
+     - An outline of 148,890 um2 at most
+     - 609.984 x 244.080 um = 148,885 um2
    * - SLVT cells
      - At most 25% of the cells at each level
-     - The project's SLVT script
+     - 3.12% in the slice, 8.37% at the top
    * - Idle power
      - Standard-cell power with no flips for 2,000 cycles, both clocks
        running, at most 15% of the sustained-workload figure
-     - The idle-ratio script on the routed layout, with the activity of the
-       ``+test=workload`` run
+     - 2.01% (1.142 mW)
    * - Static IR drop
-     - 1.0% in a slice and 2.0% at the top
-     - Each level's grid and IR sign-off
+     - 1.0% in a slice and 2.0% at the top, 3.0% added up on each rail
+     - Slice 0.19% VDD and 0.19% VSS, top 1.21% VDD and 1.02% VSS, so
+       1.40% VDD and 1.20% VSS added up. These rest on the estimated SRAM power.
    * - Flip interval
      - 8 cycles (figure ``flip_interval_cycles``, limit 8)
-     - The ``+test=workload`` run
+     - 8 cycles
    * - Flip latency
      - 9 cycles (figure ``flip_latency_cycles``, the specification's
        limit of 11)
-     - The largest over all bench runs
+     - 9 cycles, the largest over all bench runs
    * - Latency spread between slices
      - 0 cycles (figure ``slice_latency_spread_cycles``, limit 0)
-     - The largest over all bench runs
+     - 0 cycles, the largest over all bench runs
    * - Port budgets
      - One set for the top and one for the slice, valid in all four
        placements, given in the interface document
-     - Each level's timing sign-off and the flat timing run
+     - The top's met at its sign-off. The slice's met at its own sign-off
+       and, in all four placements, by every functional pin but slice 0's
+       ``out_valid`` (-13.7 ps); the scan and reset pins fed straight from
+       the top's ports miss, as the integration notes explain
+
+The first estimate counted about 25,000 cells a slice and 14,000 at the top.
+It was made from the list of units before the RTL was written. It allowed
+for skid buffers at the flip and load ports, which the design does not
+need, because the flip port must hold no request and nothing behind the
+load port stalls. It also assumed about four cells of logic for each flop
+in the slice and six at the top, where synthesis needs 2.3 and 1.3. Most
+flops move data from register to register with little logic in front, such
+as the 1,284 field merge registers at the top and, in the slice, the window
+slots and the field registers behind their 16 shared adders. The flop
+counts match the scan table in section Scan. The top's count rose again in
+layout run 9, when its side of each slice port was held to the slice's
+budgets, since every slice input must then arrive at least 20 ps after the
+slice's clock, even from a register beside it. The design was neither padded nor cut to reach a count.
 
 The idle target is the reason for the gating structure. Late in an anneal
 fewer than one trial in fifty flips a spin, so the streamer is idle most of
 the time, and only the flip port, core control, the crossings and about ten
-flops in each slice keep their clock. None of the figures in this table has
-been measured yet.
+flops in each slice keep their clock.
 
 
 Field count per slice

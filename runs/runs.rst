@@ -30,16 +30,22 @@ give the paths and the reasoning.
    streamer  7    6_final   +46.4                      0        36.8/12.0      0         0    9,986, 78.3%        streamer_signoff.rst
    slice     8    6_final   +22.4                      0        16.4/17.7      0         0    20,037, 54.2%       clean_rebuild.rst
    streamer  8    6_final   +46.4                      0        36.8/12.0      0         0    9,986, 78.3%        clean_rebuild.rst
+   slice     9    6_final   +22.4                      0        16.4/17.7      0         0    20,037, 54.2%       release.rst
+   streamer  9    6_final   -116.5 (budget views) *    -720.1   42.5/10.8      0         0    12,164, 78.5%       slice_budgets.rst, release.rst
    ========  ===  ========  =========================  =======  =============  ========  ===  ==================  =============================
 
-Figures marked * were timed without wire parasitics (the SPEF was not read back), and n/r
-marks a figure that the run's notes did not record.
+Figures marked * were timed without wire parasitics (the SPEF was not read back), except for
+the top of run 9, whose flow report times the slices by their budget views (see its record), and
+n/r marks a figure that the run's notes did not record.
+
+Run 9 is the release build. Its slice is run 8's. Its top is laid out against the slices'
+budget views, and its views, hand-off and checks read OpenROAD's extraction; sign-off times the
+real views, and its figures are in the release record.
 
 Run 8 rebuilt run 7 from a clean checkout of commit 42acb56 and gave the same figures (see
 its record).
 
-Run 7 of both levels is the one that sign-off reads and that the committed scripts rebuild. It
-differs from run 6 by the scan stitch that removes the tie and buffer chain behind each scan
+Run 7 of both levels differs from run 6 by the scan stitch that removes the tie and buffer chain behind each scan
 output, the reset bypass built around a library AND cell, and the top's constraints on
 core_rst_n. The slice of run 7 has 879 hold buffers, the top 1,168. Its figures at sign-off are
 in the record of each sign-off run.

@@ -1,0 +1,66 @@
+Mutant survivors
+================
+
+Sign-off draws mutants of the RTL and judges them by the bench runs of ``designs/*.json``.
+Five survivors of the first two draws had no test. A third draw (``--seed 3``) was then run at
+each level, before and after the bench changes below. Each figure comes from
+``signoff run CONFIG --only mutants`` with the seed named.
+
+Bench changes
+-------------
+
+- The rates run writes INIT four times while flips go back to back and checks the mode of each
+  flip from the edge at which the core sees the write (interface, section Where requests meet).
+- The core reset run checks that the waiting header goes in at edge 8 or 9 after
+  ``core_rst_n`` rises (interface, table Core reset at the pins).
+- Every AHB transfer checks that a counter write takes no wait state. The interface names only
+  the counter read as a transfer that waits, and the bench reads that as a rule.
+
+They caught three more of the top's seed-3 mutants (48 of 50 caught, from 45) and one more of
+the slice's (47, from 46).
+
+.. table:: Survivors and their status
+
+   ==========  ====  ======================================================  ============================================
+   Draw        No.   Place and change                                        Status
+   ==========  ====  ======================================================  ============================================
+   slice, 1    94    ``slice.sv:96``, root gate enable stuck at 1            No port shows it. The idle-ratio check fails
+                                                                             on the routed slice with only the root gate
+                                                                             tied open: 37.19% against the 15% limit on
+                                                                             layout run 9 (own case ``idle_ratio_root``)
+   slice, 3    104   ``command_valid`` stuck at 1 in the root gate enable    The same effect as slice 94, and the same
+                                                                             case catches it
+   slice, 3    7     ``out_tag`` resets to 1                                 Proved to change ``out_tag`` only while
+                                                                             ``out_valid`` is 0 (``make tag-proofs``)
+   slice, 3    106   ``out_tag`` loads on every edge                         Proved as 7
+   top, 1      111   ``flip_port.sv:53``, slot timer resets to 4             Open. A port sees it only if RUN or CLEAR
+                                                                             reaches the core within a cycle of the reset
+                                                                             release, which the specified clocks and
+                                                                             reset length do not allow; no proof, since a
+                                                                             free-input proof finds a difference
+   top, 2      11    ``output_stage.sv:22``, slice 3 ``out_valid`` reset     Open. The top reads ``out_valid`` of slice 0
+                     inverted                                                only; two equivalence runs on the whole top
+                                                                             ended undecided
+   top, 3      12    slice 1 ``out_valid`` stuck at 0                        Open, the same class as 11
+   top, 2      94    ``ahb_regs.sv:136``, counter snapshot loads when        Open, and a design weakness: see below
+                     ``!count_ready``
+   top, 2      101   ``load_port.sv:143``, bit 26 of the load word counter   Open. The bit needs 2^26 beats, about 60 ms
+                                                                             of simulated time, and the specification
+                                                                             gives no way to preset LOAD_COUNT
+   top, 3      14    pointer ``read_valid`` stuck at 1                       Open. Only the pointer memory's idle reads and
+                                                                             a clear's start address change, and a clear
+                                                                             ignores both; not proved
+   ==========  ====  ======================================================  ============================================
+
+Design weakness behind top mutant 94
+------------------------------------
+
+The interface (section Core reset, table Core reset alone, row During a counter read) says that
+a counter read that ends with OKAY returns the snapshot, which has no reset and stays intact.
+When a core reset lands during the core's acknowledge of a counter read, the RTL can return 0
+with OKAY: a probe outside the committed bench swept 48 reset offsets across that window, and
+the RTL did so in 10. The probe is not yet a test of the project. The snapshot is
+taken again while the core is in reset and the request is still high. The mutant returns the
+intact value in 4 of those 10. A check that follows the interface therefore fails on the RTL,
+so the bench still accepts either value. The RTL is frozen and has not been changed; the case
+is open.
