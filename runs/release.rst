@@ -1,0 +1,112 @@
+Release 1.0, layout run 9
+=========================
+
+Layout run 9 was built by ``make signoff`` in a clean checkout of commit 422d930, with
+``build/`` linked to a new, empty folder and the flow at 8 threads. Its slice is the slice of
+runs 7 and 8 (the same DEF). Its top was laid out against the slices' budget views
+(``slice_budgets.rst``), and its views, hand-off and checks read OpenROAD's extraction.
+
+What ran, in order:
+
+1. ``make signoff``: both levels to GDS and their views, then ``signoff run
+   signoff/slice.toml``, which passed, and ``signoff run signoff/streamer.toml``, which failed
+   only ``record``, since the top's figures had moved past 2% from run 8's record (setup, cell
+   area and wire length, from the budget-driven layout). ``make`` stopped there, so the hand-off
+   and the own checks were run on the same build by hand, as ``make signoff`` would have run them.
+2. ``signoff run signoff/streamer.toml --record``: SIGNOFF PASS, figures written to
+   ``runs/signoff.csv`` and committed (cf1d70c).
+3. ``signoff run signoff/slice.toml --release`` and ``signoff run signoff/streamer.toml
+   --release``, each with its own ``--out``.
+4. ``signoff run CONFIG --only drc --seed 2`` and ``--seed 3`` at each level.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 163 s
+   PASS  drc          3 of 3 items passed, 1024 s
+   PASS  power        3 of 3 items passed, 1037 s
+   PASS  mutants      2 of 2 items passed, 1039 s
+   PASS  ir           2 of 2 items passed, 1106 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   (setup +28.6 ps, hold +16.6 ps, power 36.97 mW, IR 0.19% VDD and VSS)
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 64 s
+   PASS  power        4 of 4 items passed, 851 s
+   PASS  ir           2 of 2 items passed, 1276 s
+   PASS  mutants      2 of 2 items passed, 1401 s
+   PASS  drc          3 of 3 items passed, 1897 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS streamer: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   (setup +77.7 ps, hold +10.1 ps, power 163.5 mW with each slice at 36.97 mW,
+    IR 1.21% VDD and 1.02% VSS)
+
+Own checks and hand-off
+-----------------------
+
+.. code-block:: text
+
+   slvt: PASS, 6 inputs                         (slice routed 3.12%, top routed 8.37%)
+   idle: pass, 2.01% within 15%                 (1.142 mW idle, 56.859 mW sustained)
+   xcheck: 1368 samples of the control outputs, 0 unknown
+   scan: PASS, slice, 6 chains flushed
+   scan: PASS, streamer, 28 chains flushed
+   flat: PASS                                   (func SS setup +28.6, hold SS +41.5, FF +10.1;
+                                                 shift SS setup +608.6, hold +41.5 / +10.1 ps)
+   budget: FAIL, func ss: u_slice0 input setup -54.2 ps, u_slice0 output setup -13.7 ps, ...
+   own checks: FAIL: slice-budget
+   handoff: PASS, 8 figures within 1 ps of sign-off's                        (slice)
+   handoff: streamer  func   SS     setup      76.471     77.740   -1.269
+   handoff: FAIL, 1 figures more than 1 ps from sign-off's, 0 without a sign-off figure, 0 results unread
+
+The budget misses and the read-back miss are open, with their causes, in ``signoff/pending``.
+The flat run now times every register in ``shift``, through the clock gates; the shift figures of
+runs 7 and 8 covered only the ungated registers.
+
+.. table:: Clock insertion, func, from the flat run, ps
+
+   =========  ============  ============  ===================  ===================
+   Slice      SS insertion  FF insertion  SS boundary skew     FF boundary skew
+   =========  ============  ============  ===================  ===================
+   top        445.4         262.6
+   0          474.7         293.9         +31.2                +30.5
+   1          470.9         291.6         +27.3                +30.7
+   2          474.1         290.6         +27.4                +26.0
+   3          474.1         290.0         +28.6                +25.4
+   =========  ============  ============  ===================  ===================
+
+Skew is the mean of each slice's port registers less the mean of the top registers that launch
+into or capture from that slice.
+
+DRC draws
+---------
+
+.. table:: DRC, layout run 9
+
+   ========  =========  ==================  =======================  ===========================
+   Level     Draw       Windows             Result                   Run
+   ========  =========  ==================  =======================  ===========================
+   slice     default    62 of 308           0 markers                release sign-off
+   slice     seed 2     62 of 308           0 markers                ``--only drc --seed 2``
+   slice     seed 3     62 of 308           0 markers                ``--only drc --seed 3``
+   slice     together   104 of 308 (34%)                             ``scripts/drc_windows.py``
+   streamer  default    305 of 1,525        0 markers                release sign-off
+   streamer  seed 2     305 of 1,525        0 markers                ``--only drc --seed 2``
+   streamer  seed 3     305 of 1,525        not finished             ``--only drc --seed 3``
+   streamer  together   480 of 1,525 (31%)  default and seed 2       ``scripts/drc_windows.py``
+   ========  =========  ==================  =======================  ===========================
+
+The slice's two seeded draws ran on the GDS of run 8, whose DEF is byte for byte run 9's. The
+markers in rules that stock blocks break too are counted by the deck and not judged; the deck's
+own rules found nothing. The top's third draw (``--seed 3``) had run the deck on 161 of its 305 windows, with the
+machine shared with the release runs, when the session closed it, so it gave no result and the
+top's coverage counts two draws. The remaining windows were not checked.
