@@ -251,9 +251,9 @@ $(BLOCK_LEFS) $(BLOCK_VIEWS) $(BLOCK_LATENCY_FILES) &: FORCE
 BUDGET_MARGIN_ss := 15
 BUDGET_MARGIN_ff := 5
 $(BUILD)/%_budget.lib: $(BUILD)/%.lib flow/common/budget_view.tcl scripts/slice_budget_reader.tcl \
-    constraints/$$(notdir $$(*D)).sdc
+    constraints/$$(notdir $$(*D)).sdc $(SDC_FILE)
 	@tclsh flow/common/budget_view.tcl $< $(BUILD)/$*.latency constraints/$(notdir $(*D)).sdc \
-	  $(lastword $(subst _, ,$*)) $(BUDGET_MARGIN_$(lastword $(subst _, ,$*))) $@
+	  $(lastword $(subst _, ,$*)) $(BUDGET_MARGIN_$(lastword $(subst _, ,$*))) $(SDC_FILE) $@
 
 $(BLOCK_GDS): FORCE
 	@$(MAKE) --no-print-directory LEVEL=$(notdir $(@D)) gds

@@ -60,14 +60,17 @@ if {![info exists ::env(SDC_NO_DRIVING_CELL)] || !$::env(SDC_NO_DRIVING_CELL)} {
 set_load 4 [all_outputs]
 
 # Port budgets, against the mean clock arrival at the registers
-# One set holds in all four placements. Inputs are launched by top registers in the centre
-# column and the south strip, up to about 300 um of route away from slice 0 and 3: clock to
-# output at SS about 60 ps, about 230 ps of buffered route and 30 ps of skew between the levels
-# give 320 ps, kept as 400 ps (45% of the period). The nearest launch (slices 1 and 2 beside the
-# centre column) is taken as 20 ps after the edge. Outputs go to the top's registers in the north
-# strip right above the out_* pins, and busy and format_error to the centre column, so they get
-# the same 400 ps. The top registers' hold and skew are taken as 20 ps, which the slice must
-# hold its outputs for after the edge.
+# One set holds in all four placements, and the top's layout and the slice budget check hold the
+# top to the same figures. The derivation of each is in the integration notes, section Port
+# budgets.
+# Register to register: inputs are launched by top registers in the centre column and the south
+# strip, up to about 300 um of route away from slice 0 and 3: clock to output at SS about 60 ps,
+# about 230 ps of buffered route and 30 ps of skew between the levels give 320 ps, kept as 400 ps
+# (45% of the period). The nearest launch (slices 1 and 2 beside the centre column) is taken as
+# 20 ps after the edge. Outputs go to the top's registers in the north strip right above the
+# out_* pins, and busy and format_error to the centre column, so they get the same 400 ps. The
+# top registers' hold and skew are taken as 20 ps, which the slice must hold its outputs for
+# after the edge.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 if {$mode eq "shift"} {
@@ -80,19 +83,55 @@ if {$mode eq "shift"} {
 set input_earliest 20
 set output_hold 20
 
+# Clock gate enable: out_valid is captured by the enable of the top's root datapath clock gate,
+# whose clock leads the top's registers by about 250 ps. The top's side is that lead, the route
+# from the farthest slice to the gate at the south edge (about 130 ps), the gate's enable setup
+# (about 20 ps) and 30 ps of skew between the levels: about 430 ps, kept as 600 ps. out_valid
+# leaves the slice from a register, about 185 ps after the mean arrival at SS.
+if {$mode eq "shift"} {
+  set enable_budget 3000
+} else {
+  set enable_budget 600
+}
+
+# Feed-throughs to and from the top's ports: scan_in and scan_out in every mode, and core_rst_n
+# in shift, pass straight between a slice pin and a top port, with no top register between.
+# Their budget is the top port's own budget (310 ps in func, 3.0 ns in shift) plus the top's
+# route between the pins with its port and hold buffers: 190 ps in func against the 154 ps
+# measured, and 1.0 ns in shift against the 455 ps measured. The scan flops time their scan input
+# with scan_en at 0 too, so the func budget is judged as well.
+if {$mode eq "shift"} {
+  set feedthrough_budget 4000
+} else {
+  set feedthrough_budget 500
+}
+
 # Command and write inputs
-set data_inputs [get_ports {core_rst_n cmd_valid cmd_start[*] cmd_dir cmd_init cmd_clear wr_valid wr_addr[*] wr_data[*]}]
+set data_inputs [get_ports {cmd_valid cmd_start[*] cmd_dir cmd_init cmd_clear wr_valid wr_addr[*] wr_data[*]}]
 set_input_delay {*}$core -max $input_budget $data_inputs
 set_input_delay {*}$core -min $input_earliest $data_inputs
 
+# Core reset: from the top's reset synchroniser in func, and from the top's port through its scan
+# bypass in shift
+if {$mode eq "shift"} {
+  set_input_delay {*}$core -max $feedthrough_budget [get_ports core_rst_n]
+} else {
+  set_input_delay {*}$core -max $input_budget [get_ports core_rst_n]
+}
+set_input_delay {*}$core -min $input_earliest [get_ports core_rst_n]
+
 # Field outputs and status
-set data_outputs [get_ports {out_valid out_tag[*] out_data[*] busy format_error}]
+set data_outputs [get_ports {out_tag[*] out_data[*] busy format_error}]
 set_output_delay {*}$core -max $output_budget $data_outputs
 set_output_delay {*}$core -min -$output_hold $data_outputs
+set_output_delay {*}$core -max $enable_budget [get_ports out_valid]
+set_output_delay {*}$core -min -$output_hold [get_ports out_valid]
 
 # Scan ports
-set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+set test_inputs [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -max $input_budget $test_inputs
 set_input_delay {*}$core -min $input_earliest $test_inputs
-set_output_delay {*}$core -max $output_budget [get_ports {scan_out[*]}]
+set_input_delay {*}$core -max $feedthrough_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min $input_earliest [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max $feedthrough_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min -$output_hold [get_ports {scan_out[*]}]

@@ -7,34 +7,46 @@
 # slice's mean register latency at the corner: the slow view carries the latest output, for
 # setup, and the fast view the earliest, for hold.
 #
-# tclsh budget_view.tcl VIEW LATENCY SLICE_SDC CORNER MARGIN_PS OUTPUT
+# tclsh budget_view.tcl VIEW LATENCY SLICE_SDC CORNER MARGIN_PS TOP_SDC OUTPUT
 
 proc fail {message} {
   puts "budget view: FAIL, $message"
   exit 1
 }
 
-lassign $argv view latency_file slice_sdc corner margin output
+lassign $argv view latency_file slice_sdc corner margin top_sdc output
 if {$output eq ""} {
-  fail "usage: budget_view.tcl VIEW LATENCY SLICE_SDC CORNER MARGIN_PS OUTPUT"
+  fail "usage: budget_view.tcl VIEW LATENCY SLICE_SDC CORNER MARGIN_PS TOP_SDC OUTPUT"
 }
 if {$corner ni {ss ff}} {
   fail "no budget view for corner $corner"
 }
-foreach file [list $view $latency_file $slice_sdc] {
+foreach file [list $view $latency_file $slice_sdc $top_sdc] {
   if {![file readable $file]} {
     fail "missing input $file"
   }
 }
 
+# Read the top's cell derate for the view's side
+# The top's timer derates the view's output arcs as cell delays, late for setup at SS and early
+# for hold at FF, so each arc is written divided by that derate to reach the pin at its budget.
+set channel [open $top_sdc]
+set top_text [read $channel]
+close $channel
+set derate_side [expr {$corner eq "ss" ? "late" : "early"}]
+if {![regexp -line "^set_timing_derate -$derate_side (\\S+) -cell_delay\$" $top_text -> derate]
+    || ![string is double -strict $derate] || $derate <= 0} {
+  fail "no $derate_side cell derate for the whole design in $top_sdc"
+}
+
 # Read the budgets of the functional mode
-# The scan inputs and outputs carry data only while the chains shift, so they keep the real view's
-# arcs. They come straight from the top's ports, whose own budgets leave no room for the slice's
-# (see the integration notes).
+# Every pin takes its func budget, the scan pins too: the scan flops time their scan input with
+# scan_en at 0 as well, and the scan inputs' budgets allow for the top's port and route. The
+# shift budgets are far looser, at a period eleven times longer.
 set ::env(SIGNOFF_MODE) func
 set mode func
 source [file join [file dirname [info script]] .. .. scripts slice_budget_reader.tcl]
-set test_pins {scan_in[*] scan_out[*]}
+set test_pins {}
 foreach side {setup hold} {
   if {![dict exists $uncertainty $side]} {
     fail "$slice_sdc gives no $side uncertainty"
@@ -92,9 +104,9 @@ proc arc_value {pin kind} {
     }
     rising_edge {
       if {$corner eq "ss"} {
-        return [expr {$latency + $sdc_period - [pin_budget $pin output max] + $margin}]
+        return [expr {($latency + $sdc_period - [pin_budget $pin output max] + $margin) / $::derate}]
       }
-      return [expr {$latency - [pin_budget $pin output min] - $margin}]
+      return [expr {($latency - [pin_budget $pin output min] - $margin) / $::derate}]
     }
   }
   return ""
@@ -141,5 +153,6 @@ foreach kind {setup_rising hold_rising rising_edge} {
 set channel [open $output w]
 puts -nonewline $channel [join $out \n]
 close $channel
-puts [format "budget view: %s, latency %.1f ps, margin %s ps, %s" $output $latency $margin \
+puts [format "budget view: %s, latency %.1f ps, margin %s ps, %s derate %s, %s" $output $latency $margin \
+  $derate_side $derate \
   [join [lmap {kind count} $changed {format "%d %s arcs" $count $kind}] {, }]]
