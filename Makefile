@@ -271,12 +271,15 @@ READBACK_CORNERS := ss ff
 READBACK_RUNS := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(READBACK_CORNERS)))
 SIGNOFF_REPORT := build/signoff/$(LEVEL)/report.json
 
-# Constraints of each mode as plain commands, read on the routed level in a session of their own
-$(foreach mode,$(HANDOFF_MODES),$(eval sdc_$(mode)_inputs := $(D)/6_final.odb $(D)/6_final.spef $(SETUP) \
+# Constraints of each mode at each corner as plain commands, read on the routed level in a
+# session of their own with that corner's libraries alone
+$(foreach run,$(READBACK_RUNS),$(eval sdc_$(run)_inputs := $(D)/6_final.odb $(D)/6_final.spef $(SETUP) \
   flow/common/handoff_sdc.tcl))
-$(foreach mode,$(HANDOFF_MODES),$(eval sdc_$(mode)_vars := $(REAL_LIB_FILES) $(REAL_FF_LIB_FILES) $(ADDITIONAL_LEFS)))
+$(foreach run,$(READBACK_RUNS),$(eval sdc_$(run)_vars := $(if $(filter %_ss,$(run)),$(REAL_LIB_FILES),$(REAL_FF_LIB_FILES)) \
+  $(ADDITIONAL_LEFS)))
 $(D)/$(LEVEL)_%.sdc: $(D)/sdc_%.stamp
-	@HANDOFF_MODE=$* $(MAKE) --no-print-directory LEVEL=$(LEVEL) run-sdc-$*
+	@HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) run-sdc-$*
 run-sdc-%:
 	$(call run_stage,handoff_sdc,sdc_$*)
 
@@ -287,7 +290,7 @@ $(D)/$(LEVEL)_pins.csv: $(D)/pins.stamp
 	@python3 scripts/pin_table.py -design $(DESIGN_NAME) -def $(D)/6_final.def -out $@ $(VERILOG_FILES)
 
 handoff-level: $(D)/6_final.gds $(D)/$(LEVEL).lef $(foreach corner,$(CORNERS),$(D)/$(LEVEL)_$(corner).lib) \
-    $(D)/6_final.v $(D)/6_final.spef $(foreach mode,$(HANDOFF_MODES),$(D)/$(LEVEL)_$(mode).sdc) $(D)/$(LEVEL)_pins.csv
+    $(D)/6_final.v $(D)/6_final.spef $(foreach run,$(READBACK_RUNS),$(D)/$(LEVEL)_$(run).sdc) $(D)/$(LEVEL)_pins.csv
 	@rm -rf $(LEVEL_HANDOFF)
 	@mkdir -p $(LEVEL_HANDOFF)
 	@cp $(D)/6_final.gds $(LEVEL_HANDOFF)/$(LEVEL).gds
@@ -295,18 +298,18 @@ handoff-level: $(D)/6_final.gds $(D)/$(LEVEL).lef $(foreach corner,$(CORNERS),$(
 	@for corner in $(CORNERS); do cp $(D)/$(LEVEL)_$$corner.lib $(LEVEL_HANDOFF)/$(LEVEL)_$$corner.lib; done
 	@cp $(D)/6_final.v $(LEVEL_HANDOFF)/$(LEVEL).v
 	@cp $(D)/6_final.spef $(LEVEL_HANDOFF)/$(LEVEL).spef
-	@for mode in $(HANDOFF_MODES); do cp $(D)/$(LEVEL)_$$mode.sdc $(LEVEL_HANDOFF)/$(LEVEL)_$$mode.sdc; done
+	@for run in $(READBACK_RUNS); do cp $(D)/$(LEVEL)_$$run.sdc $(LEVEL_HANDOFF)/$(LEVEL)_$$run.sdc; done
 	@cp $(D)/6_final_scan_chains.txt $(LEVEL_HANDOFF)/$(LEVEL)_scan_chains.txt
 	@cp $(D)/$(LEVEL)_pins.csv $(LEVEL_HANDOFF)/$(LEVEL)_pins.csv
 	@echo "flow: $(LEVEL) hand-off views in $(LEVEL_HANDOFF)"; ls $(LEVEL_HANDOFF)
 
-# Read-back of the hand-off: each mode's SDC with the level's netlist and SPEF in a new timing
-# session, one mode and one corner a session, the top with each block by its view of the corner
+# Read-back of the hand-off: each mode and corner's SDC with the level's netlist and SPEF in a new
+# timing session, one mode and one corner a session, the top with each block by its view of the corner
 READBACK_LIBS_ss = $(SS_LIBS) $(MACRO_LIBS)
 READBACK_LIBS_ff = $(FF_LIBS) $(MACRO_LIBS)
 READBACK_VIEWS = $(foreach block,$(BLOCKS),$(HANDOFF)/$(block)/$(block)_$(1).lib)
 $(foreach run,$(READBACK_RUNS),$(eval readback_$(run)_inputs := scripts/handoff_readback.tcl \
-  $(LEVEL_HANDOFF)/$(LEVEL)_$(word 1,$(subst _, ,$(run))).sdc $(LEVEL_HANDOFF)/$(LEVEL).v $(LEVEL_HANDOFF)/$(LEVEL).spef \
+  $(LEVEL_HANDOFF)/$(LEVEL)_$(run).sdc $(LEVEL_HANDOFF)/$(LEVEL).v $(LEVEL_HANDOFF)/$(LEVEL).spef \
   $(call READBACK_VIEWS,$(word 2,$(subst _, ,$(run))))))
 $(foreach run,$(READBACK_RUNS),$(eval readback_$(run)_vars := $(READBACK_LIBS_$(word 2,$(subst _, ,$(run))))))
 
@@ -314,7 +317,7 @@ $(REPORTS_DIR)/readback_%.txt: $(D)/readback_%.stamp
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	@echo "handoff: $(LEVEL) read-back $*, log $(LOG_DIR)/readback_$*.log"
 	@READBACK_DESIGN=$(DESIGN_NAME) READBACK_MODE=$(word 1,$(subst _, ,$*)) READBACK_CORNER=$(word 2,$(subst _, ,$*)) \
-	  READBACK_SDC=$(LEVEL_HANDOFF)/$(LEVEL)_$(word 1,$(subst _, ,$*)).sdc READBACK_NETLIST=$(LEVEL_HANDOFF)/$(LEVEL).v \
+	  READBACK_SDC=$(LEVEL_HANDOFF)/$(LEVEL)_$*.sdc READBACK_NETLIST=$(LEVEL_HANDOFF)/$(LEVEL).v \
 	  READBACK_SPEF=$(LEVEL_HANDOFF)/$(LEVEL).spef READBACK_RESULT=$@ \
 	  READBACK_LIBS="$(READBACK_LIBS_$(word 2,$(subst _, ,$*))) $(call READBACK_VIEWS,$(word 2,$(subst _, ,$*)))" \
 	  sta -no_splash -exit scripts/handoff_readback.tcl > $(LOG_DIR)/readback_$*.log 2>&1; \

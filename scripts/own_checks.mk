@@ -174,7 +174,7 @@ own-cases: $(OWN_CELLS)/cells.f
 	  IDLE_SLICE_NETLIST=$(OWN)/cases/root_gate/slice.v IDLE_SLICE_SPEF=$(OWN_FLOW)/slice/6_final.spef bash scripts/idle_ratio.sh; \
 	mkdir -p $(OWN)/cases/handoff; \
 	for case in slice_port_misspelled slice_output_unconstrained; do \
-	  sed -f tests/cases/handoff/$$case.sed build/handoff/slice/slice_func.sdc > $(OWN)/cases/handoff/$$case.sdc \
+	  sed -f tests/cases/handoff/$$case.sed build/handoff/slice/slice_func_ss.sdc > $(OWN)/cases/handoff/$$case.sdc \
 	    || { echo "case: no hand-off SDC in build/handoff/slice"; failed="$$failed handoff_$$case"; }; \
 	done; \
 	for case in port_misspelled:'unmatched objects' output_unconstrained:'unconstrained or incomplete'; do \

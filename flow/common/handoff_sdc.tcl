@@ -1,10 +1,15 @@
-# Stand-alone constraints of one mode
+# Stand-alone constraints of one mode at one corner
 
-# The mode is chosen as sign-off chooses it. Both corners are loaded, so that each port delay
-# takes as reference the register nearest the mean clock arrival at SS and FF alike.
+# The mode is chosen as sign-off chooses it, and only the corner's own libraries are loaded, as
+# sign-off times one corner a session: each port delay then takes as reference the register
+# nearest that corner's mean clock arrival, which differs from corner to corner.
 set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+if {$corner ni {ss ff}} {
+  error "handoff: no constraints for corner $corner"
+}
 set ::env(SIGNOFF_MODE) $mode
-set ::corners {ss ff}
+set ::corners [list $corner]
 source flow/common/setup.tcl
 
 # Load the routed level with its parasitics
@@ -114,10 +119,10 @@ foreach command $exception_commands {
 set ::clock_tree_built 1
 source $sdc_file
 set_propagated_clock [all_clocks]
-puts "flow: $design $mode constraints, [llength $exceptions] exceptions in $sdc_file"
+puts "flow: $design $mode [string toupper $corner] constraints, [llength $exceptions] exceptions in $sdc_file"
 
 # Write the constraints as the timer holds them
-set written [file join $results ${design}_$mode.sdc]
+set written [file join $results ${design}_${mode}_$corner.sdc]
 write_sdc -no_timestamp $written.raw
 
 # Name the written objects as object_label does, and exceptions by their key
@@ -137,7 +142,7 @@ foreach command $exception_commands {
 # Copy the written file under a title line, with each exception's reason above it
 set in [open $written.raw]
 set out [open $written.new w]
-puts $out "# $design constraints, mode $mode, written from $sdc_file on $odb and $spef"
+puts $out "# $design constraints, mode $mode, corner [string toupper $corner], written from $sdc_file on $odb and $spef"
 set started 0
 set command ""
 set matched {}
@@ -179,8 +184,8 @@ foreach line [split [read $in] \n] {
       puts $out $text
     }
   }
-  # Name the driving cell without its library, which is the slow corner's, so that each
-  # corner's session takes the cell from its own library
+  # Name the driving cell without its library, whose name is the corner's library file's, so
+  # that a session reads it from whichever library it has loaded
   if {$name eq "set_driving_cell"} {
     regsub { -library \S+} $command {} command
   }
@@ -198,4 +203,4 @@ for {set index 0} {$index < [llength $exceptions]} {incr index} {
 }
 file rename -force $written.new $written
 file delete $written.raw
-puts "flow: $design $mode constraints in $written, [llength $matched] exceptions with their reasons"
+puts "flow: $design $mode [string toupper $corner] constraints in $written, [llength $matched] exceptions with their reasons"
