@@ -98,6 +98,8 @@ module streamer
   // Slice outputs
   logic out_valid;
   logic [2:0] out_tag;
+  logic [SLICES-1:1] lockstep_valid;
+  logic [2:0] lockstep_tag [SLICES-1:1];
   logic [SLICES*OUT_BITS-1:0] out_data;
   logic [SLICES-1:0] slice_busy;
   logic [SLICES-1:0] slice_format_error;
@@ -266,8 +268,8 @@ module streamer
     .wr_valid     (wr_valid[1]),
     .wr_addr      (wr_addr),
     .wr_data      (wr_data),
-    .out_valid    (),
-    .out_tag      (),
+    .out_valid    (lockstep_valid[1]),
+    .out_tag      (lockstep_tag[1]),
     .out_data     (out_data[1*OUT_BITS +: OUT_BITS]),
     .busy         (slice_busy[1]),
     .format_error (slice_format_error[1]),
@@ -288,8 +290,8 @@ module streamer
     .wr_valid     (wr_valid[2]),
     .wr_addr      (wr_addr),
     .wr_data      (wr_data),
-    .out_valid    (),
-    .out_tag      (),
+    .out_valid    (lockstep_valid[2]),
+    .out_tag      (lockstep_tag[2]),
     .out_data     (out_data[2*OUT_BITS +: OUT_BITS]),
     .busy         (slice_busy[2]),
     .format_error (slice_format_error[2]),
@@ -310,8 +312,8 @@ module streamer
     .wr_valid     (wr_valid[3]),
     .wr_addr      (wr_addr),
     .wr_data      (wr_data),
-    .out_valid    (),
-    .out_tag      (),
+    .out_valid    (lockstep_valid[3]),
+    .out_tag      (lockstep_tag[3]),
     .out_data     (out_data[3*OUT_BITS +: OUT_BITS]),
     .busy         (slice_busy[3]),
     .format_error (slice_format_error[3]),
@@ -320,6 +322,20 @@ module streamer
     .scan_in      (scan_in[3*SLICE_CHAINS +: SLICE_CHAINS]),
     .scan_out     (scan_out[3*SLICE_CHAINS +: SLICE_CHAINS])
   );
+
+  // Check that the slices run in lockstep
+  // Slices 1 to 3 drive the stream's valid and tag only into this check. It runs once the first
+  // core reset has been released, since the slices register their reset and hold any value
+  // before it has reached their outputs.
+  bit lockstep_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_reset_n)
+      lockstep_armed <= 1'b1;
+    for (int index = 1; index < SLICES; index++)
+      if (lockstep_armed && core_reset_n)
+        assert (lockstep_valid[index] == out_valid && lockstep_tag[index] == out_tag);
+  end
 
   // Tie the top's own chains low until they are stitched
   assign scan_out[TOP_CHAINS-1:SLICES*SLICE_CHAINS] = '0;
