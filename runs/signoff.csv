@@ -7,18 +7,18 @@ slice,bench_idle_start_ns,12116.6
 slice,bench_slice_latency_spread_cycles,0
 slice,bench_sustained_end_ns,12102.4
 slice,bench_sustained_start_ns,9247.37
-slice,cell_area_um2,3425.89
+slice,cell_area_um2,3357.83
 slice,core_area_um2,27285.6
 slice,die_area_um2,28026.1
 slice,excepted_endpoints,0
 slice,exceptions,4
-slice,hold_slack_ns,0.016555
+slice,hold_slack_ns,0.016817
 slice,period_ns,0.889
-slice,power_mw,36.9697
-slice,setup_slack_ns,0.028593
-slice,synth_cells,16682
+slice,power_mw,36.8619
+slice,setup_slack_ns,0.03928
+slice,synth_cells,16058
 slice,timed_endpoints,23330
-slice,wire_length_um,229985
+slice,wire_length_um,227117
 streamer,bench_cycles,15871
 streamer,bench_flip_interval_cycles,8
 streamer,bench_flip_latency_cycles,9
