@@ -1,57 +1,8 @@
 # Coupling streamer top level: sign-off configuration
-include = "signoff/streamer.limits.toml"
+include = ["signoff/streamer.limits.toml", "signoff/streamer.common.toml"]
 design = "designs/streamer.json"
 
 [files]
 synth = "build/flow/streamer/1_synth.v"
 def = "build/flow/streamer/6_final.def"
 gds = "build/flow/streamer/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/streamer.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/streamer.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name = "slice"
-lef = "build/flow/slice/slice.lef"
-gds = "build/flow/slice/6_final.gds"
-lib = { slow = "build/flow/slice/slice_ss.lib", typical = "build/flow/slice/slice_tt.lib", fast = "build/flow/slice/slice_ff.lib" }
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata"]
-reason = "the AHB-Lite port keeps its full 32-bit write bus and both HTRANS bits, as the interface table fixes them; the registers hold fields in bits [2:0] only, and NONSEQ and SEQ are served alike"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
-
-# Crossings between core_clk, fabric_clk and the asynchronous core reset
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "core_rst_n is asynchronous; both edges are synchronised to core_clk by two flops, and the fabric side sees it through its own synchroniser"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb.init", "u_ahb.run", "u_bridge.clear_ack", "u_bridge.clear_req", "u_bridge.snapshot_ack", "u_bridge.snapshot_req", "u_control.busy", "u_control.format_error", "u_control.running", "u_load.error", "u_control.stretch[3]"]
-reason = "levels and four-phase request and acknowledge bits, each into a two-flop synchroniser of the other clock"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control.flip_count_held", "u_control.load_count_held"]
-to = ["u_ahb.count_data"]
-reason = "counter snapshot held stable by the core while the synchronised acknowledge of the four-phase handshake enables its capture"
