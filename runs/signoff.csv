@@ -27,16 +27,16 @@ streamer,bench_idle_start_ns,12116.6
 streamer,bench_slice_latency_spread_cycles,0
 streamer,bench_sustained_end_ns,12102.4
 streamer,bench_sustained_start_ns,9247.37
-streamer,cell_area_um2,1567.45
+streamer,cell_area_um2,1573.49
 streamer,core_area_um2,147045
 streamer,die_area_um2,148885
 streamer,excepted_endpoints,177
 streamer,exceptions,11
-streamer,hold_slack_ns,0.010111
+streamer,hold_slack_ns,0.017436
 streamer,max_delays_ns,0.889
 streamer,period_ns,0.889
-streamer,power_mw,163.471
-streamer,setup_slack_ns,0.07774
+streamer,power_mw,163.215
+streamer,setup_slack_ns,0.05873
 streamer,synth_cells,4390
 streamer,timed_endpoints,11837
-streamer,wire_length_um,185369
+streamer,wire_length_um,186545
