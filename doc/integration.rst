@@ -66,25 +66,25 @@ The block's clocks are propagated, and a port budget is measured from the
 mean arrival of the clock at the registers, so you only need to know the
 insertion delay if you balance the block against your own registers. The
 figures below are from the flat timing run of the project's own checks on
-layout run 9, in ``func``, with both netlists and the extracted parasitics
+layout run 10, in ``func``, with both netlists and the extracted parasitics
 of both levels, each register's arrival taken midway between early and
 late.
 
-.. table:: Clock insertion at the registers, ``core_clk``, layout run 9
+.. table:: Clock insertion at the registers, ``core_clk``, layout run 10
 
    ==============  =====================  =====================
    Registers       SS, mean (min-max)     FF, mean (min-max)
    ==============  =====================  =====================
-   Top             445.4 (434.9-456.7)    262.6 (250.6-272.4)
-   Slice 0         474.7 (467.9-483.8)    293.9 (286.1-299.4)
-   Slice 1         470.9 (464.1-480.0)    291.6 (283.8-297.1)
-   Slice 2         474.1 (467.3-483.2)    290.6 (282.8-296.1)
-   Slice 3         474.1 (467.3-483.2)    290.0 (282.2-295.5)
+   Top             440.8 (435.8-449.8)    255.5 (250.0-265.6)
+   Slice 0         451.8 (443.2-461.8)    274.7 (270.5-281.5)
+   Slice 1         447.3 (438.7-457.3)    271.0 (266.8-277.8)
+   Slice 2         448.1 (439.5-458.1)    268.6 (264.4-275.3)
+   Slice 3         444.1 (435.5-454.0)    268.5 (264.4-275.3)
    ==============  =====================  =====================
 
-At each slice boundary the slice's port registers are clocked 27.3 to 31.2 ps
+At each slice boundary the slice's port registers are clocked 2.6 to 6.8 ps
 later than the top registers that launch into the slice or capture from it
-at SS, and 25.4 to 30.7 ps at FF. The top's clock tree balances each slice's
+at SS, and 14.0 to 17.7 ps at FF. The top's clock tree balances each slice's
 clock pin against the latency of the slice's own view. ``fabric_clk`` reaches
 its 60 registers with about 90 ps of insertion at SS.
 
@@ -126,68 +126,81 @@ Slice budgets
 Each slice is timed at its own sign-off against one set of port budgets,
 which holds in all four placements. The budgets are stated in
 ``constraints/slice.sdc`` and are measured, like the top's, from the mean
-clock arrival at the slice's registers.
+clock arrival at the slice's registers. Each budget is derived for the real
+launch or capture of its pins, and the top is held to the same figure.
 
 .. table:: Slice port budgets
 
-   ======================  =========  ============  ============================================
-   Pins                    Mode       Budget        Reason
-   ======================  =========  ============  ============================================
-   Inputs, latest          ``func``   400 ps        A top register in the centre column or the
-                                                    south strip up to about 300 um away: about
-                                                    60 ps clock to output, 230 ps of buffered
-                                                    route and 30 ps of skew, rounded up to 45%
-                                                    of the period
-   Inputs, earliest        both       20 ps         The nearest launch, beside slices 1 and 2
-   Outputs, latest         ``func``   400 ps        The capturing registers stand in the north
-                                                    strip above ``out_*`` and in the centre
-                                                    column for ``busy`` and ``format_error``
-   Outputs, hold           both       20 ps         Hold time and skew of the top's registers,
-                                                    which the slice covers by holding its
-                                                    outputs
-   All pins                ``shift``  3.0 ns        The same share of the 10 ns period as the
-                                                    top's ports
-   ======================  =========  ============  ============================================
+   ============================  =========  ============  ============================================
+   Pins                          Mode       Budget        Derivation
+   ============================  =========  ============  ============================================
+   Command and write inputs,     ``func``   400 ps        A top register in the centre column or the
+   latest                                                 south strip up to about 300 um away: about
+                                                          60 ps clock to output, 230 ps of buffered
+                                                          route and 30 ps of skew, rounded up to 45%
+                                                          of the period
+   Data outputs and status,      ``func``   400 ps        The capturing registers stand in the north
+   latest                                                 strip above ``out_*`` and in the centre
+                                                          column for ``busy`` and ``format_error``
+   ``out_valid``, latest         ``func``   600 ps        The enable of the top's root datapath clock
+                                                          gate, whose clock leads the registers' by
+                                                          about 250 ps, about 130 ps of route from
+                                                          the farthest slice to the gate at the south
+                                                          edge, 20 ps of enable setup and 30 ps of
+                                                          skew: about 430 ps. The slice drives the
+                                                          pin from a register about 185 ps after its
+                                                          clock at SS
+   ``scan_in``, ``scan_out``,    ``func``   500 ps        Feed-throughs between a slice pin and a top
+   latest                                                 port with no top register between: the top
+                                                          port's 310 ps plus 190 ps for the route and
+                                                          its port and hold buffers (154 ps measured)
+   ``scan_in``, ``scan_out``,    ``shift``  4.0 ns        The top port's 3.0 ns plus 1.0 ns for the
+   ``core_rst_n``, latest                                 route (455 ps measured). In ``shift``
+                                                          ``core_rst_n`` comes through the top's reset
+                                                          bypass. In ``func`` it leaves the top's
+                                                          reset synchronizer and keeps 400 ps
+   Other pins, latest            ``shift``  3.0 ns        The same share of the 10 ns period as the
+                                                          top's ports
+   Inputs, earliest              both       20 ps         The nearest launch, beside slices 1 and 2
+   Outputs, hold                 both       20 ps         Hold time and skew of the top's registers,
+                                                          which the slice covers by holding its
+                                                          outputs
+   ============================  =========  ============  ============================================
+
+The scan flops time their scan input with ``scan_en`` at 0 as well, so the
+``func`` budget of ``scan_in`` is judged at both levels, and the slice's own
+sign-off meets all of these budgets.
 
 The top's side of each port path is held to these budgets in two ways. The
 top's layout stages time each slice through a budget view, a copy of the
-slice's timing view in which every functional port takes exactly its
-budget, so that repair works on the top's side of the path. The project's
-budget check (``make slice-budget``) then measures every slice pin in each
-placement on the routed top, flat with the extracted parasitics of both
-levels: in each mode, at SS for the latest arrival and at SS and FF for the
-earliest. An input's latest arrival and an output's hold requirement are
-taken from the slice's mean late clock arrival, an input's earliest arrival
-and an output's setup requirement from the mean early one, as the slice's
-sign-off takes each budget from its reference register.
+slice's timing view in which every port takes exactly its ``func`` budget.
+The view's output arcs are divided by the top's cell derate, so that the
+derated arc reaches the pin at its budget. Repair then works on the top's
+side of each path. The project's budget check (``make slice-budget``) then
+measures every slice pin in each placement on the routed top, flat with the
+extracted parasitics of both levels: in each mode, at SS for the latest
+arrival and at SS and FF for the earliest. An input's latest arrival and an
+output's hold requirement are taken from the slice's mean late clock
+arrival, an input's earliest arrival and an output's setup requirement from
+the mean early one, as the slice's sign-off takes each budget from its
+reference register.
 
-On layout run 9 every functional pin of every placement meets its budgets
-but one, and three classes of pins miss. All are listed in
-``signoff/pending``.
+.. table:: Worst budget margin of each placement, layout run 10
 
-.. table:: Budget misses on layout run 9
+   =====  ===============  ===============  ===============  ===============
+   Slice  Input setup,     Output setup,    Input hold,      Output hold,
+          ``func`` SS      ``func`` SS      ``func`` FF      ``func`` FF
+   =====  ===============  ===============  ===============  ===============
+   0      +71.4 ps         +90.1 ps         +22.8 ps         +52.5 ps
+   1      +54.0 ps         +168.9 ps        +26.7 ps         +55.8 ps
+   2      +48.7 ps         +168.3 ps        +28.6 ps         +50.9 ps
+   3      +51.2 ps         +99.3 ps         +24.9 ps         +53.1 ps
+   =====  ===============  ===============  ===============  ===============
 
-   ==================================  ===============  ===========================================
-   Pins                                Worst margin     Cause
-   ==================================  ===============  ===========================================
-   Slice 0 ``out_valid``, ``func`` SS  -13.7 ps         It feeds the enable of the top's datapath
-                                                        clock gate, whose clock arrives about
-                                                        250 ps before the registers' because the
-                                                        gate is the root of the gated tree
-   ``scan_in``, ``func`` SS            -64.1 ps         They come straight from the top's
-                                                        ``scan_in`` ports, whose own budget takes
-                                                        310 ps. In ``func`` they feed only the scan
-                                                        multiplexers, which ``scan_en`` holds off
-   ``scan_in``, hold at FF             -7.4 ps          The same ports, with a minimum external
-                                                        delay of 0 at the top
-   ``core_rst_n`` and ``scan_in``,     -454.8 ps        They come straight from the top's ports,
-   ``shift`` SS                                         whose own 3.0 ns budget leaves nothing for
-                                                        the route to the slice
-   ==================================  ===============  ===========================================
-
-The last three are feed-through pins, for which the slice's budgets assume a
-top register that the design does not have. They do not limit the design:
-flat timing with both netlists passes in both modes.
+In ``shift`` the worst input setup margin is +682.3 ps (``core_rst_n`` of
+slice 3) and the hold margins are those of ``func``. The derivations of the
+``out_valid`` and feed-through budgets, and the earlier misses that they
+answer, are recorded in ``runs/slice_budgets.rst``.
 
 
 Slice pins
@@ -273,7 +286,8 @@ are the only flops outside the chains.
 
 ``LEVEL_scan_chains.txt`` lists the flops of each chain in shift order, with
 the inverters between them, since the kit's scan flop has only an inverted
-output. ``LEVEL_shift.sdc`` constrains shift mode on its own. The project's
+output. ``LEVEL_shift_ss.sdc`` and ``LEVEL_shift_ff.sdc`` constrain shift mode
+on their own. The project's
 scan check shifts a pattern through every chain of both routed netlists in
 simulation. No test patterns come with the block.
 
@@ -330,20 +344,29 @@ handoff-views`` writes the views alone.
    ``LEVEL.v``             The routed netlist, with the scan chains stitched
    ``LEVEL.spef``          OpenROAD's extraction of the routed DEF with the kit's rules and via
                            resistances, which equals the extraction of the sign-off command
-   ``LEVEL_func.sdc``,     The committed constraints read on the routed database in one mode,
-   ``LEVEL_shift.sdc``     written back as plain commands (see below)
+   ``LEVEL_func_ss.sdc``,  The committed constraints read on the routed database in one mode
+   ``LEVEL_func_ff.sdc``,  with one corner's libraries, written back as plain commands (see
+   ``LEVEL_shift_ss.sdc``, below)
+   ``LEVEL_shift_ff.sdc``
    ``LEVEL_scan_chains``   The chains as routed: ports, clock and the flops in shift order
    ``LEVEL_pins.csv``      The routed DEF and the RTL's ports, by ``scripts/pin_table.py``
    ======================  ===============================================================
 
+There is one SDC for each mode and corner. Use ``LEVEL_MODE_ss.sdc`` with
+``LEVEL_ss.lib`` and the slow libraries, and ``LEVEL_MODE_ff.sdc`` with
+``LEVEL_ff.lib`` and the fast ones. The files of one mode differ only in the
+register that each port delay names (``-reference_pin``): it is the register
+nearest the clock's mean arrival at that corner, which is not the same
+register at SS and FF. The typical view has no SDC of its own, and
+sign-off's typical figures are not read back.
+
 Each SDC stands alone. Clocks, uncertainties, derates, port delays and
-exceptions are resolved to plain commands, every port delay names the
-register that the clock's mean arrival was taken from (``-reference_pin``),
-and each exception keeps its written reason as a comment. No file is
-sourced and no environment variable is read. The read-back times each SDC
-in a new session at SS and FF, the top with each slice by its Liberty view
-of the corner, and fails on an unmatched object, an unconstrained endpoint
-or a worst slack more than 1 ps from the sign-off report's.
+exceptions are resolved to plain commands, and each exception keeps its
+written reason as a comment. No file is sourced and no environment variable
+is read. The read-back times each SDC in a new session at its own corner,
+the top with each slice by its Liberty view of the corner, and fails on an
+unmatched object, an unconstrained endpoint or a worst slack more than 1 ps
+from the sign-off report's.
 
 The kit's clock gates make their clock arc conditional on an open gate. With
 ``scan_en`` held at 1, OpenSTA then passes no clock edge through a gate, and

@@ -32,11 +32,22 @@ give the paths and the reasoning.
    streamer  8    6_final   +46.4                      0        36.8/12.0      0         0    9,986, 78.3%        clean_rebuild.rst
    slice     9    6_final   +22.4                      0        16.4/17.7      0         0    20,037, 54.2%       release.rst
    streamer  9    6_final   -116.5 (budget views) *    -720.1   42.5/10.8      0         0    12,164, 78.5%       slice_budgets.rst, release.rst
+   streamer  10b  6_final   -57.6 (budget views) *     -1,528   37.6/-7.2 *    0         0    13,657, 78.6%       slice_budgets.rst
+   slice     10d  6_final   +21.6                      0        41.7/16.4      0         0    19,673, 54.1%       slice_budgets.rst
+   streamer  10d  6_final   +2.3 (budget views) *      0        19.8/-5.1 *    0         0    13,149, 78.5%       slice_budgets.rst
+   slice     10   6_final   +28.2                      0        45.8/16.9      0         0    19,359, 54.0%       slice_budgets.rst
+   streamer  10   6_final   -2.5 (budget views) *      -4.5     20.7/-19.0 *   0         0    11,884, 78.5%       slice_budgets.rst
    ========  ===  ========  =========================  =======  =============  ========  ===  ==================  =============================
 
 Figures marked * were timed without wire parasitics (the SPEF was not read back), except for
-the top of run 9, whose flow report times the slices by their budget views (see its record), and
-n/r marks a figure that the run's notes did not record.
+the tops of runs 9 and 10, whose flow reports time the slices by their budget views (see their
+records), and n/r marks a figure that the run's notes did not record.
+
+Run 10 lays out both levels against the slice budgets that were derived for each pin's real
+launch or capture (``runs/slice_budgets.rst``). Runs 10b and 10d are attempts at the top's hold
+buffers from the same record that were taken back; run 10 was built again after them and gave
+the same figures. Sign-off times the top of run 10 at +58.7 ps of setup and +17.4 ps of hold with
+the real slice views (``signoff run signoff/streamer.toml --only timing``).
 
 Run 9 is the release build. Its slice is run 8's. Its top is laid out against the slices'
 budget views, and its views, hand-off and checks read OpenROAD's extraction; sign-off times the

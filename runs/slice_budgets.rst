@@ -1,5 +1,5 @@
-Slice budgets in four placements, run 9
-=======================================
+Slice budgets in four placements
+================================
 
 The project's slice budget check (``make slice-budget``) measures every slice pin of the routed
 top, flat with the extracted parasitics of both levels, against the budgets in
@@ -81,3 +81,89 @@ functional input of a slice must now arrive 20 ps after the slice's clock even w
 launching register is next to it. The flow's own final report of run 9 reads -116.5 ps, because
 it times the budget views: that is the ``out_valid`` miss with the 15 ps margin, not a slack of
 the design. Sign-off times the real views.
+
+
+Budgets from each pin's launch or capture, layout run 10
+--------------------------------------------------------
+
+The misses of run 9 came from budgets that were derived for a register at
+the top where the pin has none. Each was derived again for the pin's real
+launch or capture, held at both levels to the same figure, and the slice's
+own sign-off passes against it (``signoff run signoff/slice.toml --only
+timing`` on run 10: setup +39.3 ps, hold +16.8 ps).
+
+4. ``out_valid`` is captured by the enable of the top's root datapath clock
+   gate. Its output budget is now 600 ps, derived for that capture: the
+   gate's clock leads the registers' by about 250 ps, and the route from
+   slice 0 to the gate takes about 130 ps. The slice drives the pin from a
+   register about 185 ps after its clock at SS, so it keeps about 80 ps
+   (279.7 ps of slack at 400 ps). No RTL changed.
+5. ``scan_in`` stays timed in ``func``: with ``scan_en`` held at 0, the scan
+   flop's setup arc from SI has no condition and the slice's sign-off times
+   it (``scan_in[1]`` had 132 ps of slack at the 400 ps budget). Its
+   ``func`` budget is now the top port's 310 ps plus 190 ps of route,
+   500 ps, and ``scan_out`` gets the same figure.
+6. In ``shift`` the scan pins and ``core_rst_n`` pass straight between a
+   top port and a slice pin. Their budget is the top port's 3.0 ns plus
+   1.0 ns for the route, 4.0 ns.
+7. The budget view now gives the scan pins their ``func`` budgets, so that
+   the top's hold repair also delays ``scan_in[1]``, and divides each output
+   arc by the top's cell derate (1.05 late at SS, 0.95 early at FF). The
+   first run of the new view (run 10b) gave the scan outputs their old 400 ps
+   against the top's 310 ps port budget, and the derated arcs read 37 ps
+   late at SS, so the flow's final report read -57.6 ps on ``scan_out``.
+
+.. code-block:: text
+
+   budget: u_slice0 input setup, worst scan_in[0] arrives at +428.6 ps against +500.0 ps, margin +71.4 ps, 0 of 166 pins over
+   budget: u_slice0 output setup, worst busy is needed at +309.9 ps against +400.0 ps, margin +90.1 ps, 0 of 332 pins over
+   budget: u_slice0 input hold, worst scan_in[1] arrives at +42.8 ps against +20.0 ps, margin +22.8 ps, 0 of 166 pins over
+   budget: u_slice0 input setup, worst core_rst_n arrives at +3312.9 ps against +4000.0 ps, margin +687.1 ps, 0 of 166 pins over
+   budget: PASS
+
+.. table:: Worst margin of slice 0, before and after, ps
+
+   ===================================  =========  ==========
+   Pins and check                       Run 9      Run 10
+   ===================================  =========  ==========
+   ``out_valid``, output setup SS       -13.7      above +90.1
+   ``scan_in``, input setup SS          -54.2      +71.4
+   ``scan_in[1]``, input hold FF        -7.4       +22.8
+   ``core_rst_n``, ``shift`` setup SS   up to      +687.1
+                                        -454.8
+   ===================================  =========  ==========
+
+``make slice-budget`` passes on run 10 in all four placements, both modes, at
+SS for the latest and SS and FF for the earliest arrival. Slice 0's worst
+output is ``busy`` at +90.1 ps, so ``out_valid`` has at least that much.
+
+Hold buffers at the top
+-----------------------
+
+The top had 1,168 hold buffers in run 8, 3,634 in run 9 and 3,575 in run 10.
+Traced to their endpoints on run 10, 2,642 of them delay paths into the
+field merge registers (``u_merge``), which capture the slices' outputs, 496
+into the load port's registers, 210 into output port buffers and 113 into
+slice inputs. The merge registers' share is caused by the output hold
+budget, not by a need of the design. The budget view lets each slice
+output change 15 ps after the slice's clock at FF (its 20 ps budget less the
+5 ps margin), while the merge registers are clocked about 12 ps after the
+slices' registers and the flow repairs hold to 10 ps of margin. The real
+slice drives ``out_data`` about 48 ps after its clock at FF. Flat timing of
+run 9 at FF shows the cost: ``out_data[168]`` of slice 0 reaches its merge
+register through two hold buffers with 52.9 ps of hold slack, about 25 ps of
+which would remain without them.
+
+Two attempts did not lower the count, and both were taken back:
+
+- One delay buffer fewer ahead of each slice's clock pin (run 10b), to close
+  the 27 to 31 ps by which the slices' registers were clocked after the
+  top's. The slices then came about 5 ps early, and the top took 5,259 hold
+  buffers, since the slices' outputs outnumber their inputs.
+- An output hold budget of 30 ps (run 10d). The slice's own flow, which
+  repairs hold to 15 ps of margin, put 360 hold buffers on its outputs
+  (1,440 over the four placements), and the top still took 4,809.
+
+A hold budget that follows the slice's real clock to output, with the slice
+flow's hold margin kept off its output ports, is the next step. It is not
+done in this release, and the count stays a report.
