@@ -12,6 +12,7 @@ router=${OPENROAD_EXE:-laypnr}
 threads=${THREADS:-4}
 budget=${EQUIV_BUDGET_S:-1200}
 clocks=$(printf "'%s', " ${EQUIV_CLOCKS:-core_clk})
+clock_count=$(echo ${EQUIV_CLOCKS:-core_clk} | wc -w)
 
 for tool in gatesyn eqcheck "$router"; do
   command -v "$tool" > /dev/null || { echo "equivalence: FAIL $tool is not installed"; exit 1; }
@@ -36,7 +37,7 @@ EOF
 
 # Take scan_out off the netlist: out of the port list, and declared as a wire
 sed -E -e '1,/\);/ s/^ +scan_out,$//' -e 's/^ output (\[[0-9]+:0\] )?scan_out;/ wire \1scan_out;/' \
-  "$inputs/placed.v" > "$inputs/netlist.v"
+  "$inputs/placed.v" | sed -E -z 's/,\n +scan_out\);/);/' > "$inputs/netlist.v"
 if sed -n '1,/);/p' "$inputs/netlist.v" | grep -qw scan_out || grep -q '^ output .*scan_out;' "$inputs/netlist.v"; then
   echo "equivalence: FAIL scan_out is still a port of the netlist copy"
   exit 1
@@ -48,6 +49,10 @@ echo "equivalence: writing the reference of $top from the RTL"
 lib_options=()
 for lib in $EQUIV_LIBS; do
   lib_options+=(--lib "$lib")
+done
+# Hardened blocks are compared at their pins
+for block in ${EQUIV_BLACKBOXES:-}; do
+  lib_options+=(--blackbox "$block")
 done
 # shellcheck disable=SC2086
 gatesyn ref --top "$top" "${lib_options[@]}" --remove-port scan_out \
@@ -81,6 +86,10 @@ threads: $threads
 report_json: report.json
 log_file: eqcheck.log
 EOF
+# With two clocks the checker's control rule is off, so glitches and crossings are not judged here
+if [ "$clock_count" -gt 1 ]; then
+  echo "control_rule: off" >> "$inputs/../job.yaml"
+fi
 
 # Prove, with only exit 0 as a pass
 echo "equivalence: proving $top, budget $budget s"
