@@ -74,6 +74,7 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_MERGE := python3
 CORNERS := ss ff tt
 HANDOFF := build/handoff
+ECO_BUILD := build/eco
 
 .PHONY: FORCE images ci-flow clean-flow handoff handoff-views
 FORCE:
@@ -118,6 +119,11 @@ SCAN_EXCLUDE :=
 include flow/$(LEVEL)/config.mk
 
 D := $(BUILD)/$(LEVEL)
+# A functional ECO of the routed level (ECO=1) has a folder of its own and starts from the
+# routed database of the release
+ifdef ECO
+D := $(ECO_BUILD)/$(LEVEL)
+endif
 export RESULTS_DIR := $(D)
 export REPORTS_DIR := $(D)/reports
 LOG_DIR := $(D)/logs
@@ -218,8 +224,30 @@ $(D)/5_1_grt.odb: $(D)/grt.stamp
 	$(call run_stage,grt)
 $(D)/5_2_route.odb: $(D)/route.stamp
 	$(call run_stage,route)
+ifdef ECO
+# ECO: the cones of the registers whose function the patch changes, from both synthesized
+# netlists, then the stage that brings them into the routed database
+RELEASE := $(BUILD)/$(LEVEL)
+$(D)/eco_plan.tcl: $(RELEASE)/1_synth.v $(D)/1_synth.v $(RELEASE)/6_final.v scripts/eco_cones.py $(REAL_LIB_FILES)
+	@mkdir -p $(LOG_DIR)
+	@echo "flow: $(LEVEL) ECO plan"
+	@python3 scripts/eco_cones.py -top $(DESIGN_NAME) -old $(RELEASE)/1_synth.v -new $(D)/1_synth.v \
+	  -routed $(RELEASE)/6_final.v -libs $(REAL_LIB_FILES) -out $@.new > $(LOG_DIR)/eco_plan.log 2>&1 \
+	  || { tail -5 $(LOG_DIR)/eco_plan.log; exit 1; }
+	@head -1 $(LOG_DIR)/eco_plan.log
+	@mv $@.new $@
+eco_inputs := $(RELEASE)/6_final.odb $(RELEASE)/scan_chains.txt $(D)/eco_plan.tcl $(SETUP) flow/common/eco.tcl \
+  flow/common/scan_trace.tcl
+eco_vars := $(FLOW_VARS) $(FILL_CELLS)
+$(D)/6_final.odb $(D)/6_final.def $(D)/6_final.v &: $(D)/eco.stamp
+	@cp $(RELEASE)/scan_chains.txt $(D)/scan_chains.txt
+	@ECO_BASE=$(RELEASE)/6_final.odb ECO_PLAN=$(D)/eco_plan.tcl $(MAKE) --no-print-directory run-eco
+run-eco:
+	$(call run_stage,eco)
+else
 $(D)/6_final.odb $(D)/6_final.def $(D)/6_final.v $(D)/6_final_router.spef $(D)/6_final.sdc &: $(D)/finish.stamp
 	$(call run_stage,finish)
+endif
 
 # Parasitics of the routed level for its views, the hand-off and the checks
 $(D)/6_final.spef: $(D)/extract.stamp
@@ -246,7 +274,7 @@ $(D)/6_final.gds: $(D)/gds.stamp
 
 # Views and layouts of the blocks that this level places, from their own flow
 $(BLOCK_LEFS) $(BLOCK_VIEWS) $(BLOCK_LATENCY_FILES) &: FORCE
-	@$(MAKE) --no-print-directory LEVEL=$(notdir $(@D)) views
+	@$(MAKE) --no-print-directory LEVEL=$(notdir $(@D)) ECO= views
 # Budget views of the blocks, for the layout stages only; the margin tightens every port budget
 BUDGET_MARGIN_ss := 15
 BUDGET_MARGIN_ff := 5
@@ -256,7 +284,7 @@ $(BUILD)/%_budget.lib: $(BUILD)/%.lib flow/common/budget_view.tcl scripts/slice_
 	  $(lastword $(subst _, ,$*)) $(BUDGET_MARGIN_$(lastword $(subst _, ,$*))) $(SDC_FILE) $@
 
 $(BLOCK_GDS): FORCE
-	@$(MAKE) --no-print-directory LEVEL=$(notdir $(@D)) gds
+	@$(MAKE) --no-print-directory LEVEL=$(notdir $(@D)) ECO= gds
 
 # Pictures of the level, drawn from its DEF
 $(D)/$(LEVEL)_%.png: $(D)/$$(if $$(filter place,$$*),3_place,6_final).def flow/common/image.tcl
@@ -269,7 +297,7 @@ LEVEL_HANDOFF := $(HANDOFF)/$(LEVEL)
 HANDOFF_MODES := func shift
 READBACK_CORNERS := ss ff
 READBACK_RUNS := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(READBACK_CORNERS)))
-SIGNOFF_REPORT := build/signoff/$(LEVEL)/report.json
+SIGNOFF_REPORT := build/signoff/$(LEVEL)$(if $(ECO),_eco)/report.json
 
 # Constraints of each mode at each corner as plain commands, read on the routed level in a
 # session of their own with that corner's libraries alone
@@ -352,6 +380,7 @@ checks: $(D)/3_place.odb
 endif
 
 # Project checks and CI
+include scripts/eco.mk
 include scripts/ci.mk
 include scripts/own_checks.mk
 

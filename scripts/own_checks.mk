@@ -5,8 +5,8 @@ include tools/sim.mk
 # Sub-makes read the same makefile as this one
 OWN_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-OWN := build/own
-OWN_FLOW := build/flow
+OWN ?= build/own
+OWN_FLOW ?= build/flow
 OWN_PLATFORM = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 OWN_LIB_DIR = $(OWN_PLATFORM)/lib/NLDM
 OWN_MACRO_LIBS = $(OWN_LIB_DIR)/fakeram_256x128.lib $(OWN_LIB_DIR)/fakeram_256x64.lib
@@ -62,8 +62,9 @@ idle-ratio: $(OWN_CELLS)/cells.f
 	  bash scripts/idle_ratio.sh
 
 # Reset check
+XCHECK_DESIGN ?= designs/streamer.json
 xcheck:
-	@tclsh scripts/xcheck.tcl -work $(OWN)/xcheck
+	@tclsh scripts/xcheck.tcl -design $(XCHECK_DESIGN) -work $(OWN)/xcheck
 
 # Counter carry and wrap, on the RTL and on copies with bit 26 of either counter stuck at 0
 count-wrap:
@@ -81,7 +82,9 @@ scan-shift-slice scan-shift-streamer: scan-shift-%: $(OWN_CELLS)/cells.f
 
 # Flat timing: each mode and corner in a session of its own, four at a time
 OWN_FLAT_RUNS := func_ss func_ff shift_ss shift_ff
-OWN_FLAT_ENV = FLAT_SS_LIBS="$(SS_LIBS) $(OWN_MACRO_LIBS)" FLAT_FF_LIBS="$(FF_LIBS) $(OWN_MACRO_LIBS)"
+OWN_FLAT_ENV = FLAT_SS_LIBS="$(SS_LIBS) $(OWN_MACRO_LIBS)" FLAT_FF_LIBS="$(FF_LIBS) $(OWN_MACRO_LIBS)" \
+  FLAT_TOP_NETLIST=$(OWN_FLOW)/streamer/6_final.v FLAT_TOP_SPEF=$(OWN_FLOW)/streamer/6_final.spef \
+  FLAT_BLOCK_NETLIST=$(OWN_FLOW)/slice/6_final.v FLAT_BLOCK_SPEF=$(OWN_FLOW)/slice/6_final.spef
 
 flat-timing:
 	@mkdir -p $(OWN)/flat_timing
