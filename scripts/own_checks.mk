@@ -10,7 +10,7 @@ OWN_FLOW ?= build/flow
 OWN_PLATFORM = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 OWN_LIB_DIR = $(OWN_PLATFORM)/lib/NLDM
 OWN_MACRO_LIBS = $(OWN_LIB_DIR)/fakeram_256x128.lib $(OWN_LIB_DIR)/fakeram_256x64.lib
-OWN_CHECKS := slvt-share idle-ratio xcheck scan-shift flat-timing slice-budget count-wrap
+OWN_CHECKS := slvt-share idle-ratio xcheck scan-shift flat-timing slice-budget count-wrap lockstep
 
 .PHONY: own-checks own-cases $(OWN_CHECKS) scan-shift-slice scan-shift-streamer own-cell-models tag-proofs
 
@@ -69,6 +69,10 @@ xcheck:
 # Counter carry and wrap, on the RTL and on copies with bit 26 of either counter stuck at 0
 count-wrap:
 	@bash tests/count_wrap/run.sh -work $(OWN)/count_wrap
+
+# Lockstep of the slices, on the RTL and on copies with one slice's out_valid mutated
+lockstep:
+	@bash tests/lockstep/run.sh -work $(OWN)/lockstep
 
 # Scan shift
 scan-shift:
