@@ -385,7 +385,9 @@ include scripts/ci.mk
 include scripts/own_checks.mk
 
 # Full sign-off: both levels to GDS and their views, sign-off of the slice and then the top, the
-# read-back of the hand-off against both sign-off reports, then the project's own checks
+# read-back of the hand-off against both sign-off reports and the project's own checks; then the
+# ECO on the release's routed top, its equivalence with the patched RTL, its sign-off, read-back
+# and own checks
 .PHONY: signoff
 signoff:
 	@$(MAKE) --no-print-directory handoff-views THREADS=8
@@ -393,3 +395,8 @@ signoff:
 	signoff run signoff/streamer.toml
 	@$(MAKE) --no-print-directory handoff THREADS=8
 	@$(MAKE) --no-print-directory own-checks
+	@$(MAKE) --no-print-directory eco THREADS=8
+	@$(MAKE) --no-print-directory eco-equivalence
+	signoff run signoff/streamer_eco.toml
+	@$(MAKE) --no-print-directory eco-handoff THREADS=8
+	@$(MAKE) --no-print-directory eco-own-checks
