@@ -309,16 +309,16 @@ from the activity of the bench's sustained workload run
 (``+test=workload``).
 
 The top's sign-off counts each slice as a macro that draws the power of the
-slice's own sign-off run, 36.97 mW at TT, which includes its banks. The
+slice's own sign-off run, 36.86 mW at TT, which includes its banks. The
 drops add up per rail.
 
-.. table:: Static IR drop, layout run 9
+.. table:: Static IR drop, layout run 10
 
    ======  ===========  ===========  ==============  =======
    Rail    Slice        Top          Added up        Limit
    ======  ===========  ===========  ==============  =======
-   VDD     0.19%        1.21%        1.40%           3.0%
-   VSS     0.19%        1.02%        1.20%           3.0%
+   VDD     0.13%        1.20%        1.33%           3.0%
+   VSS     0.12%        1.01%        1.14%           3.0%
    ======  ===========  ===========  ==============  =======
 
 
@@ -327,7 +327,10 @@ Hand-off views
 
 ``make handoff`` writes the views of each level into ``build/handoff/LEVEL/``
 and then reads each SDC back with its netlist and parasitics. ``make
-handoff-views`` writes the views alone.
+handoff-views`` writes the views alone. The views of the top after the
+counter-read ECO are written the same way into ``build/eco/handoff/streamer/``
+by ``make eco``, and ``make eco-handoff`` reads them back. The slice is the
+same in both.
 
 .. table:: Views and what each is built from
 
@@ -401,6 +404,6 @@ What sign-off did not judge
 Status
 ======
 
-The README gives the targets against the measured results of layout run 9,
-the release build, with the run behind each figure, and the runs table
-lists every layout run.
+The README gives the targets against the measured results of layout run 11,
+the build of release 1.1, with the run behind each figure, and the figures of
+the ECO'd top of release 1.2. The runs table lists every layout run.

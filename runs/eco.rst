@@ -56,7 +56,7 @@ ECO stage
    netlists.
 5. Extract, write the GDS, the views and the hand-off of the ECO'd top, as for the release.
 
-.. table:: What the ECO changed, ECO run 1 on layout run 10
+.. table:: What the ECO changed, ECO run 1 on layout run 10 (sign-off's frozen figures)
 
    =========================  ==========================================================
    Item                       Figure
@@ -68,8 +68,9 @@ ECO stage
                               nets of fanout 64
    Cells removed              75: the old multiplexers and enable gates, and the 9 repair
                               and hold buffers on their nets
-   Cells moved                0 (largest legalisation move of a new cell 3.2 um)
-   Nets routed again          220, 0 router DRC and 0 antenna violations
+   Cells moved, resized       0 and 0 (largest legalisation move of a new cell 3.2 um)
+   Nets routed again          296 by sign-off's count (220 whose pins the stage changed), 0
+                              router DRC and 0 antenna violations
    Run time of the stage      6 s on 4 threads
    =========================  ==========================================================
 
@@ -90,3 +91,56 @@ Checks
   to 6.3 fF with a slew of 100 ps, 65 ps of delay.
 - Frozen: ports, clock tree, placement, pins, pin order and outline of the release's routed top
   are kept. The 75 removed cells are listed under ``except`` in ``signoff/streamer_eco.toml``.
+
+Sign-off of the ECO'd top
+-------------------------
+
+``signoff/streamer_eco.toml`` includes the top's limits file unchanged and the checks that the
+release's configuration shares with it. Its design description names the patched copies, so the
+bench, coverage and mutants run on the patched RTL and bench. The ``[frozen]`` table starts from
+the release's routed DEF, its goals bound the cells that the ECO may change, and its fault takes
+the fix out of the patched copy again (``tests/faults/eco_fix_undone.patch``).
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 83 s
+   PASS  bench        16 of 16 items passed, 593 s
+   PASS  mutants      2 of 2 items passed, 1167 s
+   PASS  drc          3 of 3 items passed, 1493 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 785 s
+   SIGNOFF PASS streamer_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+That run was made with ``--record`` and its figures are in ``runs/signoff.csv``. The mutant
+draw's only survivor is 111, as in the release.
+
+.. table:: Own checks on the ECO'd top (``make eco-own-checks``) and read-back
+
+   ======================  =========================================================
+   Check                   Result
+   ======================  =========================================================
+   SLVT share              pass, top routed 10.96%
+   Idle ratio              pass, 2.04%
+   Four-state reset check  pass, no control output unknown after reset
+   Scan shift              pass, 6 slice chains and 28 top chains flushed
+   Flat timing             pass: func SS setup +33.8 ps, hold +45.0 / +16.8 ps; shift setup
+                           +577.8 ps
+   Slice budgets           pass in all four placements and both modes, worst margin +23.6 ps
+   Hand-off read-back      fails: func FF setup reads 233.837 ps against sign-off's
+                           235.031 ps, 1.19 ps apart; the other 7 figures match
+   ======================  =========================================================
+
+The read-back miss comes from the reference register of the FF constraints. The hand-off's FF
+session names ``u_merge.field_data[652]`` as the register nearest the mean clock arrival of
+``core_clk``, while sign-off's FF session takes ``u_control.load_count_held[23]``; the two lie
+about 1.2 ps apart, and the worst FF setup path starts at ``load_tvalid``, whose input delay
+counts from that register. The two sessions run in different timers. On the release's top the
+same step was 0.07 ps apart. It is open in ``signoff/pending``.
+
+What was not run
+----------------
+
+- ``make signoff`` in a fresh clone with the ECO included, which the specification's definition
+  of signed off needs. The ECO's sign-off and checks above ran on the build of layout run 10 in
+  the working tree.
+- The ECO's ``--release`` run: ECO_RELEASE_RUN.

@@ -64,3 +64,42 @@ taken again while the core is in reset and the request is still high. The mutant
 intact value in 4 of those 10. A check that follows the interface therefore fails on the RTL,
 so the bench still accepts either value. The RTL is frozen and has not been changed; the case
 is open.
+
+Draws on layout run 10
+----------------------
+
+The same five draws were run again on the RTL of release 1.1, whose only change is the lockstep
+assertion of the top (``signoff run CONFIG --only mutants --seed N`` with its own ``--out``, and
+the default draw inside each level's sign-off). The draw follows each expression's text, so the
+numbers below are those of the new draws.
+
+.. table:: Survivors of the draws on layout run 10
+
+   ==========  ====  ======================================================  ============================================
+   Draw        No.   Place and change                                        Status
+   ==========  ====  ======================================================  ============================================
+   slice, 1    94    ``slice.sv:96``, ``reset | command_valid`` stuck at 1   Caught by the own case ``idle_ratio_root``,
+                     in the root gate enable                                 as before
+   slice, 3    7     ``out_tag`` resets to 1                                 Proved as before (``make tag-proofs``)
+   slice, 3    104   ``command_valid`` stuck at 1 in the root gate enable    Caught by ``idle_ratio_root``, as before
+   slice, 3    106   ``out_tag`` loads on every edge                         Proved as before
+   top, 1      111   ``flip_port.sv:53``, slot timer resets to 4             Open, as before
+   top, 2      11    slice 3 ``out_valid`` reset inverted                    Caught by the own check ``make lockstep``:
+                                                                             the lockstep assertion fires in the bench's
+                                                                             power-up run. Sign-off's mutant runs read
+                                                                             the RTL without assertions, so they cannot
+                                                                             see it
+   top, 2      94    ``ahb_regs.sv:136``, counter data loads when            Open. With the ECO's patched bench and RTL
+                     ``!count_ready``                                        every run passes with it too (runs/eco.rst)
+   top, 2      101   ``load_port.sv:143``, bit 26 of the load word counter   Caught by the own check ``make count-wrap``,
+                                                                             which presets the counter from its own
+                                                                             testbench; sign-off's bench may not reach
+                                                                             inside the design
+   top, 3      12    slice 1 ``out_valid`` stuck at 0                        Caught by ``make lockstep``, as 11
+   top, 3      14    pointer ``read_valid`` stuck at 1                       Open, as before
+   ==========  ====  ======================================================  ============================================
+
+Every draw passes sign-off's bars. Three survivors of the top have no test that catches them:
+111 and 14, for the reasons given above, and 94, whose counter data loads while no read is
+completing. With the snapshot held stable from its capture to the read, as the ECO makes it,
+loading it early returns the same value, so no specified property tells it from the design.

@@ -1,3 +1,79 @@
+Release 1.1, layout run 11
+==========================
+
+Layout run 11 was built by ``make signoff`` in a fresh clone of commit f950d69, placed beside the
+locked limits so that ``lock`` is judged, with ``build/`` linked to a new, empty folder and the
+flow at 8 threads. Both routed DEFs are byte for byte those of layout run 10, whose figures had
+been recorded before (``signoff run CONFIG --record``, commits 9c13710 and 514af7e). ``make
+signoff`` passed end to end in 76 minutes 50 s: both levels to GDS and their views, the two
+sign-off runs, the hand-off with its read-back and every own check.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 132 s
+   PASS  mutants      2 of 2 items passed, 1000 s
+   PASS  drc          3 of 3 items passed, 1008 s
+   PASS  ir           2 of 2 items passed, 1192 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   (setup +39.3 ps, hold +16.8 ps, power 36.86 mW, IR 0.13% VDD and 0.12% VSS)
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 69 s
+   PASS  ir           2 of 2 items passed, 774 s
+   PASS  mutants      2 of 2 items passed, 1271 s
+   PASS  drc          3 of 3 items passed, 1600 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS streamer: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   (setup +58.7 ps, hold +17.4 ps, power 163.2 mW with each slice at 36.86 mW,
+    IR 1.20% VDD and 1.01% VSS)
+
+.. code-block:: text
+
+   handoff: slice     func   FF     setup     185.933    186.554   -0.621
+   handoff: PASS, 8 figures within 1 ps of sign-off's                        (slice)
+   handoff: streamer  func   SS     setup      58.458     58.730   -0.272
+   handoff: PASS, 8 figures within 1 ps of sign-off's                        (streamer)
+   slvt: PASS, 6 inputs                         (slice routed 3.41%, top routed 10.96%)
+   idle: pass, 2.03% within 15%                 (1.116 mW idle, 54.851 mW sustained)
+   xcheck: PASS, no control output unknown after reset
+   scan: PASS, slice, 6 chains flushed
+   scan: PASS, streamer, 28 chains flushed
+   flat: PASS
+   budget: PASS
+   count_wrap: PASS, the RTL passes and the bench catches bit 26 stuck at 0 in both counters
+   own checks: PASS
+
+The own check ``make lockstep`` came in a later commit (ac21733) and was run on the same RTL.
+
+Release runs
+------------
+
+``signoff run signoff/slice.toml --release`` and ``signoff run signoff/streamer.toml --release``
+then ran in the same clone, one after the other, each with its own ``--out``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS streamer: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Mutant draws with seeds 2 and 3 were run on the same RTL in the working tree
+(``mutants.rst``).
+
+DRC_TABLE
+
 Release 1.0, layout run 9
 =========================
 

@@ -35,6 +35,8 @@ ECO_MAKE = $(MAKE) --no-print-directory LEVEL=streamer ECO=1 STREAMER_RTL="$(ECO
 eco: eco-sources
 	@$(MAKE) --no-print-directory LEVEL=streamer final
 	@$(ECO_MAKE) handoff-level
+	@$(MAKE) --no-print-directory LEVEL=slice handoff-level > /dev/null
+	@ln -sfn $(CURDIR)/$(HANDOFF)/slice $(ECO_BUILD)/handoff/slice
 
 # Read-back of the ECO's hand-off against its sign-off report
 eco-handoff: eco
