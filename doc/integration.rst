@@ -388,9 +388,9 @@ What sign-off did not judge
 ===========================
 
 * The DRC deck runs on a fifth of each die's windows, drawn by the sign-off
-  command. Layout run 9 was checked under three draws of the slice and two of
-  the top, which together covered 104 of the slice's 308 windows and 480 of
-  the top's 1,525; the rest of each die was not checked.
+  command. Layout run 11 was checked under three draws of each level, which together
+  covered 103 of the slice's 308 windows and 625 of the top's 1,525; the rest
+  of each die was not checked.
 * The banks and the pointer memories are black boxes in DRC and LVS, and
   the slices are traced only to their pins at the top.
 * The SRAM timing and power views are typical-only, so every slack through

@@ -143,4 +143,17 @@ What was not run
 - ``make signoff`` in a fresh clone with the ECO included, which the specification's definition
   of signed off needs. The ECO's sign-off and checks above ran on the build of layout run 10 in
   the working tree.
-- The ECO's ``--release`` run: ECO_RELEASE_RUN.
+
+Release run
+-----------
+
+The ECO's release run, ``signoff run signoff/streamer_eco.toml --release`` with its own
+``--out``, passed as well:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 94 s
+   PASS  faults       1 of 1 items passed, 878 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS streamer_eco: 32 passed; not applicable: antenna, rebuilt

@@ -72,7 +72,27 @@ then ran in the same clone, one after the other, each with its own ``--out``:
 Mutant draws with seeds 2 and 3 were run on the same RTL in the working tree
 (``mutants.rst``).
 
-DRC_TABLE
+DRC draws
+---------
+
+.. table:: DRC, layout runs 10 and 11 (the same GDS)
+
+   ========  =========  ==================  =======================  ===========================
+   Level     Draw       Windows             Result                   Run
+   ========  =========  ==================  =======================  ===========================
+   slice     default    62 of 308           0 markers                release sign-off
+   slice     seed 2     62 of 308           0 markers                ``--only drc --seed 2``
+   slice     seed 3     62 of 308           0 markers                ``--only drc --seed 3``
+   slice     together   103 of 308 (33%)                             ``scripts/drc_windows.py``
+   streamer  default    305 of 1,525        0 markers                release sign-off
+   streamer  seed 2     305 of 1,525        0 markers                ``--only drc --seed 2``
+   streamer  seed 3     305 of 1,525        0 markers                ``--only drc --seed 3``
+   streamer  together   625 of 1,525 (41%)                           ``scripts/drc_windows.py``
+   ========  =========  ==================  =======================  ===========================
+
+The seeded draws ran on the build of layout run 10 in the working tree, whose GDS files are those
+of run 11. The markers in rules that stock blocks break too are counted by the deck and not
+judged; the deck's own rules found nothing. The remaining windows were not checked.
 
 Release 1.0, layout run 9
 =========================

@@ -19,7 +19,7 @@ with `SIGNOFF PASS` at every level and the project's scripts passing) release 1.
 Layout run 11 rebuilt run 10 exactly, and `signoff/pending` holds no row.
 
 **Release 1.2**, the counter-read ECO on that routed top, is described under its own heading
-below; it is not signed off.
+below. It is not signed off.
 
 **RTL freeze** is at commit 1f51206. The only RTL change since is the lockstep assertion of the top
 (8317dc9), which synthesis drops: the netlists are unchanged.
@@ -62,7 +62,7 @@ figures are in `runs/signoff.csv`; "own checks" is `make own-checks` on the same
 | Control outputs unknown after reset, four-state | 0 | 0 of 1,368 samples | own checks, reset check |
 | Hand-off read-back against sign-off | within 1 ps | 16 of 16 figures, at most 0.62 ps apart | make handoff |
 | Mutants caught, default draws | sign-off's bars | slice 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 (survivors below) | slice and top sign-off |
-| DRC on drawn windows | 0 markers | DRC_FIGURE | sign-off and `--only drc --seed` runs |
+| DRC on drawn windows | 0 markers | 0 in slice 103 of 308 windows (3 draws), top 625 of 1,525 (3 draws) | sign-off and `--only drc --seed` runs |
 
 ### Open items and limits of this sign-off
 
@@ -118,9 +118,11 @@ applies it to the routed database with every other cell locked (`flow/common/eco
 | Sign-off | `SIGNOFF PASS streamer_eco`, 31 checks, the release's routed top frozen | `signoff run signoff/streamer_eco.toml --record` |
 | Hand-off read-back, own checks | own checks pass (flat setup +33.8 ps, hold +16.8 ps; budgets met); read-back 7 of 8 figures within 1 ps, func FF setup 1.19 ps apart (open, `signoff/pending`) | `make eco-handoff`, `make eco-own-checks` |
 
-Release 1.2 is not signed off. Its sign-off configuration passes, but the specification's
-definition asks for one `make signoff` from a fresh clone, ECO included, and that run has not been
-made; ECO_RELEASE.
+Release 1.2 is commit e7a6dd5 and is not signed off. Its sign-off configuration passes, and
+`signoff run signoff/streamer_eco.toml --release` passed too (32 checks, the record compared); the
+slice is release 1.1's, whose release run passed. The specification's definition asks for one
+`make signoff` from a fresh clone, ECO included, and that run has not been made. The ECO's
+hand-off read-back is open (`eco-handoff-readback` in `signoff/pending`).
 
 
 ## Using the repository
