@@ -15,6 +15,11 @@ PNR = $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS)
 EXTRACT_EXE := openroad
 EXTRACT = $(EXTRACT_EXE) -exit -no_splash -threads 1
 
+# Hand-off constraints of the ECO: the router's port-budget helper took other reference registers
+# than sign-off's timer, so OpenROAD writes them
+HANDOFF_SDC_EXE := openroad
+HANDOFF_SDC = $(HANDOFF_SDC_EXE) -exit -no_splash -threads 1
+
 # Pictures: the router draws none, so OpenROAD itself reads the DEF
 IMAGE_EXE := openroad
 IMAGE = QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -exit -no_splash -threads $(THREADS)
