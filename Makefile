@@ -301,15 +301,19 @@ SIGNOFF_REPORT := build/signoff/$(LEVEL)$(if $(ECO),_eco)/report.json
 
 # Constraints of each mode at each corner as plain commands, read on the routed level in a
 # session of their own with that corner's libraries alone
+# The ECO's are written in sign-off's timer (HANDOFF_SDC), from the routed DEF, so that each port
+# delay counts from the reference register that sign-off takes: the router's session took others,
+# and the ECO'd top's FF read-back was 1.19 ps off. The release's are written as released.
+HANDOFF_SDC_SESSION = $(if $(ECO),HANDOFF_SIGNOFF_TIMER=1 $(HANDOFF_SDC),$(PNR))
 $(foreach run,$(READBACK_RUNS),$(eval sdc_$(run)_inputs := $(D)/6_final.odb $(D)/6_final.spef $(SETUP) \
-  flow/common/handoff_sdc.tcl))
+  flow/common/handoff_sdc.tcl $(if $(ECO),$(D)/6_final.def scripts/liberty_gates.tcl)))
 $(foreach run,$(READBACK_RUNS),$(eval sdc_$(run)_vars := $(if $(filter %_ss,$(run)),$(REAL_LIB_FILES),$(REAL_FF_LIB_FILES)) \
   $(ADDITIONAL_LEFS)))
 $(D)/$(LEVEL)_%.sdc: $(D)/sdc_%.stamp
 	@HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) run-sdc-$*
 run-sdc-%:
-	$(call run_stage,handoff_sdc,sdc_$*)
+	$(call run_stage,handoff_sdc,sdc_$*,$(HANDOFF_SDC_SESSION))
 
 # Pin assignment from the routed DEF and the ports of the RTL
 pins_inputs := $(D)/6_final.def scripts/pin_table.py $(VERILOG_FILES)

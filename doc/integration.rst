@@ -361,7 +361,10 @@ There is one SDC for each mode and corner. Use ``LEVEL_MODE_ss.sdc`` with
 register that each port delay names (``-reference_pin``): it is the register
 nearest the clock's mean arrival at that corner, which is not the same
 register at SS and FF. The typical view has no SDC of its own, and
-sign-off's typical figures are not read back.
+sign-off's typical figures are not read back. Release 1.2's SDCs of the
+ECO'd top are written in sign-off's own timer and name the registers that
+sign-off names; those of release 1.1 were written in the router's session,
+whose registers may differ from sign-off's by a picosecond or so of latency.
 
 Each SDC stands alone. Clocks, uncertainties, derates, port delays and
 exceptions are resolved to plain commands, and each exception keeps its

@@ -126,16 +126,29 @@ draw's only survivor is 111, as in the release.
    Flat timing             pass: func SS setup +33.8 ps, hold +45.0 / +16.8 ps; shift setup
                            +577.8 ps
    Slice budgets           pass in all four placements and both modes, worst margin +23.6 ps
-   Hand-off read-back      fails: func FF setup reads 233.837 ps against sign-off's
-                           235.031 ps, 1.19 ps apart; the other 7 figures match
+   Hand-off read-back      pass after the change below: all 8 figures equal to
+                           sign-off's (0.000 ps apart); before it, func FF setup read
+                           233.837 ps against 235.031 ps, 1.19 ps apart
    ======================  =========================================================
 
-The read-back miss comes from the reference register of the FF constraints. The hand-off's FF
-session names ``u_merge.field_data[652]`` as the register nearest the mean clock arrival of
-``core_clk``, while sign-off's FF session takes ``u_control.load_count_held[23]``; the two lie
-about 1.2 ps apart, and the worst FF setup path starts at ``load_tvalid``, whose input delay
-counts from that register. The two sessions run in different timers. On the release's top the
-same step was 0.07 ps apart. It is open in ``signoff/pending``.
+The first read-back missed because of the reference register of the FF constraints. The
+hand-off's FF session, in the router's timer, named ``u_merge.field_data[652]`` as the register
+nearest the mean clock arrival of ``core_clk``, while sign-off's FF session took
+``u_control.load_count_held[23]``; the two lie about 1.2 ps apart, and the worst FF setup path
+starts at ``load_tvalid``, whose input delay counts from that register. The router carries its own
+version of the sign-off command's port-budget helper, and even where the figures matched, its SS
+sessions had named other registers (``u_load.address[8]`` for sign-off's ``u_load.wr_addr[8]``).
+
+The ECO's SDCs are now written in sign-off's timer, OpenROAD, from the routed DEF, with the kit's
+clock gates read without the open-gate condition on their clock arc as sign-off reads them
+(``flow/common/handoff_sdc.tcl``, ``HANDOFF_SIGNOFF_TIMER``). Without that last step the shift
+sessions left the registers behind the gates out of the mean and named other registers again
+(``u_control.flip_count[22]`` at SS). With it, every SDC of the ECO'd top names for each port
+the register that sign-off's own session of that mode and corner names, and ``make eco-handoff``
+on the ECO of layout run 10 read back all eight figures equal to sign-off's. The release's levels
+keep the router's session, so that ``make`` still rebuilds release 1.1's hand-off exactly: after
+the change, the slice's and the top's eight SDCs of layout run 10 were rebuilt byte for byte equal
+to those of the release run's clone.
 
 What was not run
 ----------------

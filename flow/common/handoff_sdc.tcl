@@ -10,12 +10,48 @@ if {$corner ni {ss ff}} {
 }
 set ::env(SIGNOFF_MODE) $mode
 set ::corners [list $corner]
+
+# With HANDOFF_SIGNOFF_TIMER set, the session runs in sign-off's timer and reads the level as
+# sign-off does: the routed DEF, and the kit's clock gates without the open-gate condition on
+# their clock arc (a gate whose test enable is held at 1 would otherwise pass no edge in shift,
+# and leave the registers behind it out of the mean clock arrival). The port-budget helper then
+# takes the reference registers that sign-off takes. The router's own session reads its database.
+set signoff_timer [expr {[info exists ::env(HANDOFF_SIGNOFF_TIMER)] && $::env(HANDOFF_SIGNOFF_TIMER)}]
+set gate_copies {}
+if {$signoff_timer} {
+  source scripts/liberty_gates.tcl
+  set variable [string toupper $corner]_LIB_FILES
+  set libs {}
+  foreach lib $::env($variable) {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+      set copy [file join $::env(RESULTS_DIR) handoff_${mode}_${corner}_[file tail $lib]]
+      if {![copy_without_gate_condition $lib $copy]} {
+        error "handoff: no clock gate arc with an open-gate condition in $lib"
+      }
+      lappend gate_copies $copy
+      set lib $copy
+    }
+    lappend libs $lib
+  }
+  if {![llength $gate_copies]} {
+    error "handoff: no sequential library among $variable"
+  }
+  set ::env($variable) $libs
+}
 source flow/common/setup.tcl
+foreach copy $gate_copies {
+  file delete $copy
+}
 
 # Load the routed level with its parasitics
-set odb [file join $results 6_final.odb]
 set spef [file join $results 6_final.spef]
-read_db $odb
+if {$signoff_timer} {
+  set odb [file join $results 6_final.def]
+  read_def $odb
+} else {
+  set odb [file join $results 6_final.odb]
+  read_db $odb
+}
 read_spef $spef
 
 # Read the source's lines, for the reasons written above its exceptions
@@ -111,7 +147,8 @@ foreach command $exception_commands {
   rename ::$command ::handoff_real_$command
   proc ::$command {args} [format {
     note_exception %1$s $args
-    uplevel 1 [list ::handoff_real_%1$s {*}$args]
+    set call [linsert $args 0 ::handoff_real_%1$s]
+    uplevel 1 $call
   } $command]
 }
 

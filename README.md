@@ -116,13 +116,12 @@ applies it to the routed database with every other cell locked (`flow/common/eco
 | Equivalence with the patched RTL | EQUIVALENT; NOT-EQUIVALENT against the released RTL | `make eco-equivalence` |
 | The fault that takes the fix out again | caught by the patched bench | ECO sign-off, faults |
 | Sign-off | `SIGNOFF PASS streamer_eco`, 31 checks, the release's routed top frozen | `signoff run signoff/streamer_eco.toml --record` |
-| Hand-off read-back, own checks | own checks pass (flat setup +33.8 ps, hold +16.8 ps; budgets met); read-back 7 of 8 figures within 1 ps, func FF setup 1.19 ps apart (open, `signoff/pending`) | `make eco-handoff`, `make eco-own-checks` |
+| Hand-off read-back, own checks | own checks pass (flat setup +33.8 ps, hold +16.8 ps; budgets met); read-back 8 of 8 figures equal to sign-off's (the SDCs now written in sign-off's timer; before, func FF setup was 1.19 ps apart) | `make eco-handoff`, `make eco-own-checks` |
 
 Release 1.2 is commit e7a6dd5 and is not signed off. Its sign-off configuration passes, and
 `signoff run signoff/streamer_eco.toml --release` passed too (32 checks, the record compared); the
 slice is release 1.1's, whose release run passed. The specification's definition asks for one
-`make signoff` from a fresh clone, ECO included, and that run has not been made. The ECO's
-hand-off read-back is open (`eco-handoff-readback` in `signoff/pending`).
+`make signoff` from a fresh clone, ECO included, and that run has not been made yet.
 
 
 ## Using the repository
