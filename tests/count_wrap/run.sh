@@ -8,30 +8,15 @@ bench=tests/count_wrap_tb.sv
 cases=tests/cases/count_wrap
 simulator=${SIM_RUN:-tools/sim.sh}
 limit=${COUNT_WRAP_LIMIT_S:-120}
-while [ $# -gt 0 ]; do
-  case "$1" in
-    -work) work=$2; shift 2 ;;
-    *) echo "usage: run.sh [-work DIR]" >&2; exit 2 ;;
-  esac
-done
-
-fail() {
-  echo "count_wrap: FAIL, $1"
-  exit 1
-}
+check=count_wrap
+source tests/runner.sh
 
 # Check the inputs
 for file in "$bench" "$simulator" tb/streamer_tb.f rtl/top/load_port.sv rtl/top/core_control.sv \
             "$cases/load_count_bit26_low.sed" "$cases/flip_count_bit26_low.sed"; do
   [ -r "$file" ] || fail "missing $file"
 done
-command -v timeout > /dev/null || fail "no timeout command"
-case "$work" in
-  build/?*) ;;
-  *) fail "the work folder $work is not under build/" ;;
-esac
-rm -rf "$work"
-mkdir -p "$work"
+runner_start "$@"
 
 # Copy the RTL for one design and list its sources with the bench in place of the streamer bench
 copy_design() {

@@ -6,17 +6,8 @@ cd "$(dirname "$0")/../.."
 work=build/lockstep
 simulator=${SIM_RUN:-tools/sim.sh}
 limit=${LOCKSTEP_LIMIT_S:-300}
-while [ $# -gt 0 ]; do
-  case "$1" in
-    -work) work=$2; shift 2 ;;
-    *) echo "usage: run.sh [-work DIR]" >&2; exit 2 ;;
-  esac
-done
-
-fail() {
-  echo "lockstep: FAIL, $1"
-  exit 1
-}
+check=lockstep
+source tests/runner.sh
 
 # Each case changes the output stage of one slice: slice number and sed script
 cases="3:tests/cases/lockstep/slice3_out_valid_reset_inverted.sed 1:tests/cases/lockstep/slice1_out_valid_stuck_low.sed"
@@ -28,13 +19,7 @@ done
 for item in $cases; do
   [ -r "${item#*:}" ] || fail "missing ${item#*:}"
 done
-command -v timeout > /dev/null || fail "no timeout command"
-case "$work" in
-  build/?*) ;;
-  *) fail "the work folder $work is not under build/" ;;
-esac
-rm -rf "$work"
-mkdir -p "$work"
+runner_start "$@"
 
 # Run the power-up test on a list of sources and print its verdict
 run() {
