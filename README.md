@@ -136,7 +136,9 @@ The tools that name the team's synthesis, layout, simulation and equivalence pro
 
 - `make test` is the test command. It runs what CI runs: the bench with the mutants of both levels through
   sign-off, the slice's flow through global placement with its checks, the equivalence of that
-  netlist with the RTL, the early sign-off of both levels and the floorplan and scan check.
+  netlist with the RTL, the early sign-off of both levels, the floorplan and scan check, and the
+  own checks of the RTL that need no layout (`make count-wrap`, `make lockstep`, and the ECO's
+  bench check, which must fail on the released RTL and pass with `eco/rtl.patch`).
 - `make slice-gds`, `make streamer-gds` build a level to GDS; every stage saves its database in
   `build/flow/LEVEL/` and reruns only when the content of its inputs changes.
 - `make handoff` writes GDS, LEF, Liberty per corner, netlist, SPEF, an SDC for each mode and
