@@ -96,10 +96,42 @@ numbers below are those of the new draws.
                                                                              testbench; sign-off's bench may not reach
                                                                              inside the design
    top, 3      12    slice 1 ``out_valid`` stuck at 0                        Caught by ``make lockstep``, as 11
-   top, 3      14    pointer ``read_valid`` stuck at 1                       Open, as before
+   top, 3      14    pointer ``read_valid`` stuck at 1                       Caught by the own check ``make pointer-idle``
+                                                                             (added after release 1.2's commit; in CI):
+                                                                             the pointer memories are enabled on idle
+                                                                             cycles, which shows in power only
    ==========  ====  ======================================================  ============================================
 
-Every draw passes sign-off's bars. Three survivors of the top have no test that catches them:
-111 and 14, for the reasons given above, and 94, whose counter data loads while no read is
+Every draw passes sign-off's bars. Two survivors of the top have no test that catches them:
+111, for the reason given above, and 94, whose counter data loads while no read is
 completing. With the snapshot held stable from its capture to the read, as the ECO makes it,
 loading it early returns the same value, so no specified property tells it from the design.
+
+Top survivor 14 and the own check pointer-idle
+----------------------------------------------
+
+With the pointer table's ``read_valid`` stuck at 1, both pointer memories are read on every
+cycle that has no table write, and the start addresses load the rows read; the slices take the
+start addresses only with a flip's command, and a clear ignores them, so no port shows the
+change within the bench. What changes is the memories' read power while the core is idle, which
+the idle ratio does not count (it counts standard cells). ``tests/pointer_idle/run.sh`` inserts a
+monitor (``tests/pointer_idle/monitor.sv``) into a copy of the bench: it fails whenever either
+pointer memory is enabled on a clock edge with no table write and no read of a flip's row, taking
+the access from the top's command and write signals ahead of the table's ports. It ran on the RTL
+and on a copy with sign-off's mutant (``tests/cases/pointer_idle/read_valid_stuck_high.sed``), in
+the bench's ``power_up`` and ``clear`` runs: the RTL passes with no such enable, and the mutant
+fails both runs (log lines below, from ``make ci-rtl-checks`` in the work tree). The check reads
+the design's inside from the bench, as ``make count-wrap`` and ``make lockstep`` do, so sign-off's
+own mutant runs cannot use it; it runs in CI (``make test``, step rtl-checks) and as
+``make pointer-idle``, and not in ``make signoff``, whose own checks stay as release 1.2's run made
+them.
+
+.. code-block:: text
+
+   pointer_idle: mutant, .read_valid    (1'b1),
+   pointer_idle: rtl power_up, pass
+   pointer_idle:   pointer_idle: 0 enables with no access
+   pointer_idle: mutant power_up, caught
+   pointer_idle: rtl clear, pass
+   pointer_idle: mutant clear, caught
+   pointer_idle: PASS, the RTL keeps the pointer memories idle without an access, and the mutant is caught

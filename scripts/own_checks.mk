@@ -12,7 +12,7 @@ OWN_LIB_DIR = $(OWN_PLATFORM)/lib/NLDM
 OWN_MACRO_LIBS = $(OWN_LIB_DIR)/fakeram_256x128.lib $(OWN_LIB_DIR)/fakeram_256x64.lib
 OWN_CHECKS := slvt-share idle-ratio xcheck scan-shift flat-timing slice-budget count-wrap lockstep
 
-.PHONY: own-checks own-cases $(OWN_CHECKS) scan-shift-slice scan-shift-streamer own-cell-models tag-proofs
+.PHONY: own-checks own-cases $(OWN_CHECKS) pointer-idle scan-shift-slice scan-shift-streamer own-cell-models tag-proofs
 
 # Run every check, then a summary
 own-checks:
@@ -73,6 +73,11 @@ count-wrap:
 # Lockstep of the slices, on the RTL and on copies with one slice's out_valid mutated
 lockstep:
 	@bash tests/lockstep/run.sh -work $(OWN)/lockstep
+
+# Pointer memories idle without an access, on the RTL and on a copy with the table's read_valid
+# stuck at 1 (sign-off's top survivor 14); it runs in CI and on its own, not in make signoff
+pointer-idle:
+	@bash tests/pointer_idle/run.sh -work $(OWN)/pointer_idle
 
 # Scan shift
 scan-shift:

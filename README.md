@@ -70,11 +70,11 @@ Nothing is open in `signoff/pending`. These weaknesses stay listed:
 
 - Surviving mutants of sign-off's draws without a test that catches them: top 111 (the flip
   port's slot timer reset to 4; no port can see it within the specified clocks and reset
-  length), top 14 (the pointer table's read enable held on; not proved) and top 94 (the counter
-  data loads while no read completes, which returns the same held value). Top 11 and 12
-  (`out_valid` of slices 3 and 1) are caught by the own check `make lockstep`, and top 101
-  (bit 26 of LOAD_COUNT) by `make count-wrap`; sign-off's own mutant runs cannot see them
-  (`runs/mutants.rst`).
+  length) and top 94 (the counter data loads while no read completes, which returns the same
+  held value). Top 11 and 12 (`out_valid` of slices 3 and 1) are caught by the own check
+  `make lockstep`, top 101 (bit 26 of LOAD_COUNT) by `make count-wrap`, and top 14 (the pointer
+  table's read enable held on, seen only in the memories' idle power) by `make pointer-idle`;
+  sign-off's own mutant runs cannot see them (`runs/mutants.rst`).
 - A design weakness: when a core reset lands during the core's acknowledge of a counter read,
   the RTL of release 1.1 can end the read with OKAY and 0, where the interface says that an OKAY
   read returns the intact snapshot. The committed bench accepts either value. Release 1.2 fixes
@@ -137,7 +137,8 @@ The tools that name the team's synthesis, layout, simulation and equivalence pro
 - `make test` is the test command. It runs what CI runs: the bench with the mutants of both levels through
   sign-off, the slice's flow through global placement with its checks, the equivalence of that
   netlist with the RTL, the early sign-off of both levels, the floorplan and scan check, and the
-  own checks of the RTL that need no layout (`make count-wrap`, `make lockstep`, and the ECO's
+  own checks of the RTL that need no layout (`make count-wrap`, `make lockstep`,
+  `make pointer-idle`, and the ECO's
   bench check, which must fail on the released RTL and pass with `eco/rtl.patch`).
 - `make slice-gds`, `make streamer-gds` build a level to GDS; every stage saves its database in
   `build/flow/LEVEL/` and reruns only when the content of its inputs changes.
