@@ -150,12 +150,21 @@ keep the router's session, so that ``make`` still rebuilds release 1.1's hand-of
 the change, the slice's and the top's eight SDCs of layout run 10 were rebuilt byte for byte equal
 to those of the release run's clone.
 
+Rebuild in a fresh clone
+------------------------
+
+``make signoff`` in a fresh clone of commit ada1b66 (layout run 12, ECO run 2) rebuilt release
+1.1 and then the ECO, and passed end to end with the ECO included: ``SIGNOFF PASS
+streamer_eco`` with 32 checks, the record compared, the ECO's read-back with all eight figures
+equal to sign-off's, and every own check on the ECO'd top (``runs/release.rst``, Release 1.2).
+ECO run 2 gave the routed DEF of ECO run 1 byte for byte, and its GDS equals run 1's but for the
+dates in its headers (``scripts/gds_compare.py``).
+
 What was not run
 ----------------
 
-- ``make signoff`` in a fresh clone with the ECO included, which the specification's definition
-  of signed off needs. The ECO's sign-off and checks above ran on the build of layout run 10 in
-  the working tree.
+- The ECO's stand-alone DRC beyond sign-off's default draw of 305 of 1,525 windows; the seeded
+  draws of release 1.1 ran on the release's GDS, not on the ECO'd one.
 
 Release run
 -----------

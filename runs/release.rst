@@ -1,3 +1,96 @@
+Release 1.2, layout run 12 and ECO run 2
+========================================
+
+Release 1.2 is release 1.1 with the counter-read ECO on its routed top (``eco.rst``). Layout run
+12 and ECO run 2 were built by ``make signoff`` in a fresh clone of commit ada1b66, placed beside
+the locked limits so that ``lock`` is judged, with ``build/`` linked to a new, empty folder and the
+flow at 8 threads. ``make signoff`` passed end to end in 8,127 s (2 h 15 min 27 s): both levels
+of release 1.1 to GDS with their views, their two sign-off runs, the hand-off with its read-back
+and every own check; then the ECO on the routed top, its equivalence with the patched RTL, its
+sign-off, its hand-off with the read-back and the own checks on the ECO'd top.
+
+Both routed DEFs of run 12 are byte for byte those of run 11, and the ECO's routed DEF is that of
+ECO run 1. Their GDS files equal the earlier ones record by record but for the dates in the
+library and structure headers (``scripts/gds_compare.py``, which reports DIFFER for the ECO'd
+top against the release's top and fails on a cut-off file).
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 178 s
+   PASS  mutants      2 of 2 items passed, 1030 s
+   PASS  ir           2 of 2 items passed, 1176 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 70 s
+   PASS  mutants      2 of 2 items passed, 1259 s
+   PASS  drc          3 of 3 items passed, 1586 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS streamer: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. code-block:: text
+
+   handoff: slice     func   FF     setup     185.933    186.554   -0.621
+   handoff: PASS, 8 figures within 1 ps of sign-off's                        (slice)
+   handoff: streamer  func   SS     setup      58.458     58.730   -0.272
+   handoff: PASS, 8 figures within 1 ps of sign-off's                        (streamer)
+   idle: pass, 2.03% within 15%
+   count_wrap: PASS, the RTL passes and the bench catches bit 26 stuck at 0 in both counters
+   lockstep: PASS, the RTL passes and the lockstep assertion catches both mutants
+   own checks: PASS
+
+Then the ECO (``make eco``, ``make eco-equivalence``, the ECO's sign-off, ``make eco-handoff``
+and ``make eco-own-checks``):
+
+.. code-block:: text
+
+   flow: 69 cells added, 75 cells swept
+   flow: 9 buffers on the new nets of high fanout
+   flow: 220 nets to route again
+   flow: 0 router DRC violations after the ECO
+   Verdict: EQUIVALENT (exit 0)
+   equivalence: PASS streamer, the placed netlist equals the RTL
+   PASS  frozen       7 of 7 items passed, 88 s
+   PASS  mutants      2 of 2 items passed, 1205 s
+   PASS  drc          3 of 3 items passed, 1493 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 365 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS streamer_eco: 32 passed; not applicable: antenna, rebuilt
+   (setup +33.8 ps, hold +17.9 ps, power 163.2 mW)
+   handoff: streamer  func   FF     setup     235.031    235.031   +0.000
+   handoff: PASS, 8 figures within 1 ps of sign-off's                        (ECO'd top)
+   idle: pass, 2.04% within 15%
+   own checks: PASS
+
+Release runs
+------------
+
+``signoff run signoff/streamer_eco.toml --release`` and then ``signoff run signoff/slice.toml
+--release`` ran in the same clone, each with its own ``--out``:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 101 s
+   PASS  faults       1 of 1 items passed, 362 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS streamer_eco: 32 passed; not applicable: antenna, rebuilt
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ECO's mutant draw left one survivor, 111, as the release's did. Commits after ada1b66 add
+a CI step, the own check ``make pointer-idle`` and records; none of them changes what
+``make signoff`` builds or runs.
+
 Release 1.1, layout run 11
 ==========================
 

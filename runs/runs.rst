@@ -39,6 +39,8 @@ give the paths and the reasoning.
    streamer  10   6_final   -2.5 (budget views) *      -4.5     20.7/-19.0 *   0         0    11,884, 78.5%       slice_budgets.rst
    both      11   sign-off  +39.3 / +58.7              0        16.8 / 17.4    0         0    as run 10           release.rst
    streamer  E1   sign-off  +33.8                      0        17.9           0         0    11,887, 78.5%       eco.rst
+   both      12   sign-off  +39.3 / +58.7              0        16.8 / 17.4    0         0    as run 10           release.rst
+   streamer  E2   sign-off  +33.8                      0        17.9           0         0    as E1               release.rst
    ========  ===  ========  =========================  =======  =============  ========  ===  ==================  =============================
 
 Figures marked * were timed without wire parasitics (the SPEF was not read back), except for
@@ -47,7 +49,9 @@ records), and n/r marks a figure that the run's notes did not record.
 
 Run 11 is the release build of release 1.1, ``make signoff`` in a fresh clone, and rebuilt run
 10 byte for byte; its figures are sign-off's (slice / top). E1 is the counter-read ECO on the
-routed top of run 10, with sign-off's figures.
+routed top of run 10, with sign-off's figures. Run 12 and E2 are the release build of release
+1.2, ``make signoff`` in a fresh clone with the ECO included: run 12 rebuilt run 11 and E2
+rebuilt E1, their DEFs byte for byte and their GDS files but for the dates in their headers.
 
 Run 10 lays out both levels against the slice budgets that were derived for each pin's real
 launch or capture (``runs/slice_budgets.rst``). Runs 10b and 10d are attempts at the top's hold

@@ -18,17 +18,22 @@ then passed at both levels (`runs/release.rst`). By the specification's definiti
 with `SIGNOFF PASS` at every level and the project's scripts passing) release 1.1 is signed off.
 Layout run 11 rebuilt run 10 exactly, and `signoff/pending` holds no row.
 
-**Release 1.2**, the counter-read ECO on that routed top, is described under its own heading
-below. It is not signed off.
+**Release 1.2** is commit ada1b66: release 1.1 with the counter-read ECO on its routed top,
+described under its own heading below. `make signoff` in a fresh clone of that commit (layout run
+12 and ECO run 2) passed end to end with the ECO included, and `signoff run --release` passed on
+the ECO's configuration and on the slice (`runs/release.rst`). By the specification's definition
+release 1.2 is signed off. `signoff/pending` holds no row.
 
 **RTL freeze** is at commit 1f51206. The only RTL change since is the lockstep assertion of the top
-(8317dc9), which synthesis drops: the netlists are unchanged.
+(8317dc9), which synthesis drops: the netlists are unchanged. Release 1.2's RTL is the committed
+RTL with `eco/rtl.patch`, which `make eco` applies to a copy.
 
 ## Targets and results
 
 "Slice sign-off" and "top sign-off" are the runs of layout run 11 inside `make signoff`, whose
 figures are in `runs/signoff.csv`; "own checks" is `make own-checks` on the same build, as
-`make signoff` runs it. The runs table is `runs/runs.rst`.
+`make signoff` runs it. Layout run 12, the release build of release 1.2, rebuilt run 11 and gave
+the same figures. The runs table is `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -75,10 +80,6 @@ Nothing is open in `signoff/pending`. These weaknesses stay listed:
   `make lockstep`, top 101 (bit 26 of LOAD_COUNT) by `make count-wrap`, and top 14 (the pointer
   table's read enable held on, seen only in the memories' idle power) by `make pointer-idle`;
   sign-off's own mutant runs cannot see them (`runs/mutants.rst`).
-- A design weakness: when a core reset lands during the core's acknowledge of a counter read,
-  the RTL of release 1.1 can end the read with OKAY and 0, where the interface says that an OKAY
-  read returns the intact snapshot. The committed bench accepts either value. Release 1.2 fixes
-  it by an ECO (below).
 - Slice mutants 94 and 104 (the root clock gate held open) show only in power, and the idle-ratio
   check fails on the routed slice with that gate tied open (own case `idle_ratio_root`). Slice
   mutants 7 and 106 are proved to change `out_tag` only while `out_valid` is low
@@ -116,12 +117,19 @@ applies it to the routed database with every other cell locked (`flow/common/eco
 | Equivalence with the patched RTL | EQUIVALENT; NOT-EQUIVALENT against the released RTL | `make eco-equivalence` |
 | The fault that takes the fix out again | caught by the patched bench | ECO sign-off, faults |
 | Sign-off | `SIGNOFF PASS streamer_eco`, 31 checks, the release's routed top frozen | `signoff run signoff/streamer_eco.toml --record` |
-| Hand-off read-back, own checks | own checks pass (flat setup +33.8 ps, hold +16.8 ps; budgets met); read-back 8 of 8 figures equal to sign-off's (the SDCs now written in sign-off's timer; before, func FF setup was 1.19 ps apart) | `make eco-handoff`, `make eco-own-checks` |
+| Hand-off read-back, own checks | own checks pass (flat setup +33.8 ps, hold +16.8 ps; budgets met; idle 2.04%); read-back 8 of 8 figures equal to sign-off's (the SDCs are written in sign-off's timer; before, func FF setup was 1.19 ps apart) | `make eco-handoff`, `make eco-own-checks` |
+| Release build | `make signoff` in a fresh clone of ada1b66 passed end to end in 2 h 15 min, ECO included; the ECO's DEF equals ECO run 1's byte for byte | layout run 12, ECO run 2 |
+| Release runs | `SIGNOFF PASS` with `--release` on `signoff/streamer_eco.toml` (32 checks) and `signoff/slice.toml` | same clone |
 
-Release 1.2 is commit e7a6dd5 and is not signed off. Its sign-off configuration passes, and
-`signoff run signoff/streamer_eco.toml --release` passed too (32 checks, the record compared); the
-slice is release 1.1's, whose release run passed. The specification's definition asks for one
-`make signoff` from a fresh clone, ECO included, and that run has not been made yet.
+Release 1.2 is commit ada1b66 and is signed off by the specification's definition. It fixes the
+design weakness of release 1.1: when a core reset lands during the core's acknowledge of a
+counter read, release 1.1's RTL can end the read with OKAY and 0, where the interface says that
+an OKAY read returns the intact snapshot; its committed bench accepts either value. With the
+ECO's patched bench the sweep passes on the patched RTL and fails on release 1.1's. Sign-off's
+top mutant 94 (the counter data loads while no read completes) still survives on the patched
+RTL and bench, because with the snapshot held stable a load that comes early returns the same
+value; it is listed above. The hand-off views of the ECO'd top are written to `build/eco/handoff/`
+by `make eco`, beside the slice's of release 1.1.
 
 
 ## Using the repository
