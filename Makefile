@@ -74,7 +74,6 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_MERGE := python3
 CORNERS := ss ff tt
 HANDOFF := build/handoff
-ECO_BUILD := build/eco
 
 .PHONY: FORCE images ci-flow clean-flow handoff handoff-views
 FORCE:
@@ -119,11 +118,6 @@ SCAN_EXCLUDE :=
 include flow/$(LEVEL)/config.mk
 
 D := $(BUILD)/$(LEVEL)
-# A functional ECO of the routed level (ECO=1) has a folder of its own and starts from the
-# routed database of the release
-ifdef ECO
-D := $(ECO_BUILD)/$(LEVEL)
-endif
 export RESULTS_DIR := $(D)
 export REPORTS_DIR := $(D)/reports
 LOG_DIR := $(D)/logs
@@ -224,30 +218,8 @@ $(D)/5_1_grt.odb: $(D)/grt.stamp
 	$(call run_stage,grt)
 $(D)/5_2_route.odb: $(D)/route.stamp
 	$(call run_stage,route)
-ifdef ECO
-# ECO: the cones of the registers whose function the patch changes, from both synthesized
-# netlists, then the stage that brings them into the routed database
-RELEASE := $(BUILD)/$(LEVEL)
-$(D)/eco_plan.tcl: $(RELEASE)/1_synth.v $(D)/1_synth.v $(RELEASE)/6_final.v scripts/eco_cones.py $(REAL_LIB_FILES)
-	@mkdir -p $(LOG_DIR)
-	@echo "flow: $(LEVEL) ECO plan"
-	@python3 scripts/eco_cones.py -top $(DESIGN_NAME) -old $(RELEASE)/1_synth.v -new $(D)/1_synth.v \
-	  -routed $(RELEASE)/6_final.v -libs $(REAL_LIB_FILES) -out $@.new > $(LOG_DIR)/eco_plan.log 2>&1 \
-	  || { tail -5 $(LOG_DIR)/eco_plan.log; exit 1; }
-	@head -1 $(LOG_DIR)/eco_plan.log
-	@mv $@.new $@
-eco_inputs := $(RELEASE)/6_final.odb $(RELEASE)/scan_chains.txt $(D)/eco_plan.tcl $(SETUP) flow/common/eco.tcl \
-  flow/common/scan_trace.tcl
-eco_vars := $(FLOW_VARS) $(FILL_CELLS)
-$(D)/6_final.odb $(D)/6_final.def $(D)/6_final.v &: $(D)/eco.stamp
-	@cp $(RELEASE)/scan_chains.txt $(D)/scan_chains.txt
-	@ECO_BASE=$(RELEASE)/6_final.odb ECO_PLAN=$(D)/eco_plan.tcl $(MAKE) --no-print-directory run-eco
-run-eco:
-	$(call run_stage,eco)
-else
 $(D)/6_final.odb $(D)/6_final.def $(D)/6_final.v $(D)/6_final_router.spef $(D)/6_final.sdc &: $(D)/finish.stamp
 	$(call run_stage,finish)
-endif
 
 # Parasitics of the routed level for its views, the hand-off and the checks
 $(D)/6_final.spef: $(D)/extract.stamp
@@ -274,7 +246,7 @@ $(D)/6_final.gds: $(D)/gds.stamp
 
 # Views and layouts of the blocks that this level places, from their own flow
 $(BLOCK_LEFS) $(BLOCK_VIEWS) $(BLOCK_LATENCY_FILES) &: FORCE
-	@$(MAKE) --no-print-directory LEVEL=$(notdir $(@D)) ECO= views
+	@$(MAKE) --no-print-directory LEVEL=$(notdir $(@D)) views
 # Budget views of the blocks, for the layout stages only; the margin tightens every port budget
 BUDGET_MARGIN_ss := 15
 BUDGET_MARGIN_ff := 5
@@ -284,7 +256,7 @@ $(BUILD)/%_budget.lib: $(BUILD)/%.lib flow/common/budget_view.tcl scripts/slice_
 	  $(lastword $(subst _, ,$*)) $(BUDGET_MARGIN_$(lastword $(subst _, ,$*))) $(SDC_FILE) $@
 
 $(BLOCK_GDS): FORCE
-	@$(MAKE) --no-print-directory LEVEL=$(notdir $(@D)) ECO= gds
+	@$(MAKE) --no-print-directory LEVEL=$(notdir $(@D)) gds
 
 # Pictures of the level, drawn from its DEF
 $(D)/$(LEVEL)_%.png: $(D)/$$(if $$(filter place,$$*),3_place,6_final).def flow/common/image.tcl
@@ -297,16 +269,16 @@ LEVEL_HANDOFF := $(HANDOFF)/$(LEVEL)
 HANDOFF_MODES := func shift
 READBACK_CORNERS := ss ff
 READBACK_RUNS := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(READBACK_CORNERS)))
-SIGNOFF_REPORT := build/signoff/$(LEVEL)$(if $(ECO),_eco)/report.json
+SIGNOFF_REPORT := build/signoff/$(LEVEL)/report.json
 
 # Constraints of each mode at each corner as plain commands, read on the routed level in a
 # session of their own with that corner's libraries alone
-# The ECO's are written in sign-off's timer (HANDOFF_SDC), from the routed DEF, so that each port
-# delay counts from the reference register that sign-off takes: the router's session took others,
-# and the ECO'd top's FF read-back was 1.19 ps off. The release's are written as released.
-HANDOFF_SDC_SESSION = $(if $(ECO),HANDOFF_SIGNOFF_TIMER=1 $(HANDOFF_SDC),$(PNR))
+# They are written in sign-off's timer (HANDOFF_SDC), from the routed DEF, so that each port delay
+# counts from the reference register that sign-off takes: the router's own session can take
+# another, which put one read-back 1.19 ps off.
+HANDOFF_SDC_SESSION = HANDOFF_SIGNOFF_TIMER=1 $(HANDOFF_SDC)
 $(foreach run,$(READBACK_RUNS),$(eval sdc_$(run)_inputs := $(D)/6_final.odb $(D)/6_final.spef $(SETUP) \
-  flow/common/handoff_sdc.tcl $(if $(ECO),$(D)/6_final.def scripts/liberty_gates.tcl)))
+  flow/common/handoff_sdc.tcl $(D)/6_final.def scripts/liberty_gates.tcl))
 $(foreach run,$(READBACK_RUNS),$(eval sdc_$(run)_vars := $(if $(filter %_ss,$(run)),$(REAL_LIB_FILES),$(REAL_FF_LIB_FILES)) \
   $(ADDITIONAL_LEFS)))
 $(D)/$(LEVEL)_%.sdc: $(D)/sdc_%.stamp
@@ -384,14 +356,11 @@ checks: $(D)/3_place.odb
 endif
 
 # Project checks and CI
-include scripts/eco.mk
 include scripts/ci.mk
 include scripts/own_checks.mk
 
 # Full sign-off: both levels to GDS and their views, sign-off of the slice and then the top, the
-# read-back of the hand-off against both sign-off reports and the project's own checks; then the
-# ECO on the release's routed top, its equivalence with the patched RTL, its sign-off, read-back
-# and own checks
+# read-back of the hand-off against both sign-off reports and the project's own checks
 .PHONY: signoff
 signoff:
 	@$(MAKE) --no-print-directory handoff-views THREADS=8
@@ -399,8 +368,3 @@ signoff:
 	signoff run signoff/streamer.toml
 	@$(MAKE) --no-print-directory handoff THREADS=8
 	@$(MAKE) --no-print-directory own-checks
-	@$(MAKE) --no-print-directory eco THREADS=8
-	@$(MAKE) --no-print-directory eco-equivalence
-	signoff run signoff/streamer_eco.toml
-	@$(MAKE) --no-print-directory eco-handoff THREADS=8
-	@$(MAKE) --no-print-directory eco-own-checks

@@ -54,22 +54,13 @@ ci-function:
 	signoff run signoff/streamer.toml --only lock,design,bench,mutants,coverage --out $(CI_FUNCTION_OUT)
 	signoff run signoff/slice.toml --only lock,design,bench,mutants,coverage --out $(CI_FUNCTION_OUT)_slice
 
-# Own checks of the RTL that need no layout: the counters' carry and wrap, the slices' lockstep,
-# the pointer memories idle without an access, and the ECO's bench check, which must fail on the released RTL and pass with the ECO's patch
+# Own checks of the RTL that need no layout: the counters' carry and wrap, the slices' lockstep
+# and the pointer memories idle without an access
 ci-rtl-checks:
 	@mkdir -p $(CI_DIR)
 	@bash tests/count_wrap/run.sh -work $(CI_DIR)/count_wrap
 	@bash tests/lockstep/run.sh -work $(CI_DIR)/lockstep
 	@bash tests/pointer_idle/run.sh -work $(CI_DIR)/pointer_idle
-	@bash eco/bench_check.sh -jobs $(CI_THREADS) -work $(CI_DIR)/eco_released > $(CI_DIR)/eco_released.log 2>&1; \
-	  status=$$?; grep -a '^bench_check: \(FAIL\|PASS\|BROKEN\)\|sweep [A-Z_]*: [0-9]* reads' $(CI_DIR)/eco_released.log; \
-	  if [ $$status -ne 1 ]; then \
-	    echo "rtl checks: FAIL, the ECO's bench check ended with $$status on the released RTL, where it must fail (1)"; \
-	    exit 1; \
-	  fi; \
-	  echo "rtl checks: the ECO's bench check fails on the released RTL, as it must"
-	@bash eco/bench_check.sh -rtl-patch eco/rtl.patch -all -jobs $(CI_THREADS) -work $(CI_DIR)/eco_patched \
-	  > $(CI_DIR)/eco_patched.log 2>&1; status=$$?; tail -1 $(CI_DIR)/eco_patched.log; exit $$status
 
 # Placed slice netlist against the slice RTL
 ci-equivalence:

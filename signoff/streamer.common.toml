@@ -1,4 +1,4 @@
-# Coupling streamer top level: modes, macros and checks shared by the release and its ECO
+# Coupling streamer top level: modes, macros and checks
 
 [[mode]]
 name = "func"

@@ -6,3 +6,8 @@ design = "designs/streamer.json"
 synth = "build/flow/streamer/1_synth.v"
 def = "build/flow/streamer/6_final.def"
 gds = "build/flow/streamer/6_final.gds"
+
+# The bench must catch the counter read that a core reset interrupts, once the fix is taken out
+[[fault]]
+patch = "tests/faults/snapshot_in_reset.patch"
+fails = "bench"
