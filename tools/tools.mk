@@ -15,8 +15,8 @@ PNR = $(OPENROAD_EXE) -exit -no_splash -threads $(THREADS)
 EXTRACT_EXE := openroad
 EXTRACT = $(EXTRACT_EXE) -exit -no_splash -threads 1
 
-# Hand-off constraints of the ECO: the router's port-budget helper took other reference registers
-# than sign-off's timer, so OpenROAD writes them
+# Hand-off constraints: the router's port-budget helper can take other reference registers than
+# sign-off's timer, so OpenROAD writes them
 HANDOFF_SDC_EXE := openroad
 HANDOFF_SDC = $(HANDOFF_SDC_EXE) -exit -no_splash -threads 1
 
