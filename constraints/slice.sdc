@@ -81,7 +81,14 @@ if {$mode eq "shift"} {
   set output_budget 400
 }
 set input_earliest 20
-set output_hold 20
+set output_hold 35
+
+# Layout flow: the stage's hold repair margin (hold_repair_margin) is kept off the output ports,
+# because their hold budget is already the interface's figure, taken from the slice's measured
+# clock to output at FF, and the slice's sign-off checks it with no margin.
+if {!$signoff_mode && [info exists ::hold_repair_margin]} {
+  set output_hold [expr {$output_hold - $::hold_repair_margin}]
+}
 
 # Clock gate enable: out_valid is captured by the enable of the top's root datapath clock gate,
 # whose clock leads the top's registers by about 250 ps. The top's side is that lead, the route

@@ -1,6 +1,7 @@
 # Clock tree stage
 
 set ::corners {ss ff}
+set ::hold_repair_margin $::env(HOLD_MARGIN)
 source flow/common/setup.tcl
 load_stage 3_place
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -138,6 +139,10 @@ if {[info exists ::env(BLOCK_LATENCY_FILES)]} {
     close $in
   }
   set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set block_offset 0.0
+  if {[info exists ::env(BLOCK_CLOCK_OFFSET)] && $::env(BLOCK_CLOCK_OFFSET) ne ""} {
+    set block_offset $::env(BLOCK_CLOCK_OFFSET)
+  }
   set top_latency [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -158,7 +163,7 @@ if {[info exists ::env(BLOCK_LATENCY_FILES)]} {
       if {![dict exists $top_latency $clock]} {
         dict set top_latency $clock [register_latency $clock]
       }
-      set target [expr {[dict get $top_latency $clock] - $inside}]
+      set target [expr {[dict get $top_latency $clock] - $inside + $block_offset}]
       for {set added 0} {$added < 6} {incr added} {
         set gap [expr {$target - [pin_latency $pin_name]}]
         if {$gap < 10.0} {
@@ -186,6 +191,59 @@ if {[info exists ::env(BLOCK_LATENCY_FILES)]} {
   detailed_placement
   estimate_parasitics -placement
 }
+# Clock the gates that EARLY_CLOCK_GATES names ahead of the top's registers
+# Their registers take ports whose minimum delay is 0 against the mean clock arrival, and with
+# the 5% derate on the whole insertion they would miss hold by tens of ps. The tree builder delays
+# such a gate to balance it, so its clock pin moves up the buffer chain that feeds it until its
+# registers lead the mean by EARLY_CLOCK_LEAD at SS. Buffers left without a load are removed.
+proc gate_register_latency {gate} {
+  set block [ord::get_db_block]
+  set latencies {}
+  foreach leaf [tree_leaves [[[$block findInst $gate] findITerm GCLK] getNet]] {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend latencies [pin_latency [string map {[ \\[ ] \\]} [$iterm getName]]]
+      }
+    }
+  }
+  expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
+}
+if {[info exists ::env(EARLY_CLOCK_GATES)] && $::env(EARLY_CLOCK_GATES) ne ""} {
+  set mean [register_latency core_clk]
+  set target [expr {$mean - $::env(EARLY_CLOCK_LEAD)}]
+  foreach gate $::env(EARLY_CLOCK_GATES) {
+    set inst [$block findInst $gate]
+    if {$inst eq "NULL"} {
+      error "cts: no clock gate $gate"
+    }
+    set clock_pin [$inst findITerm CLK]
+    set moved 0
+    while {[gate_register_latency $gate] > $target} {
+      set net [$clock_pin getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
+        break
+      }
+      set upper [[$driver findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $upper
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      }
+      incr moved
+      estimate_parasitics -placement
+    }
+    puts [format "flow: %s clock moved up %d buffers, its registers at %.1f ps against the mean %.1f ps at SS" \
+      $gate $moved [gate_register_latency $gate] $mean]
+  }
+}
+
 report_clock_tree 4_1_cts
 report_stage 4_1_cts
 

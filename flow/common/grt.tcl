@@ -1,6 +1,7 @@
 # Global route stage
 
 set ::corners {ss ff}
+set ::hold_repair_margin $::env(GRT_HOLD_MARGIN)
 source flow/common/setup.tcl
 load_stage 4_cts
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -39,8 +39,18 @@ export ROOT_CLOCK_GATES = u_datapath_gate.gate_cell
 export CTS_MAX_SKEW = 30
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
-# Global route repairs only the ends under its margin. Its estimates read the north strip's leaf
-# clock nets up to 50 ps later at FF than extraction and the load inputs about 9 ps better, so
-# padding beyond the margin would only buffer field registers that meet hold by far, and the
-# load inputs get their room from the margin itself.
+# Global route repairs only the ends under its margin
 export GRT_HOLD_MARGIN = 20
+
+# Slice clocks behind the top's registers
+# Each slice's registers are clocked about 45 ps at SS (27 ps at FF) after the top's, so that the
+# field merge registers above the out_* pins need no hold delay on the 1,280-bit field path. The
+# slices' output setup margin pays for it (integration notes, section Clock insertion).
+export BLOCK_CLOCK_OFFSET = 45
+
+# Load beat registers ahead of the top's
+# load_tdata may change at the mean clock arrival (minimum input delay 0), and the derate on the
+# whole insertion would cost the beat registers four or five hold buffers each. Their gate takes
+# its clock from higher up the tree, so that they lead the mean by about 30 ps at SS.
+export EARLY_CLOCK_GATES = u_load.u_beat_gate.gate_cell
+export EARLY_CLOCK_LEAD = 30
