@@ -32,7 +32,7 @@ reason = "the slice has no reset synchroniser to bypass; the port keeps the slic
 name = "*"
 modes = ["func"]
 input_ns = [0.02, 0.4]
-output_ns = [-0.02, 0.4]
+output_ns = [-0.035, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
@@ -40,7 +40,7 @@ load_ff = 4
 name = "*"
 modes = ["shift"]
 input_ns = [0.02, 3.0]
-output_ns = [-0.02, 3.0]
+output_ns = [-0.035, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
@@ -52,3 +52,8 @@ reason = "scan flops are swapped in and stitched after placement; the RTL ties s
 
 [power]
 mode = "func"
+
+# The hold padding recovered at the top must not move into the slice four times over
+[[goal]]
+figure = "placed_cells"
+max = 19550

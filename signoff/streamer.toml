@@ -11,3 +11,8 @@ gds = "build/flow/streamer/6_final.gds"
 [[fault]]
 patch = "tests/faults/snapshot_in_reset.patch"
 fails = "bench"
+
+# Cells placed after the hold padding at the slice boundary is recovered
+[[goal]]
+figure = "placed_cells"
+max = 9700
