@@ -66,27 +66,34 @@ The block's clocks are propagated, and a port budget is measured from the
 mean arrival of the clock at the registers, so you only need to know the
 insertion delay if you balance the block against your own registers. The
 figures below are from the flat timing run of the project's own checks on
-layout run 10, in ``func``, with both netlists and the extracted parasitics
+layout run 13, in ``func``, with both netlists and the extracted parasitics
 of both levels, each register's arrival taken midway between early and
 late.
 
-.. table:: Clock insertion at the registers, ``core_clk``, layout run 10
+.. table:: Clock insertion at the registers, ``core_clk``, layout run 13
 
    ==============  =====================  =====================
    Registers       SS, mean (min-max)     FF, mean (min-max)
    ==============  =====================  =====================
-   Top             440.8 (435.8-449.8)    255.5 (250.0-265.6)
-   Slice 0         451.8 (443.2-461.8)    274.7 (270.5-281.5)
-   Slice 1         447.3 (438.7-457.3)    271.0 (266.8-277.8)
-   Slice 2         448.1 (439.5-458.1)    268.6 (264.4-275.3)
-   Slice 3         444.1 (435.5-454.0)    268.5 (264.4-275.3)
+   Top             443.0 (400.1-459.7)    262.8 (230.2-273.2)
+   Slice 0         480.0 (471.5-489.3)    285.3 (281.5-291.3)
+   Slice 1         490.6 (482.1-500.0)    290.6 (286.8-296.6)
+   Slice 2         487.4 (478.9-496.8)    290.2 (286.4-296.2)
+   Slice 3         489.1 (480.6-498.4)    291.3 (287.6-297.3)
    ==============  =====================  =====================
 
-At each slice boundary the slice's port registers are clocked 2.6 to 6.8 ps
-later than the top registers that launch into the slice or capture from it
-at SS, and 14.0 to 17.7 ps at FF. The top's clock tree balances each slice's
-clock pin against the latency of the slice's own view. ``fabric_clk`` reaches
-its 60 registers with about 90 ps of insertion at SS.
+The slices are clocked after the top's registers by design. The top's clock
+tree puts four delay buffers ahead of each slice's clock pin, so that the
+slice's registers arrive 45 ps after the top's mean at SS. At each slice
+boundary the slice's port registers are then clocked 34.3 to 46.1 ps later
+than the top registers that launch into the slice or capture from it at SS,
+and 22.7 to 29.4 ps at FF. The offset lets the field merge registers above
+the ``out_*`` pins capture the slices' outputs without hold delay, and the
+slices' outputs keep setup margin for it (section Slice budgets). The load
+port's beat registers are clocked ahead of the mean instead, by about 33 ps
+at SS, because ``load_tdata`` may change at the mean arrival; their gate takes
+its clock from higher up the tree. ``fabric_clk`` reaches its 60 registers
+with about 90 ps of insertion at SS.
 
 
 Port timing budgets
@@ -162,14 +169,20 @@ launch or capture of its pins, and the top is held to the same figure.
    Other pins, latest            ``shift``  3.0 ns        The same share of the 10 ns period as the
                                                           top's ports
    Inputs, earliest              both       20 ps         The nearest launch, beside slices 1 and 2
-   Outputs, hold                 both       20 ps         Hold time and skew of the top's registers,
-                                                          which the slice covers by holding its
-                                                          outputs
+   Outputs, hold                 both       35 ps         The slice's earliest output at FF, about
+                                                          59 ps after its mean clock arrival
+                                                          (sign-off of run 12), less the 8 ps hold
+                                                          uncertainty and 16 ps kept for the
+                                                          layout
    ============================  =========  ============  ============================================
 
 The scan flops time their scan input with ``scan_en`` at 0 as well, so the
 ``func`` budget of ``scan_in`` is judged at both levels, and the slice's own
-sign-off meets all of these budgets.
+sign-off meets all of these budgets. The slice's layout flow repairs hold
+with a margin of 15 ps at the tree stage and 20 ps at global route on its
+internal paths, but not on its output ports, whose hold budget is already
+the interface's figure. The slice's sign-off checks that budget with no
+margin and reads 15.9 ps of slack on layout run 13.
 
 The top's side of each port path is held to these budgets in two ways. The
 top's layout stages time each slice through a budget view, a copy of the
@@ -185,20 +198,21 @@ arrival, an input's earliest arrival and an output's setup requirement from
 the mean early one, as the slice's sign-off takes each budget from its
 reference register.
 
-.. table:: Worst budget margin of each placement, layout run 10
+.. table:: Worst budget margin of each placement, layout run 13
 
    =====  ===============  ===============  ===============  ===============
    Slice  Input setup,     Output setup,    Input hold,      Output hold,
           ``func`` SS      ``func`` SS      ``func`` FF      ``func`` FF
    =====  ===============  ===============  ===============  ===============
-   0      +71.4 ps         +90.1 ps         +22.8 ps         +52.5 ps
-   1      +54.0 ps         +168.9 ps        +26.7 ps         +55.8 ps
-   2      +48.7 ps         +168.3 ps        +28.6 ps         +50.9 ps
-   3      +51.2 ps         +99.3 ps         +24.9 ps         +53.1 ps
+   0      +67.1 ps         +90.3 ps         +19.9 ps         +43.0 ps
+   1      +75.0 ps         +152.0 ps        +19.4 ps         +48.0 ps
+   2      +69.8 ps         +155.0 ps        +15.3 ps         +49.2 ps
+   3      +72.4 ps         +116.7 ps        +14.2 ps         +47.7 ps
    =====  ===============  ===============  ===============  ===============
 
-In ``shift`` the worst input setup margin is +682.3 ps (``core_rst_n`` of
-slice 3) and the hold margins are those of ``func``. The derivations of the
+In ``shift`` the worst input setup margin is +727.6 ps (slice 3) and the
+hold margins are those of ``func``. The output hold margins are against the
+35 ps budget. The derivations of the
 ``out_valid`` and feed-through budgets, and the earlier misses that they
 answer, are recorded in ``runs/slice_budgets.rst``.
 
@@ -312,7 +326,7 @@ The top's sign-off counts each slice as a macro that draws the power of the
 slice's own sign-off run, 36.86 mW at TT, which includes its banks. The
 drops add up per rail.
 
-.. table:: Static IR drop, layout run 10
+.. table:: Static IR drop, layout run 13
 
    ======  ===========  ===========  ==============  =======
    Rail    Slice        Top          Added up        Limit
@@ -327,10 +341,7 @@ Hand-off views
 
 ``make handoff`` writes the views of each level into ``build/handoff/LEVEL/``
 and then reads each SDC back with its netlist and parasitics. ``make
-handoff-views`` writes the views alone. The views of the top after the
-counter-read ECO are written the same way into ``build/eco/handoff/streamer/``
-by ``make eco``, and ``make eco-handoff`` reads them back. The slice is the
-same in both.
+handoff-views`` writes the views alone.
 
 .. table:: Views and what each is built from
 
@@ -361,10 +372,9 @@ There is one SDC for each mode and corner. Use ``LEVEL_MODE_ss.sdc`` with
 register that each port delay names (``-reference_pin``): it is the register
 nearest the clock's mean arrival at that corner, which is not the same
 register at SS and FF. The typical view has no SDC of its own, and
-sign-off's typical figures are not read back. Release 1.2's SDCs of the
-ECO'd top are written in sign-off's own timer and name the registers that
-sign-off names; those of release 1.1 were written in the router's session,
-whose registers may differ from sign-off's by a picosecond or so of latency.
+sign-off's typical figures are not read back. The SDCs are written in
+sign-off's own timer from the routed DEF and name the registers that
+sign-off names.
 
 Each SDC stands alone. Clocks, uncertainties, derates, port delays and
 exceptions are resolved to plain commands, and each exception keeps its
@@ -391,9 +401,10 @@ What sign-off did not judge
 ===========================
 
 * The DRC deck runs on a fifth of each die's windows, drawn by the sign-off
-  command. Layout run 11 was checked under three draws of each level, which together
-  covered 103 of the slice's 308 windows and 625 of the top's 1,525; the rest
-  of each die was not checked.
+  command. Layout run 13 was checked under three draws of each level
+  (``runs/release.rst``, Release 1.3); the rest of each die was not checked.
+* The flat timing reads the top's SRAM derate on the pointer memories but
+  none on the slices' banks, as the top's constraints give them.
 * The banks and the pointer memories are black boxes in DRC and LVS, and
   the slices are traced only to their pins at the top.
 * The SRAM timing and power views are typical-only, so every slack through
@@ -407,6 +418,6 @@ What sign-off did not judge
 Status
 ======
 
-The README gives the targets against the measured results of layout run 11,
-the build of release 1.1, with the run behind each figure, and the figures of
-the ECO'd top of release 1.2. The runs table lists every layout run.
+The README gives the targets against the measured results of layout run 13,
+the layout of release 1.3, with the run behind each figure and release 1.2's
+figures beside them. The runs table lists every layout run.

@@ -17,9 +17,9 @@ Each slice owns 128 of the fields and the matching 128 columns of the matrix.
 All four slices take each command on the same clock edge, so the updated
 fields of all slices leave the top together and with one fixed latency.
 
-As placed, the design has about 92,000 cells and 34 SRAM macros: four slices
-of about 20,000 cells with eight ``fakeram_256x128`` banks each, and about
-12,000 cells at the top level with two ``fakeram_256x64``. These are the
+As placed, the design has about 87,000 cells and 34 SRAM macros: four slices
+of about 19,300 cells with eight ``fakeram_256x128`` banks each, and about
+10,000 cells at the top level with two ``fakeram_256x64``. These are the
 counts of the routed layout. The first estimate, made before the RTL, was
 114,000, and section Budgets says where it differs.
 
@@ -424,6 +424,14 @@ flops is forced open, in the slices and at the top, so that the synchronous
 reset reaches all of them. All gates are the kit's ICG cell behind the
 ``clock_gate`` wrapper, with its test enable on ``scan_en``.
 
+The clock tree of the top clocks the slices' registers about 45 ps after
+its own at SS, by four delay buffers ahead of each slice's clock pin. The
+field merge registers then capture the slices' outputs without hold delay
+on the 1,280-bit field path, and the slices' outputs keep at least 90 ps of
+setup margin for it. The load port's beat registers are clocked about 33 ps
+ahead of the top's mean instead, since ``load_tdata`` may change at the mean
+clock arrival. The integration notes give the measured insertion.
+
 The gate enabled by ``cmd_valid`` is worth noting for timing. Its enable
 comes straight from the pin and must arrive before the gate's clock,
 which is earlier than the clock at the flops. It is the tightest input path
@@ -614,8 +622,8 @@ Budgets
 =======
 
 The plan column gives the target, and the measured column the figure of
-layout run 9, the release build that sign-off and the project's own checks
-judged. The runs table in ``runs/`` lists that run.
+layout run 13, which sign-off and the project's own checks judged. The runs
+table in ``runs/`` lists that run.
 
 .. list-table:: Budgets
    :header-rows: 1
@@ -623,40 +631,41 @@ judged. The runs table in ``runs/`` lists that run.
 
    * - Item
      - Plan
-     - Measured, layout run 9
+     - Measured, layout run 13
    * - Cells, slice
      - About 17,000 synthesized and 20,000 routed, with 2,560 field flops
-       and about 900 hold buffers. The ceiling in the limits is 50,000.
-     - 16,682 synthesized (5,109 flops), 20,037 routed with 879 hold
-       buffers and 489 port buffers
+       and about 900 hold buffers. The ceiling in the limits is 50,000,
+       and the slice's goal since release 1.3 is 19,550 placed cells.
+     - 16,058 synthesized (5,109 flops), 19,334 routed with 826 hold
+       buffers
    * - Cells, top level without slices
-     - About 4,400 synthesized and 12,000 routed, of which about 3,600 hold
+     - About 4,400 synthesized and 9,700 routed, of which about 1,200 hold
        buffers. The ceiling in the limits is 28,000.
-     - 4,390 synthesized (1,879 flops), 12,164 routed with 3,634 hold
-       buffers and 1,505 port buffers
+     - 4,390 synthesized (1,879 flops), 9,963 routed with 1,560 hold
+       buffers
    * - Cells and SRAMs as placed
-     - About 92,000 cells and 34 SRAMs
-     - 92,312 cells (four slices of 20,037 and the top's 12,164), 32 banks
+     - About 87,000 cells and 34 SRAMs
+     - 87,299 cells (four slices of 19,334 and the top's 9,963), 32 banks
        and 2 pointer memories
    * - Slice area
      - 11,236 um2 of banks and about 3,500 um2 of cells, in an outline of
        28,030 um2 at most
-     - 11,236 um2 of banks, 3,426 um2 of cells, outline 130.896 x
-       214.110 um = 28,026 um2 (54.2% of the core used)
+     - 11,236 um2 of banks, 3,356 um2 of cells, outline 130.896 x
+       214.110 um = 28,026 um2 (54.0% of the core used)
    * - Top area
      - An outline of 148,890 um2 at most
      - 609.984 x 244.080 um = 148,885 um2
    * - SLVT cells
      - At most 25% of the cells at each level
-     - 3.12% in the slice, 8.37% at the top
+     - 3.41% in the slice, 13.92% at the top
    * - Idle power
      - Standard-cell power with no flips for 2,000 cycles, both clocks
        running, at most 15% of the sustained-workload figure
-     - 2.01% (1.142 mW)
+     - 2.10% (1.128 mW)
    * - Static IR drop
      - 1.0% in a slice and 2.0% at the top, 3.0% added up on each rail
-     - Slice 0.19% VDD and 0.19% VSS, top 1.21% VDD and 1.02% VSS, so
-       1.40% VDD and 1.20% VSS added up. These rest on the estimated SRAM power.
+     - Slice 0.13% VDD and 0.12% VSS, top 1.20% VDD and 1.01% VSS, so
+       1.33% VDD and 1.14% VSS added up. These rest on the estimated SRAM power.
    * - Flip interval
      - 8 cycles (figure ``flip_interval_cycles``, limit 8)
      - 8 cycles
@@ -671,9 +680,7 @@ judged. The runs table in ``runs/`` lists that run.
      - One set for the top and one for the slice, valid in all four
        placements, given in the interface document
      - The top's met at its sign-off. The slice's met at its own sign-off
-       and, in all four placements, by every functional pin but slice 0's
-       ``out_valid`` (-13.7 ps); the scan and reset pins fed straight from
-       the top's ports miss, as the integration notes explain
+       and, in all four placements, by every pin in both modes
 
 The first estimate counted about 25,000 cells a slice and 14,000 at the top.
 It was made from the list of units before the RTL was written. It allowed
@@ -684,10 +691,11 @@ in the slice and six at the top, where synthesis needs 2.3 and 1.3. Most
 flops move data from register to register with little logic in front, such
 as the 1,284 field merge registers at the top and, in the slice, the window
 slots and the field registers behind their 16 shared adders. The flop
-counts match the scan table in section Scan. The top's count rose again in
+counts match the scan table in section Scan. The top's count rose in
 layout run 9, when its side of each slice port was held to the slice's
-budgets, since every slice input must then arrive at least 20 ps after the
-slice's clock, even from a register beside it. The design was neither padded nor cut to reach a count.
+budgets, and fell again in layout run 13, when the output hold budget was
+taken from the slice's measured clock to output and the slices were clocked
+after the top's registers by design. The design was neither padded nor cut to reach a count.
 
 The idle target is the reason for the gating structure. Late in an anneal
 fewer than one trial in fifty flips a spin, so the streamer is idle most of

@@ -41,11 +41,20 @@ give the paths and the reasoning.
    streamer  E1   sign-off  +33.8                      0        17.9           0         0    11,887, 78.5%       eco.rst
    both      12   sign-off  +39.3 / +58.7              0        16.8 / 17.4    0         0    as run 10           release.rst
    streamer  E2   sign-off  +33.8                      0        17.9           0         0    as E1               release.rst
+   slice     13   6_final   +29.3                      0        45.4/1.0 †     0         0    19,334, 54.0%       slice_budgets.rst
+   streamer  13   6_final   -0.9 (budget views) *      -1.3     10.6/-16.6 *   0         0    9,963, 78.3%        slice_budgets.rst
+   both      13   sign-off  +38.5 / +40.1              0        15.9 / 7.2     0         0    as run 13           slice_budgets.rst
    ========  ===  ========  =========================  =======  =============  ========  ===  ==================  =============================
 
 Figures marked * were timed without wire parasitics (the SPEF was not read back), except for
 the tops of runs 9 and 10, whose flow reports time the slices by their budget views (see their
 records), and n/r marks a figure that the run's notes did not record.
+
+Run 13 recovers the top's hold padding at the slice boundary (``runs/slice_budgets.rst``,
+section Hold padding at the slice boundary, which also gives the attempts a to l at global
+route). Its slice's FF hold figure (†) is the flow's final report, which times the outputs
+against the 35 ps budget with the router's own extraction; the slice's sign-off reads 15.9 ps.
+Its sign-off row gives sign-off's figures (slice / top).
 
 Run 11 is the release build of release 1.1, ``make signoff`` in a fresh clone, and rebuilt run
 10 byte for byte; its figures are sign-off's (slice / top). E1 is the counter-read ECO on the

@@ -167,3 +167,139 @@ Two attempts did not lower the count, and both were taken back:
 A hold budget that follows the slice's real clock to output, with the slice
 flow's hold margin kept off its output ports, is the next step. It is not
 done in this release, and the count stays a report.
+
+
+Hold padding at the slice boundary, release 1.3
+-----------------------------------------------
+
+Release 1.2 (layout run 12) carried 3,575 hold buffers in the top, counted
+by ``scripts/hold_buffer_trace.tcl``, which follows every hold buffer of a
+DEF to the pins that it delays. The counts below are from that script on the
+global route DEF of each attempt, the figures from the flow's report of the
+same stage. Every attempt ran with the committed margins: 27 and 8 ps of
+uncertainty, 5% derates, the SRAM derates, the budget views' 15 and 5 ps, and
+hold repair to 10 ps at the tree stage and 20 ps at global route.
+
+.. code-block:: text
+
+   trace: 3575 hold buffers in build/flow/streamer/5_1_grt.def
+   trace:   2642  u_merge register
+   trace:    677  u_load register
+   trace:     67  block input cmd_start
+   trace:     59  block input scan_in
+   trace:     32  u_flip register
+   trace:     24  output port scan_out
+
+A timing session stopped before the tree stage's repair (a copy of
+``flow/common/cts.tcl`` that reports the hold slack of each group of ends)
+showed the cause of the merge group. At FF, 1,280 of the 1,284 merge
+registers missed hold by a median of 26.1 ps (worst 34.0 ps). The worst path
+runs from ``u_slice2`` through its budget view, which lets ``out_data``
+change 30 ps after the slice's registers at the early derate. The merge
+register's clock leaves the slice's clock branch after three buffers and
+reaches the register through the datapath gate and seven more, so the 5%
+derate acts on about 240 ps of late and 200 ps of early clock that the two
+paths do not share, and the merge registers were clocked about 18 ps after
+the slices' registers at FF. The real slice drives ``out_data`` about 60 ps
+after its mean clock arrival at FF (sign-off of run 12: 31.7 ps of output
+hold slack against the 20 ps budget, with 8 ps of uncertainty).
+
+The load group had the same kind of cause. ``load_tdata`` may change at the
+mean clock arrival (minimum input delay 0), and the beat registers behind
+the ``load_tvalid`` gate were clocked about 20 ps after the mean at SS, so
+the derate on the whole insertion of about 440 ps cost them 60 ps of hold at
+SS before repair.
+
+Three changes were made, each at its cause. The attempts, in order:
+
+.. table:: Attempts, top at global route
+
+   ====  ==========================================  ======  ======  =====  ======  ===============
+   Try   Change                                      Hold    Merge   Load   Top     Slice cells
+                                                     bufs.                  cells
+   ====  ==========================================  ======  ======  =====  ======  ===============
+   12    Release 1.2                                 3,575   2,642   677    11,884  19,359
+   a     Output hold budget 35 ps                    3,572   2,495   762    11,884  19,704
+   b     Slices clocked 20 ps later                  4,494   3,583   611    12,789  19,359
+   c     a with slices 10 ps later                   2,910   1,788   750    11,240  19,704
+   d     40 ps, margin kept off the slice outputs    3,786   2,633   868    12,085  19,569
+   e     d with slices 30 ps later                   2,831   1,522   862    11,717  19,569
+   f     30 ps, margin off, slices 40 ps later       2,030   582     660    11,011  19,337
+   g     d with slices 45 ps later                   2,221   855     855    10,618  19,569
+   h     35 ps, margin off, slices 45 ps later       1,731   473     607    10,127  19,334
+   i     30 ps, margin off, slices 55 ps later       1,703   147     730    10,181  19,337
+   j     h with slices 60 ps later                   1,585   55      597    10,054  19,334
+   k     h with the beat registers 33 ps early       1,560   387     493    9,963   19,334
+   l     j with the beat registers 33 ps early       1,539   53      529    9,984   19,334
+   ====  ==========================================  ======  ======  =====  ======  ===============
+
+The offsets are at SS, and about 0.6 times as much at FF. Try k is layout
+run 13.
+
+1. The output hold budget follows the slice's measured clock to output. At
+   35 ps the slice's own sign-off keeps 15.9 ps of output hold slack at FF
+   (run 13). Alone (try a) it put 287 hold buffers on the slice's
+   ``out_data`` (19,704 cells, over the slice's goal of 19,550), because the
+   slice's flow repaired its outputs to its own 15 and 20 ps margins on top of
+   the budget. The flow's hold margin is now kept off the slice's output ports
+   (``constraints/slice.sdc``): the budget is the interface's figure, and the
+   slice's sign-off checks it at zero margin. Internal paths keep their
+   margins. At 40 ps (try d) the tree stage's estimates still put 188 buffers
+   on the outputs, and at 35 ps none.
+2. The slices are clocked after the top's registers by a designed offset
+   (``BLOCK_CLOCK_OFFSET`` in ``flow/streamer/config.mk``, four delay buffers
+   at each slice's clock pin). The first try of it alone (b) gained 12 ps at
+   the merge registers before repair but ended with more buffers, because the
+   tree of that run clocked the merge registers later. Each 10 ps of offset
+   moves hold need from the merge registers to the slices' inputs and the
+   write bus: in try j the merge group fell to 55 buffers and the slices'
+   write, command and scan inputs rose to about 500. 45 ps was kept, where the
+   two sides cost about the same, and the slices' output setup margin pays
+   for it.
+3. The load beat registers lead the mean clock arrival by 33 ps at SS
+   (``EARLY_CLOCK_GATES``): their gate takes its clock one buffer higher up the
+   tree that the tree builder had lengthened to balance it. The beat
+   registers' buffers fell from 535 to 253, and those of the write registers
+   behind them rose from 127 to 226, since the beat-to-write path now spans
+   the lead.
+
+Try f missed setup by 162.3 ps at global route on ``wr_data[114]`` to
+``u_slice0``, a chain of seven small slew buffers that repair left on the
+write bus, and was not pursued. A try of the router's own estimate of
+crosstalk on nets over the slices did not lower the 1,404 nets that its
+repair buffers there, and was taken back.
+
+Result, layout run 13
+~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   trace: 1560 hold buffers in build/flow/streamer/5_1_grt.def
+   trace:    493  u_load register
+   trace:    387  u_merge register
+   trace:    190  block input wr_data
+   trace:    159  logic cell
+   trace:    135  block input cmd_start
+   trace:     91  block input scan_in
+
+The targets of 1,200 hold buffers and 9,700 placed cells are missed: 1,560
+and 9,963. What stays, by group:
+
+- Merge registers, 387: all are added at global route, whose repair aims at
+  20 ps where the tree stage aims at 10, so ends that the tree stage left
+  between 10 and 20 ps get padded there. A global route estimate of the
+  merge registers' clock was compared with the extracted one on run 12 and
+  came within 2 to 8 ps (earlier), so the margin is not padding for a
+  pessimistic estimate. The interface does not need them: with the real slice
+  views sign-off reads 49.3 ps of hold at the field outputs and the flat
+  check passes.
+- Load port, 493: the beat registers (253) are needed by the interface's
+  minimum input delay of 0 with the 5% derate on the whole clock insertion.
+  The write registers (226) are needed by the lead of the beat registers.
+- Slice inputs, 437 with the other command and write pins: needed by the offset.
+  The slices' registers are clocked 45 ps later, and the write bus and the
+  broadcast registers beside slices 1 and 2 reach them within the 20 ps input
+  budget.
+
+The count stays in ``signoff/pending`` with the placed-cell goal. The slice
+stays within its goal at 19,334 cells.

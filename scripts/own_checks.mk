@@ -90,7 +90,12 @@ scan-shift-slice scan-shift-streamer: scan-shift-%: $(OWN_CELLS)/cells.f
 	@tclsh scripts/scan_shift.tcl -level $* -flow $(OWN_FLOW) -cells $(OWN_CELLS)/cells.f -work $(OWN)/scan_shift/$*
 
 # Flat timing: each mode and corner in a session of its own, four at a time
+# The top's constraints are its hand-off SDC of the mode and corner, whose port delays count from
+# the top's own reference registers, as at the top's sign-off, where the slices are blocks. The
+# source SDC read flat would take the mean over the slices' registers too, which are clocked
+# 45 ps later by design.
 OWN_FLAT_RUNS := func_ss func_ff shift_ss shift_ff
+OWN_FLAT_SDC = $(HANDOFF)/streamer/streamer_$(1).sdc
 OWN_FLAT_ENV = FLAT_SS_LIBS="$(SS_LIBS) $(OWN_MACRO_LIBS)" FLAT_FF_LIBS="$(FF_LIBS) $(OWN_MACRO_LIBS)" \
   FLAT_TOP_NETLIST=$(OWN_FLOW)/streamer/6_final.v FLAT_TOP_SPEF=$(OWN_FLOW)/streamer/6_final.spef \
   FLAT_BLOCK_NETLIST=$(OWN_FLOW)/slice/6_final.v FLAT_BLOCK_SPEF=$(OWN_FLOW)/slice/6_final.spef
@@ -100,7 +105,7 @@ flat-timing:
 	@for run in $(OWN_FLAT_RUNS); do \
 	  mode=$${run%_*}; corner=$${run#*_}; \
 	  echo "flat: $$mode $$corner, log $(OWN)/flat_timing/$$run.log"; \
-	  ( $(OWN_FLAT_ENV) SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner \
+	  ( $(OWN_FLAT_ENV) SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(call OWN_FLAT_SDC,$$run) \
 	    sta -no_splash -exit scripts/flat_timing.tcl > $(OWN)/flat_timing/$$run.log 2>&1; \
 	    echo "flat: exit $$?" >> $(OWN)/flat_timing/$$run.log ) & \
 	done; wait
@@ -123,7 +128,8 @@ slice-budget:
 	for run in $(OWN_FLAT_RUNS); do \
 	  mode=$${run%_*}; corner=$${run#*_}; \
 	  echo "budget: $$mode $$corner, log $(OWN)/slice_budget/$$run.log"; \
-	  ( $(OWN_FLAT_ENV) SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner BUDGET_SLICE_SDC=$(OWN_BUDGET_SDC) \
+	  ( $(OWN_FLAT_ENV) SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(call OWN_FLAT_SDC,$$run) \
+	    BUDGET_SLICE_SDC=$(OWN_BUDGET_SDC) \
 	    timeout 3600 sta -no_splash -exit scripts/slice_budget.tcl > $(OWN)/slice_budget/$$run.log 2>&1; \
 	    echo "budget: exit $$?" >> $(OWN)/slice_budget/$$run.log ) & \
 	done; wait; \

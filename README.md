@@ -10,83 +10,102 @@ banks. The design is implemented on ASAP7.
 
 ![The routed top level with its four slices](doc/images/streamer_route.png)
 
-**Release 1.1** is commit f950d69, layout run 11. `make signoff` in a fresh clone of that commit,
-with `build/` linked to an empty folder and the locked limits beside it, passed end to end:
-`SIGNOFF PASS` for the slice (29 checks) and the top (30 checks, the record compared), the hand-off
-read-back with all 16 figures within 1 ps, and every own check. `signoff run CONFIG --release`
-then passed at both levels (`runs/release.rst`). By the specification's definition (one such run
-with `SIGNOFF PASS` at every level and the project's scripts passing) release 1.1 is signed off.
-Layout run 11 rebuilt run 10 exactly, and `signoff/pending` holds no row.
+**Release 1.3** is the commit that `runs/release.rst` names under Release 1.3, layout run 14:
+release 1.2 with the counter-read fix in the RTL and the bench (the bench is the locked copy),
+and the top's hold padding at the slice boundary recovered at its cause. The top's hold buffers
+fell from 3,575 to 1,560 and its placed cells from 11,884 to 9,963, against targets of 1,200 and
+9,700, which three attempts missed (`runs/slice_budgets.rst`). The placed-cell goal stands in
+`signoff/pending`, so the top's sign-off ends in `SIGNOFF OPEN` and release 1.3 is not signed
+off.
 
-**Release 1.2** is commit ada1b66: release 1.1 with the counter-read ECO on its routed top,
-described under its own heading below. `make signoff` in a fresh clone of that commit (layout run
-12 and ECO run 2) passed end to end with the ECO included, and `signoff run --release` passed on
-the ECO's configuration and on the slice (`runs/release.rst`). By the specification's definition
-release 1.2 is signed off. `signoff/pending` holds no row.
+| Release | Commit | What changed | Signed off |
+| --- | --- | --- | --- |
+| 1.0 | 422d930 | First release: both levels to GDS, the top laid out against the slice's budget views, hand-off views | yes, layout run 9; the hand-off and own checks were run by hand after the record failed once |
+| 1.1 | f950d69 | Slice budgets from each pin's real launch or capture, one SDC per mode and corner | yes, layout run 11 |
+| 1.2 | ada1b66 | Counter-read ECO on release 1.1's routed top | yes, layout run 12 and ECO run 2 |
+| 1.3 | see `runs/release.rst` | Counter-read fix folded into the RTL, hold padding recovered | no: top placed cells 9,963 against the goal of 9,700 |
 
-**RTL freeze** is at commit 1f51206. The only RTL change since is the lockstep assertion of the top
-(8317dc9), which synthesis drops: the netlists are unchanged. Release 1.2's RTL is the committed
-RTL with `eco/rtl.patch`, which `make eco` applies to a copy.
+Release 1.2 is rebuilt from its own commit: `git checkout ada1b66`, then `make signoff` with
+`build/` empty, which builds release 1.1, applies `eco/rtl.patch` and `eco/streamer_tb.patch` to
+copies and runs the ECO and its sign-off (`runs/eco.rst`). The ECO's flow left the build in
+release 1.3, because its patches are now part of the RTL and the bench.
+
+**RTL freeze** is at commit 1f51206. Since then the lockstep assertion of the top (8317dc9), which
+synthesis drops, and the counter-read fix of release 1.2's ECO (no snapshot is taken while the
+core is in reset, `rtl/top/fabric_core_bridge.sv`) have changed the RTL. The fix's fault, which
+takes it out again, is a `[[fault]]` of the top's sign-off and the bench catches it.
 
 ## Targets and results
 
-"Slice sign-off" and "top sign-off" are the runs of layout run 11 inside `make signoff`, whose
-figures are in `runs/signoff.csv`; "own checks" is `make own-checks` on the same build, as
-`make signoff` runs it. Layout run 12, the release build of release 1.2, rebuilt run 11 and gave
-the same figures. The runs table is `runs/runs.rst`.
+"Slice sign-off" and "top sign-off" are `signoff run signoff/LEVEL.toml --record` on layout run 13,
+whose figures are in `runs/signoff.csv`; "own checks" is `make own-checks` on the same build, as
+`make signoff` runs it. Release 1.2's figures are those of layout run 12. The runs table is
+`runs/runs.rst`.
 
-| Target | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| Flip interval, sustained workload | 8 cycles | 8 | bench `+test=workload`, top sign-off |
-| Flip latency, accept to first fields | at most 11 cycles | 9 | bench, largest over all runs, top sign-off |
-| Latency spread between slices | 0 | 0 | bench, top sign-off |
-| Slice setup slack at SS, extracted, 5% OCV | at least 0 | +39.3 ps | slice sign-off |
-| Slice hold slack, all corners | at least 0 | +16.8 ps | slice sign-off |
-| Top setup slack (slices by their views) | at least 0 | +58.7 ps | top sign-off |
-| Top hold slack, all corners | at least 0 | +17.4 ps | top sign-off |
-| Flat setup, func, SS | at least 0 | +39.3 ps | own checks, flat timing |
-| Flat hold, func, SS and FF | at least 0 | +45.0 / +16.8 ps | own checks, flat timing |
-| Flat shift, setup SS, hold SS and FF | at least 0 | +606.7 / +45.0 / +16.8 ps | own checks, flat timing |
-| Slice port budgets, four placements, func and shift | one set, `doc/integration.rst` | met; worst margins +48.7 ps input setup, +90.1 ps output setup, +22.8 ps input hold, +50.9 ps output hold | own checks, slice budget check |
-| Top port budgets | the interface's | met | top sign-off, timing of the ports |
-| Clock insertion at the registers, SS, func | report | top 440.8 ps, slices 444.1 to 451.8 ps | own checks, flat timing |
-| Top hold buffers | report | 3,575 (run 9: 3,634); cause and two attempts in `runs/slice_budgets.rst` | flow report |
-| Slice static IR drop | 1.0% | VDD 0.13%, VSS 0.12% | slice sign-off |
-| Top static IR drop, slices at their own power | 2.0% | VDD 1.20%, VSS 1.01% | top sign-off |
-| IR drop of both levels added up, per rail | 3.0% | VDD 1.33%, VSS 1.14% | slice and top sign-off |
-| Idle standard-cell power against sustained | at most 15% | 2.03% (1.116 mW idle, 54.85 mW sustained) | own checks, idle ratio |
-| SLVT share of cells | at most 25% | slice 3.41%, top 10.96% routed | own checks, SLVT share |
-| Slice cells, synthesized / routed | about 17,000 / 20,000 | 16,058 / 19,359 | slice sign-off / flow report |
-| Top cells, synthesized / routed | about 4,400 / 12,000 | 4,390 / 11,884 | top sign-off / flow report |
-| Cells and SRAMs as placed | about 92,000 and 34 | 89,320 cells, 32 banks and 2 pointer memories | flow reports |
-| Power, sustained workload, TT | | slice 36.86 mW, top with its slices 163.2 mW | slice and top sign-off |
-| Slice die, from 52% utilization | at most 28,030 um2 | 130.896 x 214.110 um = 28,026 um2, 54.0% used | slice sign-off |
-| Top die | at most 148,890 um2, aspect about 2.5:1 | 609.984 x 244.080 um = 148,885 um2, 2.499:1 | top sign-off |
-| Channels between slices | at most 12 um | 11.664 um | flow report of the floorplan |
-| Scan chains, flushed in simulation | at most 1,000 flops a chain | slice 6 of at most 852, top 28 | own checks, scan shift |
-| Control outputs unknown after reset, four-state | 0 | 0 of 1,368 samples | own checks, reset check |
-| Hand-off read-back against sign-off | within 1 ps | 16 of 16 figures, at most 0.62 ps apart | make handoff |
-| Mutants caught, default draws | sign-off's bars | slice 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 (survivors below) | slice and top sign-off |
-| DRC on drawn windows | 0 markers | 0 in slice 103 of 308 windows (3 draws), top 625 of 1,525 (3 draws) | sign-off and `--only drc --seed` runs |
+| Target | Limit | Release 1.2 | Release 1.3 | Run |
+| --- | --- | --- | --- | --- |
+| Flip interval, sustained workload | 8 cycles | 8 | 8 | bench `+test=workload`, top sign-off |
+| Flip latency, accept to first fields | at most 11 cycles | 9 | 9 | bench, largest over all runs, top sign-off |
+| Latency spread between slices | 0 | 0 | 0 | bench, top sign-off |
+| Slice setup slack at SS, extracted, 5% OCV | at least 0 | +39.3 ps | +38.5 ps | slice sign-off |
+| Slice hold slack, all corners | at least 0 | +16.8 ps | +15.9 ps | slice sign-off |
+| Top setup slack (slices by their views) | at least 0 | +58.7 ps | +40.1 ps | top sign-off |
+| Top hold slack, all corners | at least 0 | +17.4 ps | +7.2 ps | top sign-off |
+| Flat setup, func, SS | at least 0 | +39.3 ps | +38.5 ps | own checks, flat timing |
+| Flat hold, func, SS and FF | at least 0 | +45.0 / +16.8 ps | +41.4 / +7.2 ps | own checks, flat timing |
+| Flat shift, setup SS, hold SS and FF | at least 0 | +606.7 / +45.0 / +16.8 ps | +628.3 / +27.5 / +7.2 ps | own checks, flat timing |
+| Slice port budgets, four placements, func and shift | one set, `doc/integration.rst` | met | met; worst margins +67.1 ps input setup, +90.3 ps output setup, +14.2 ps input hold, +43.0 ps output hold (against 35 ps) | own checks, slice budget check |
+| Top port budgets | the interface's | met | met | top sign-off, timing of the ports |
+| Clock insertion at the registers, SS, func | report | top 440.8 ps, slices 444.1 to 451.8 ps | top 443.0 ps, slices 480.0 to 490.6 ps (45 ps later by design) | own checks, flat timing |
+| Top hold buffers | at most 1,200 | 3,575 | 1,560 (open, `signoff/pending`) | flow report, `scripts/hold_buffer_trace.tcl` |
+| Top placed cells | at most 9,700 | 11,884 | 9,963 (open, `signoff/pending`) | top sign-off, goals |
+| Slice placed cells | at most 19,550 | 19,359 | 19,334 | slice sign-off, goals |
+| Power of the top with its slices, TT, sustained | report | 163.2 mW | 163.0 mW | top sign-off |
+| Top's own standard-cell power, TT, sustained | report | 6.50 mW | 6.25 mW | top sign-off, less its macros |
+| Slice static IR drop | 1.0% | VDD 0.13%, VSS 0.12% | VDD 0.13%, VSS 0.12% | slice sign-off |
+| Top static IR drop, slices at their own power | 2.0% | VDD 1.20%, VSS 1.01% | VDD 1.20%, VSS 1.01% | top sign-off |
+| IR drop of both levels added up, per rail | 3.0% | VDD 1.33%, VSS 1.14% | VDD 1.33%, VSS 1.14% | slice and top sign-off |
+| Idle standard-cell power against sustained | at most 15% | 2.03% | 2.10% (1.128 mW idle, 53.79 mW sustained) | own checks, idle ratio |
+| SLVT share of cells | at most 25% | slice 3.41%, top 10.96% | slice 3.41%, top 13.92% routed | own checks, SLVT share |
+| Slice cells, synthesized / routed | about 17,000 / 20,000 | 16,058 / 19,359 | 16,058 / 19,334 | slice sign-off / flow report |
+| Top cells, synthesized / routed | about 4,400 / 10,000 | 4,390 / 11,884 | 4,390 / 9,963 | top sign-off / flow report |
+| Cells and SRAMs as placed | about 90,000 and 34 | 89,320 | 87,299 cells, 32 banks and 2 pointer memories | flow reports |
+| Slice die, from 52% utilization | at most 28,030 um2 | 28,026 um2 | 130.896 x 214.110 um = 28,026 um2 | slice sign-off |
+| Top die | at most 148,890 um2, aspect about 2.5:1 | 148,885 um2 | 609.984 x 244.080 um = 148,885 um2, 2.499:1 | top sign-off |
+| Channels between slices | at most 12 um | 11.664 um | 11.664 um | flow report of the floorplan |
+| Scan chains, flushed in simulation | at most 1,000 flops a chain | slice 6, top 28 | slice 6 of at most 852, top 28 | own checks, scan shift |
+| Control outputs unknown after reset, four-state | 0 | 0 | 0 of 1,368 samples | own checks, reset check |
+| Hand-off read-back against sign-off | within 1 ps | 16 of 16 within 1 ps | 16 of 16 figures equal (SDCs written in sign-off's timer) | `make handoff` |
+| Mutants caught, default draws | sign-off's bars | slice and top 30 of 30, 19 of 20 | slice and top 30 of 30, 19 of 20 (survivors below) | slice and top sign-off |
+| DRC on drawn windows | 0 markers | 0 | see `runs/release.rst`, Release 1.3 | sign-off and `--only drc --seed` runs |
 
 ### Open items and limits of this sign-off
 
-Nothing is open in `signoff/pending`. These weaknesses stay listed:
+`signoff/pending` holds two rows: the top's placed-cell goal (9,963 against 9,700) and the
+project's own row for the top's hold buffers (1,560 against 1,200). Of the 1,560, 493 delay the
+load port's beat and write registers, which the interface's minimum input delay of 0 and the
+lead of the beat registers need; 437 delay the slices' inputs, which the slices' designed clock
+offset needs; and 387 delay merge registers that global routing pads from the tree stage's 10 ps
+of hold margin to its own 20 ps. `runs/slice_budgets.rst` gives the attempts and their figures.
 
-- Surviving mutants of sign-off's draws without a test that catches them: top 111 (the flip
-  port's slot timer reset to 4; no port can see it within the specified clocks and reset
-  length) and top 94 (the counter data loads while no read completes, which returns the same
-  held value). Top 11 and 12 (`out_valid` of slices 3 and 1) are caught by the own check
-  `make lockstep`, top 101 (bit 26 of LOAD_COUNT) by `make count-wrap`, and top 14 (the pointer
-  table's read enable held on, seen only in the memories' idle power) by `make pointer-idle`;
-  sign-off's own mutant runs cannot see them (`runs/mutants.rst`).
+These weaknesses stay listed:
+
+- Surviving mutants of sign-off's default draws: top 111 (the flip port's slot timer reset to 4;
+  no port can see it within the specified clocks and reset length) and slice 94 (the root clock
+  gate held open). Earlier draws left top 94 (the counter data loads while no read completes,
+  which returns the same held value) without a test. Top 11 and 12 (`out_valid` of slices 3 and
+  1) are caught by the own check `make lockstep`, top 101 (bit 26 of LOAD_COUNT) by
+  `make count-wrap`, and top 14 (the pointer table's read enable held on, seen only in the
+  memories' idle power) by `make pointer-idle`; sign-off's own mutant runs cannot see them
+  (`runs/mutants.rst`).
 - Slice mutants 94 and 104 (the root clock gate held open) show only in power, and the idle-ratio
   check fails on the routed slice with that gate tied open (own case `idle_ratio_root`). Slice
   mutants 7 and 106 are proved to change `out_tag` only while `out_valid` is low
   (`make tag-proofs`).
-- The top's hold buffers mostly pad paths from the slices' outputs into the field merge
-  registers that the real slice would meet without them, because the budget view lets an output
-  change 15 ps after the slice's clock where the slice gives about 48 ps (`runs/slice_budgets.rst`).
+- The top's worst hold path is now the load port's beat register into its write register
+  (+7.2 ps at FF), since the beat registers are clocked 33 ps ahead of the write registers.
+- The flat timing reads no SRAM derate on the slices' banks, only the top's on its pointer
+  memories, as the top's SDC gives them.
 
 Limits of this sign-off:
 
@@ -99,38 +118,12 @@ Limits of this sign-off:
 
 ## Release 1.2: counter-read ECO
 
-The ECO fixes the counter-read weakness of release 1.1 on its routed top, as a block owner fixes a
-bug found after a release: `eco/rtl.patch` stops the core from taking a snapshot while it is in
-reset, and `eco/streamer_tb.patch` adds the bench check that follows the interface (a sweep of the
-core reset across the acknowledge of 74 counter reads). The check fails on the RTL of release 1.1
-(13 reads end with OKAY and 0) and passes with the patch. The committed RTL, bench and scripts
-stay as released, and `make eco` applies the patches to copies under `build/eco/src`, synthesizes
-the patched top, plans the change from the function of every net (`scripts/eco_cones.py`) and
-applies it to the routed database with every other cell locked (`flow/common/eco.tcl`).
-`runs/eco.rst` records the run.
-
-| Item | Figure | Run |
-| --- | --- | --- |
-| Cells added, removed, resized, moved | 78, 75, 0, 0 (goals: at most 100, 100 and 0 moved) | ECO sign-off, frozen and goals |
-| Nets routed again | 296 by sign-off's count | ECO sign-off |
-| Setup, hold | +33.8 ps, +17.9 ps (release 1.1: +58.7, +17.4) | ECO sign-off |
-| Equivalence with the patched RTL | EQUIVALENT; NOT-EQUIVALENT against the released RTL | `make eco-equivalence` |
-| The fault that takes the fix out again | caught by the patched bench | ECO sign-off, faults |
-| Sign-off | `SIGNOFF PASS streamer_eco`, 31 checks, the release's routed top frozen | `signoff run signoff/streamer_eco.toml --record` |
-| Hand-off read-back, own checks | own checks pass (flat setup +33.8 ps, hold +16.8 ps; budgets met; idle 2.04%); read-back 8 of 8 figures equal to sign-off's (the SDCs are written in sign-off's timer; before, func FF setup was 1.19 ps apart) | `make eco-handoff`, `make eco-own-checks` |
-| Release build | `make signoff` in a fresh clone of ada1b66 passed end to end in 2 h 15 min, ECO included; the ECO's DEF equals ECO run 1's byte for byte | layout run 12, ECO run 2 |
-| Release runs | `SIGNOFF PASS` with `--release` on `signoff/streamer_eco.toml` (32 checks) and `signoff/slice.toml` | same clone |
-
-Release 1.2 is commit ada1b66 and is signed off by the specification's definition. It fixes the
-design weakness of release 1.1: when a core reset lands during the core's acknowledge of a
-counter read, release 1.1's RTL can end the read with OKAY and 0, where the interface says that
-an OKAY read returns the intact snapshot; its committed bench accepts either value. With the
-ECO's patched bench the sweep passes on the patched RTL and fails on release 1.1's. Sign-off's
-top mutant 94 (the counter data loads while no read completes) still survives on the patched
-RTL and bench, because with the snapshot held stable a load that comes early returns the same
-value; it is listed above. The hand-off views of the ECO'd top are written to `build/eco/handoff/`
-by `make eco`, beside the slice's of release 1.1.
-
+Release 1.2 fixed a counter read that a core reset interrupts, as an ECO on release 1.1's routed
+top: when a core reset landed during the core's acknowledge of a counter read, the read could
+end with OKAY and 0, where the interface says that an OKAY read returns the intact snapshot. The
+ECO added 78 cells and removed 75, moved none, and signed off at +33.8 ps of setup and +17.9 ps
+of hold with the release's routed top frozen. `runs/eco.rst` records it. Release 1.3 carries the
+fix in its RTL and the bench check in its locked bench.
 
 ## Using the repository
 
@@ -145,21 +138,18 @@ The tools that name the team's synthesis, layout, simulation and equivalence pro
 - `make test` is the test command. It runs what CI runs: the bench with the mutants of both levels through
   sign-off, the slice's flow through global placement with its checks, the equivalence of that
   netlist with the RTL, the early sign-off of both levels, the floorplan and scan check, and the
-  own checks of the RTL that need no layout (`make count-wrap`, `make lockstep`,
-  `make pointer-idle`, and the ECO's
-  bench check, which must fail on the released RTL and pass with `eco/rtl.patch`).
+  own checks of the RTL that need no layout (`make count-wrap`, `make lockstep` and
+  `make pointer-idle`).
 - `make slice-gds`, `make streamer-gds` build a level to GDS; every stage saves its database in
   `build/flow/LEVEL/` and reruns only when the content of its inputs changes.
 - `make handoff` writes GDS, LEF, Liberty per corner, netlist, SPEF, an SDC for each mode and
   corner, the scan chains and the pin table of both levels into `build/handoff/`, then reads each
   SDC back against the sign-off reports (`doc/integration.rst` describes the views).
-- `make eco` builds the ECO'd top in `build/eco/` from the release's routed top;
-  `make eco-equivalence`, `make eco-handoff` and `make eco-own-checks` check it.
 - `make signoff` rebuilds both levels and runs `signoff run` on the slice, then on the top, the
   hand-off read-back and the project's own checks (`make own-checks`: SLVT share, idle ratio,
   four-state reset check, scan shift simulation, flat timing, the slice budget check, the counter
-  carry and wrap, and the slices' lockstep); then the ECO with its equivalence, its sign-off
-  (`signoff run signoff/streamer_eco.toml`), read-back and own checks.
+  carry and wrap, and the slices' lockstep).
+- `scripts/hold_buffer_trace.tcl` counts a level's hold buffers by the pins that they delay.
 
 `build/` is a link to a folder under `/var/cache` on the team's machines; a plain folder works
 as well. The documents are in `doc/`: the specification with its floorplan and clocking, the
