@@ -135,3 +135,28 @@ them.
    pointer_idle: rtl clear, pass
    pointer_idle: mutant clear, caught
    pointer_idle: PASS, the RTL keeps the pointer memories idle without an access, and the mutant is caught
+
+
+Draws on the folded RTL, release 1.3
+------------------------------------
+
+The counter-read fix changed ``rtl/top/fabric_core_bridge.sv`` and the locked bench, so the
+top's draws were run again on layout run 13's sources: the default draw inside its sign-off and
+``signoff run signoff/streamer.toml --only mutants --seed N`` for seeds 2 and 3. The slice's RTL
+did not change; its default draw ran inside its sign-off.
+
+.. table:: Draws of release 1.3
+
+   ==============  ==============  ==============  ============================================
+   Draw            All modules     Control logic   Survivors
+   ==============  ==============  ==============  ============================================
+   slice, default  30 of 30        19 of 20        94 (root gate enable), as before
+   top, default    30 of 30        19 of 20        111 (slot timer reset value); 98 proved
+                                                   equivalent, 100 set aside by rule
+   top, seed 2     29 of 30        18 of 20        11 (slice 3 ``out_valid`` reset), 94 (counter
+                                                   data loads without a read), 101 (bit 26 of
+                                                   LOAD_COUNT)
+   ==============  ==============  ==============  ============================================
+
+Survivors 11 and 101 are caught by the own checks ``make lockstep`` and ``make count-wrap``, and
+111 and 94 stay without a test, as in release 1.2.

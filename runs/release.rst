@@ -1,3 +1,69 @@
+Release 1.3, layout runs 13 and 14
+==================================
+
+Release 1.3 is commit 34c70f9: release 1.2 with the counter-read fix in the RTL and its check in
+the locked bench, and the top's hold padding at the slice boundary recovered
+(``slice_budgets.rst``, section Hold padding at the slice boundary). Layout run 13 was built in
+the work tree at 8 threads, and its sign-off figures were recorded first
+(``signoff run CONFIG --record``, commit a33ce12). Layout run 14 is ``make signoff`` in a fresh
+clone of 34c70f9, placed beside the locked limits and testbench so that ``lock`` is judged, with
+``build/`` linked to a new, empty folder. Both routed DEFs of run 14 are byte for byte those of
+run 13.
+
+Sign-off of layout run 13
+-------------------------
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 181 s
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   (setup +38.5 ps, hold +15.9 ps, 19,334 placed cells, power 36.86 mW, IR 0.13% VDD, 0.12% VSS)
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 66 s
+   PASS  mutants      2 of 2 items passed, 1384 s
+   PASS  drc          3 of 3 items passed, 1693 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail placed_cells: 9963 (at most 9700) [open: ...]
+   PASS  faults       1 of 1 items passed, 820 s
+   SIGNOFF OPEN streamer (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, record
+   (setup +40.1 ps, hold +7.2 ps, power 162.95 mW with each slice at 36.86 mW, IR 1.20% VDD,
+    1.01% VSS)
+
+The fault ``tests/faults/snapshot_in_reset.patch``, which takes the counter-read fix out of the
+RTL, fails the bench's ``core_reset_flip`` run (15 errors, the first a counter read across a
+core reset that ends with OKAY where ERROR or the snapshot is required). ``make handoff`` read
+all 16 figures back equal to sign-off's, and ``make own-checks`` passed (idle ratio 2.10%, SLVT
+3.41% and 13.92% routed, flat timing and the slice budgets as in the README).
+
+DRC draws
+---------
+
+Each draw is ``signoff run CONFIG --only drc --seed N --out build/drc13/LEVEL_seedN`` on the GDS
+of run 13, besides the default draw of its sign-off. Every draw passed with 0 markers in the
+deck's own rules; the markers in rules that stock blocks break too are counted and not judged.
+
+.. table:: DRC windows covered, layout run 13
+
+   ========  =========  ===================  ============================
+   Level     Draw       Windows              Counted by
+   ========  =========  ===================  ============================
+   slice     default    62 of 308            sign-off's note
+   slice     seed 2     62 of 308            sign-off's note
+   slice     seed 3     62 of 308            sign-off's note
+   slice     together   102 of 308 (33%)     ``scripts/drc_windows.py``
+   streamer  default    305 of 1,525         sign-off's note
+   streamer  seed 2     305 of 1,525         sign-off's note
+   streamer  seed 3     305 of 1,525         sign-off's note
+   streamer  together   634 of 1,525 (42%)   ``scripts/drc_windows.py``
+   ========  =========  ===================  ============================
+
+The remaining windows were not checked.
+
 Release 1.2, layout run 12 and ECO run 2
 ========================================
 
