@@ -35,8 +35,12 @@ Sign-off of layout run 13
     1.01% VSS)
 
 The fault ``tests/faults/snapshot_in_reset.patch``, which takes the counter-read fix out of the
-RTL, fails the bench's ``core_reset_flip`` run (15 errors, the first a counter read across a
-core reset that ends with OKAY where ERROR or the snapshot is required). ``make handoff`` read
+RTL, fails the bench's ``core_reset_flip`` run with 15 errors, such as:
+
+.. code-block:: text
+
+   ERROR 5765.957 ns (core cycle 6486): FLIP_COUNT read across a core reset ends with OKAY and 0, the snapshot holds 3
+ ``make handoff`` read
 all 16 figures back equal to sign-off's, and ``make own-checks`` passed (idle ratio 2.10%, SLVT
 3.41% and 13.92% routed, flat timing and the slice budgets as in the README).
 
