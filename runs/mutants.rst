@@ -156,7 +156,10 @@ did not change; its default draw ran inside its sign-off.
    top, seed 2     29 of 30        18 of 20        11 (slice 3 ``out_valid`` reset), 94 (counter
                                                    data loads without a read), 101 (bit 26 of
                                                    LOAD_COUNT)
+   top, seed 3     28 of 30        20 of 20        12 (slice 1 ``out_valid`` stuck at 0), 14
+                                                   (pointer ``read_valid`` stuck at 1); 13 and
+                                                   16 set aside by rule, 95 proved equivalent
    ==============  ==============  ==============  ============================================
 
-Survivors 11 and 101 are caught by the own checks ``make lockstep`` and ``make count-wrap``, and
-111 and 94 stay without a test, as in release 1.2.
+Survivors 11 and 12 are caught by the own check ``make lockstep``, 101 by ``make count-wrap`` and
+14 by ``make pointer-idle``, and 111 and 94 stay without a test, as in release 1.2.
