@@ -76,8 +76,8 @@ whose figures are in `runs/signoff.csv`; "own checks" is `make own-checks` on th
 | Scan chains, flushed in simulation | at most 1,000 flops a chain | slice 6, top 28 | slice 6 of at most 852, top 28 | own checks, scan shift |
 | Control outputs unknown after reset, four-state | 0 | 0 | 0 of 1,368 samples | own checks, reset check |
 | Hand-off read-back against sign-off | within 1 ps | 16 of 16 within 1 ps | 16 of 16 figures equal (SDCs written in sign-off's timer) | `make handoff` |
-| Mutants caught, default draws | sign-off's bars | slice and top 30 of 30, 19 of 20 | slice and top 30 of 30, 19 of 20 (survivors below) | slice and top sign-off |
-| DRC on drawn windows | 0 markers | 0 | see `runs/release.rst`, Release 1.3 | sign-off and `--only drc --seed` runs |
+| Mutants caught, default draws | sign-off's bars | slice and top 30 of 30, 19 of 20 | slice and top 30 of 30, 19 of 20; top seeds 2 and 3: 29 and 28 of 30, 18 and 20 of 20 (survivors below) | slice and top sign-off, `--only mutants --seed` |
+| DRC on drawn windows | 0 markers | 0 (slice 103 of 308, top 625 of 1,525 windows) | 0 in slice 102 of 308 windows, top 634 of 1,525 (3 draws each) | sign-off and `--only drc --seed` runs |
 
 ### Open items and limits of this sign-off
 
