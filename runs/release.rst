@@ -44,6 +44,46 @@ RTL, fails the bench's ``core_reset_flip`` run with 15 errors, such as:
 all 16 figures back equal to sign-off's, and ``make own-checks`` passed (idle ratio 2.10%, SLVT
 3.41% and 13.92% routed, flat timing and the slice budgets as in the README).
 
+Release build, layout run 14
+----------------------------
+
+``make signoff`` in the fresh clone passed end to end in 6,166 s (1 h 42 min 46 s): both levels
+to GDS with their views, ``signoff run signoff/slice.toml`` (SIGNOFF PASS, 29 checks, record
+compared), ``signoff run signoff/streamer.toml`` (SIGNOFF OPEN, 30 checks passed, the record
+compared, the placed-cell goal open as ``signoff/pending`` lists it), the hand-off with all 16
+read-back figures equal to sign-off's, and every own check. Both routed DEFs equal run 13's
+byte for byte, and both GDS files equal run 13's record by record but for the dated headers
+(``scripts/gds_compare.py``).
+
+.. code-block:: text
+
+   SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   OPEN  goals        4 of 5 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 472 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF OPEN streamer (not signed off): 30 passed; open: goals; not applicable: frozen, antenna, rebuilt
+   handoff: PASS, 8 figures within 1 ps of sign-off's
+   handoff: PASS, 8 figures within 1 ps of sign-off's
+   own checks: PASS
+
+Then ``signoff run signoff/slice.toml --release`` and ``signoff run signoff/streamer.toml
+--release`` ran in the same clone, each with its own ``--out``, one after the other. The
+slice's passed with the testbench lock judged (``lock`` 3 of 3). The top's failed only on the
+placed-cell goal, since the release bars admit no open row:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   FAIL  goals        4 of 5 items passed, 0 s
+           fail placed_cells: 9963 (at most 9700) [open: ...]
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL streamer (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, rebuilt
+
+By the specification's definition release 1.3 is not signed off: the top's sign-off ends in
+``SIGNOFF OPEN`` with the goal in ``signoff/pending``.
+
 DRC draws
 ---------
 

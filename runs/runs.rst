@@ -44,6 +44,7 @@ give the paths and the reasoning.
    slice     13   6_final   +29.3                      0        45.4/1.0 †     0         0    19,334, 54.0%       slice_budgets.rst
    streamer  13   6_final   -0.9 (budget views) *      -1.3     10.6/-16.6 *   0         0    9,963, 78.3%        slice_budgets.rst
    both      13   sign-off  +38.5 / +40.1              0        15.9 / 7.2     0         0    as run 13           slice_budgets.rst
+   both      14   sign-off  +38.5 / +40.1              0        15.9 / 7.2     0         0    as run 13           release.rst
    ========  ===  ========  =========================  =======  =============  ========  ===  ==================  =============================
 
 Figures marked * were timed without wire parasitics (the SPEF was not read back), except for
@@ -54,7 +55,8 @@ Run 13 recovers the top's hold padding at the slice boundary (``runs/slice_budge
 section Hold padding at the slice boundary, which also gives the attempts a to l at global
 route). Its slice's FF hold figure (†) is the flow's final report, which times the outputs
 against the 35 ps budget with the router's own extraction; the slice's sign-off reads 15.9 ps.
-Its sign-off row gives sign-off's figures (slice / top).
+Its sign-off row gives sign-off's figures (slice / top). Run 14 is the release build of release
+1.3, ``make signoff`` in a fresh clone of commit 34c70f9, and rebuilt run 13 byte for byte.
 
 Run 11 is the release build of release 1.1, ``make signoff`` in a fresh clone, and rebuilt run
 10 byte for byte; its figures are sign-off's (slice / top). E1 is the counter-read ECO on the

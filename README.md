@@ -10,20 +10,21 @@ banks. The design is implemented on ASAP7.
 
 ![The routed top level with its four slices](doc/images/streamer_route.png)
 
-**Release 1.3** is the commit that `runs/release.rst` names under Release 1.3, layout run 14:
-release 1.2 with the counter-read fix in the RTL and the bench (the bench is the locked copy),
-and the top's hold padding at the slice boundary recovered at its cause. The top's hold buffers
-fell from 3,575 to 1,560 and its placed cells from 11,884 to 9,963, against targets of 1,200 and
+**Release 1.3** is commit 34c70f9, layout run 14: release 1.2 with the counter-read fix in the
+RTL and the bench (the bench is the locked copy), and the top's hold padding at the slice
+boundary recovered at its cause. `make signoff` in a fresh clone of that commit passed end to
+end, and `signoff run signoff/slice.toml --release` passed there. The top's hold buffers fell
+from 3,575 to 1,560 and its placed cells from 11,884 to 9,963, against targets of 1,200 and
 9,700, which three attempts missed (`runs/slice_budgets.rst`). The placed-cell goal stands in
-`signoff/pending`, so the top's sign-off ends in `SIGNOFF OPEN` and release 1.3 is not signed
-off.
+`signoff/pending`, so the top's sign-off ends in `SIGNOFF OPEN`, its `--release` run fails on
+that goal alone, and release 1.3 is not signed off (`runs/release.rst`).
 
 | Release | Commit | What changed | Signed off |
 | --- | --- | --- | --- |
 | 1.0 | 422d930 | First release: both levels to GDS, the top laid out against the slice's budget views, hand-off views | yes, layout run 9; the hand-off and own checks were run by hand after the record failed once |
 | 1.1 | f950d69 | Slice budgets from each pin's real launch or capture, one SDC per mode and corner | yes, layout run 11 |
 | 1.2 | ada1b66 | Counter-read ECO on release 1.1's routed top | yes, layout run 12 and ECO run 2 |
-| 1.3 | see `runs/release.rst` | Counter-read fix folded into the RTL, hold padding recovered | no: top placed cells 9,963 against the goal of 9,700 |
+| 1.3 | 34c70f9 | Counter-read fix folded into the RTL, hold padding recovered | no: top placed cells 9,963 against the goal of 9,700, layout run 14 |
 
 Release 1.2 is rebuilt from its own commit: `git checkout ada1b66`, then `make signoff` with
 `build/` empty, which builds release 1.1, applies `eco/rtl.patch` and `eco/streamer_tb.patch` to
