@@ -33,3 +33,7 @@ CHECK_SDC_LOGS := tools/check_sdc_logs.sh
 
 # Hook run after the wire values are set: the router's estimates from the extraction rules
 export SET_RC_TCL := tools/hooks/extraction_rules.tcl
+
+# Hook run after each stage is loaded: the router's own repairs against switching neighbours on
+# nets into and over hardened blocks, left off where a level sets BLOCK_NOISE_REPAIR = 0
+export BLOCK_NET_REPAIR_TCL := tools/hooks/block_net_repair.tcl
