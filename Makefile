@@ -116,6 +116,8 @@ BLOCKS :=
 SYNTH_BLACKBOXES :=
 SCAN_EXCLUDE :=
 BLOCK_CLOCK_OFFSET :=
+export BLOCK_NOISE_REPAIR := 1
+export HOLD_DELAY_CELLS :=
 EARLY_CLOCK_GATES :=
 EARLY_CLOCK_LEAD :=
 include flow/$(LEVEL)/config.mk
@@ -152,7 +154,8 @@ export SYNTH_DIR := $(D)/synth
 SETUP := flow/common/setup.tcl flow/$(LEVEL)/config.mk $(SDC_FILE) $(wildcard tools/hooks/*.tcl) \
   $(BLOCK_LIBS) $(BLOCK_LIBS:_ss_budget.lib=_ff_budget.lib)
 FLOW_VARS := $(LIB_FILES) $(ADDITIONAL_LEFS) $(DONT_USE_CELLS) $(DIE_WIDTH) $(DIE_HEIGHT) \
-  $(CORE_MARGIN) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+  $(CORE_MARGIN) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(BLOCK_NOISE_REPAIR) \
+  $(HOLD_DELAY_CELLS)
 synth_inputs := $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk flow/$(LEVEL)/config.mk
 synth_vars := $(SYNTH_LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_BLACKBOXES) $(SYNTH_EFFORT)
 floorplan_inputs := $(D)/1_synth.v $(SETUP) flow/common/floorplan.tcl flow/$(LEVEL)/floorplan.tcl flow/common/scan_swap.tcl \

@@ -301,5 +301,86 @@ and 9,963. What stays, by group:
   broadcast registers beside slices 1 and 2 reach them within the 20 ps input
   budget.
 
-The count stays in ``signoff/pending`` with the placed-cell goal. The slice
+The count stayed in ``signoff/pending`` with the placed-cell goal. The slice
 stays within its goal at 19,334 cells.
+
+Two further attempts, layout run 15
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The traces of run 13 left two causes that were not hold budgets: cells that
+the top's repair adds for a rule of the router's own, and the small delay of
+each hold cell. Both were judged at global route from run 13's tree stage and
+placement, then through the whole flow.
+
+.. table:: Attempts, top at global route (k is run 13)
+
+   ====  ==========================================  ======  ======  =====  ======  ===============
+   Try   Change                                      Hold    Merge   Load   Top     Slice cells
+                                                     bufs.                  cells
+   ====  ==========================================  ======  ======  =====  ======  ===============
+   k     Run 13                                      1,560   387     493    9,963   19,334
+   m     k with the router's noise cures off         1,450   74      591    8,823   19,334
+   n     m with delay cells for hold repair          983     74      414    8,337   19,334
+   ====  ==========================================  ======  ======  =====  ======  ===============
+
+m. The global route stage's ``repair_design`` of run 13 reported 1,404 nets
+   "into or over blocks that need sharper edges" and inserted 1,477 buffers,
+   of which setup repair took 598 out again. That is the router's repair
+   against switching neighbours (its noise cures), which no limit of the
+   specification asks for and which sign-off's timer, reading no crosstalk,
+   does not see. A try of the router's own estimate of crosstalk in run 13
+   had not ended it; the cures themselves are now turned off at the top
+   (``BLOCK_NOISE_REPAIR = 0`` in ``flow/streamer/config.mk``, the hook in
+   ``tools/``). The slew, capacitance and fanout repairs stay. First on the
+   global route stage alone (9,006 cells), then from placement on: the top
+   ends with 8,823 cells, and the merge group falls from 387 to 74 hold
+   buffers (why the merge group fell was not traced). Sign-off's timing of this layout
+   (``--only slack,electrical``): setup +40.3 ps, hold +3.6 ps (shift mode, FF,
+   ``core_rst_n`` through the reset bypass), no slew, capacitance or fanout
+   miss. Hold buffers 1,450: the target of 1,200 was still missed.
+
+   .. code-block:: text
+
+      trace: 1450 hold buffers in build/flow/streamer/5_1_grt.def
+      trace:    591  u_load register  (beat_data D 298, wr_data D 289)
+      trace:    261  block input wr_data
+      trace:    179  logic cell
+      trace:    154  block input cmd_start
+      trace:    101  block input scan_in
+      trace:     74  u_merge register
+
+n. What remains is needed by the interface's minimum delays and by the
+   slices' clock offset: tens of ps at each load port and slice input pin,
+   which the smallest buffer gives in steps of a few ps at FF. The list of
+   cells kept out bars the kit's HB delay cells together with every other xp
+   cell. The top's hold repair alone may now use them (``HOLD_DELAY_CELLS``
+   in ``flow/streamer/config.mk``; ``repair_hold`` in
+   ``flow/common/setup.tcl`` frees them for that call and bars them again
+   after it). Synthesis, setup repair and the slice keep the list as it was.
+   The top takes 983 hold cells, 941 of them delay cells (HB1 404, HB2 302,
+   HB3 178, HB4 57), and 8,337 cells in all. Sign-off's timing
+   (``--only slack,electrical``): setup +17.5 ps, on the pointer memory's read
+   into ``u_pointer.start[35]`` through three repeaters that the router placed
+   for the distance (+40.3 ps in m, the same path), and hold +1.2 ps on
+   ``core_rst_n`` through the reset bypass in shift mode at FF, a path that
+   the layout flow does not time because it holds ``scan_mode`` at 0. The
+   flat check and the slice budgets pass in all four placements (flat
+   setup +17.5 ps, hold +42.6 / +16.2 ps in func, +21.8 / +1.2 ps in shift;
+   worst input hold margin +3.5 ps on ``scan_in[1]`` of slice 0).
+
+   .. code-block:: text
+
+      trace: 983 hold buffers in build/flow/streamer/5_1_grt.def
+      trace:    414  u_load register
+      trace:    194  block input wr_data
+      trace:    134  block input cmd_start
+      trace:     74  u_merge register
+      trace:     65  block input scan_in
+      trace:     19  u_flip register
+      trace:     18  block input wr_addr
+      trace:     14  logic cell
+
+Try n is layout run 15. It meets both targets: 983 hold buffers against
+1,200 and 8,337 placed cells against the goal of 9,700 (the flow's count;
+sign-off's ``placed_cells`` is in the release record). The slice is run
+13's, byte for byte. Both rows of ``signoff/pending`` were taken out.

@@ -253,7 +253,7 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+repair_hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 detailed_placement
 check_placement -verbose
 

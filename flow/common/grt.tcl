@@ -24,7 +24,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # Repair only the ends under the margin; padding beyond it would answer the estimates' pessimism
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -hold_missed_only -setup_margin 0
+repair_hold -hold_margin $::env(GRT_HOLD_MARGIN) -hold_missed_only -setup_margin 0
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_repair.rpt]
 check_placement -verbose

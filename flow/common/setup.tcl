@@ -59,6 +59,20 @@ proc load_stage {name} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   run_hook SET_RC_TCL
+  run_hook BLOCK_NET_REPAIR_TCL
+}
+
+# Hold repair; a level that names HOLD_DELAY_CELLS lets this repair alone use those delay cells,
+# which the list of cells kept out bars everywhere else
+proc repair_hold {args} {
+  set delay_cells [expr {[info exists ::env(HOLD_DELAY_CELLS)] ? $::env(HOLD_DELAY_CELLS) : ""}]
+  if {$delay_cells ne ""} {
+    unset_dont_use [get_lib_cells $delay_cells]
+  }
+  repair_timing -hold {*}$args
+  if {$delay_cells ne ""} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
 }
 
 # Save the stage as a database and a DEF

@@ -42,6 +42,20 @@ export HOLD_MARGIN = 10
 # Global route repairs only the ends under its margin
 export GRT_HOLD_MARGIN = 20
 
+# Hold delay cells
+# The list of cells kept out bars the kit's HB delay cells with every other xp cell. The top's hold
+# repair alone may use them: each gives several times the delay of the smallest buffer, so the
+# need at the load port and the slices' inputs, which the interface's minimum delays and the
+# slices' clock offset set, is met with fewer cells (runs/slice_budgets.rst, section Hold padding
+# at the slice boundary, release 1.3).
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+
+# Nets into and over the slices
+# These are repaired to the slew, capacitance and fanout limits alone. The router's own repair
+# against switching neighbours, which no limit of the specification asks for and sign-off's timer
+# does not read, put about 1,000 repeaters on them at global route (same section).
+export BLOCK_NOISE_REPAIR = 0
+
 # Slice clocks behind the top's registers
 # Each slice's registers are clocked about 45 ps at SS (27 ps at FF) after the top's, so that the
 # field merge registers above the out_* pins need no hold delay on the 1,280-bit field path. The
