@@ -27,19 +27,19 @@ streamer,bench_idle_start_ns,12116.6
 streamer,bench_slice_latency_spread_cycles,0
 streamer,bench_sustained_end_ns,12102.4
 streamer,bench_sustained_start_ns,9247.37
-streamer,cell_area_um2,1360.85
+streamer,cell_area_um2,1213.73
 streamer,core_area_um2,147045
 streamer,die_area_um2,148885
 streamer,excepted_endpoints,177
 streamer,exceptions,11
-streamer,hold_slack_ns,0.007199
+streamer,hold_slack_ns,0.001236
 streamer,max_delays_ns,0.889
 streamer,period_ns,0.889
-streamer,power_mw,162.95
-streamer,setup_slack_ns,0.04009
+streamer,power_mw,162.54
+streamer,setup_slack_ns,0.01752
 streamer,synth_cells,4390
 streamer,timed_endpoints,11837
-streamer,wire_length_um,180548
+streamer,wire_length_um,177663
 streamer_eco,bench_cycles,15871
 streamer_eco,bench_flip_interval_cycles,8
 streamer_eco,bench_flip_latency_cycles,9
