@@ -66,28 +66,29 @@ The block's clocks are propagated, and a port budget is measured from the
 mean arrival of the clock at the registers, so you only need to know the
 insertion delay if you balance the block against your own registers. The
 figures below are from the flat timing run of the project's own checks on
-layout run 13, in ``func``, with both netlists and the extracted parasitics
+layout run 15, in ``func``, with both netlists and the extracted parasitics
 of both levels, each register's arrival taken midway between early and
 late.
 
-.. table:: Clock insertion at the registers, ``core_clk``, layout run 13
+.. table:: Clock insertion at the registers, ``core_clk``, layout run 15
 
    ==============  =====================  =====================
    Registers       SS, mean (min-max)     FF, mean (min-max)
    ==============  =====================  =====================
-   Top             443.0 (400.1-459.7)    262.8 (230.2-273.2)
-   Slice 0         480.0 (471.5-489.3)    285.3 (281.5-291.3)
-   Slice 1         490.6 (482.1-500.0)    290.6 (286.8-296.6)
-   Slice 2         487.4 (478.9-496.8)    290.2 (286.4-296.2)
-   Slice 3         489.1 (480.6-498.4)    291.3 (287.6-297.3)
+   Top             445.3 (408.6-458.6)    261.0 (237.2-272.2)
+   Slice 0         500.4 (491.9-509.7)    300.8 (297.0-306.8)
+   Slice 1         497.5 (489.0-506.8)    291.6 (287.8-297.6)
+   Slice 2         500.1 (491.6-509.4)    297.8 (294.0-303.8)
+   Slice 3         501.9 (493.4-511.3)    299.7 (295.9-305.7)
    ==============  =====================  =====================
 
 The slices are clocked after the top's registers by design. The top's clock
 tree puts four delay buffers ahead of each slice's clock pin, so that the
-slice's registers arrive 45 ps after the top's mean at SS. At each slice
-boundary the slice's port registers are then clocked 34.3 to 46.1 ps later
-than the top registers that launch into the slice or capture from it at SS,
-and 22.7 to 29.4 ps at FF. The offset lets the field merge registers above
+slice's registers arrive 45 ps after the top's mean at SS (52 to 57 ps in
+layout run 15, whose tree came out longer on the slices' branches). At each
+slice boundary the slice's port registers are then clocked 49.5 to 54.6 ps
+later on average than the top registers that launch into the slice or
+capture from it at SS, and 34.0 to 40.0 ps at FF. The offset lets the field merge registers above
 the ``out_*`` pins capture the slices' outputs without hold delay, and the
 slices' outputs keep setup margin for it (section Slice budgets). The load
 port's beat registers are clocked ahead of the mean instead, by about 33 ps
@@ -182,7 +183,8 @@ sign-off meets all of these budgets. The slice's layout flow repairs hold
 with a margin of 15 ps at the tree stage and 20 ps at global route on its
 internal paths, but not on its output ports, whose hold budget is already
 the interface's figure. The slice's sign-off checks that budget with no
-margin and reads 15.9 ps of slack on layout run 13.
+margin and reads 15.9 ps of slack on layout run 13, whose slice layout run 15
+keeps byte for byte.
 
 The top's side of each port path is held to these budgets in two ways. The
 top's layout stages time each slice through a budget view, a copy of the
@@ -198,20 +200,21 @@ arrival, an input's earliest arrival and an output's setup requirement from
 the mean early one, as the slice's sign-off takes each budget from its
 reference register.
 
-.. table:: Worst budget margin of each placement, layout run 13
+.. table:: Worst budget margin of each placement, layout run 15
 
    =====  ===============  ===============  ===============  ===============
    Slice  Input setup,     Output setup,    Input hold,      Output hold,
           ``func`` SS      ``func`` SS      ``func`` FF      ``func`` FF
    =====  ===============  ===============  ===============  ===============
-   0      +67.1 ps         +90.3 ps         +19.9 ps         +43.0 ps
-   1      +75.0 ps         +152.0 ps        +19.4 ps         +48.0 ps
-   2      +69.8 ps         +155.0 ps        +15.3 ps         +49.2 ps
-   3      +72.4 ps         +116.7 ps        +14.2 ps         +47.7 ps
+   0      +83.4 ps         +107.7 ps        +3.5 ps          +62.1 ps
+   1      +78.5 ps         +146.5 ps        +12.3 ps         +58.7 ps
+   2      +82.6 ps         +144.5 ps        +6.3 ps          +56.3 ps
+   3      +85.8 ps         +111.6 ps        +4.1 ps          +59.1 ps
    =====  ===============  ===============  ===============  ===============
 
-In ``shift`` the worst input setup margin is +727.6 ps (slice 3) and the
-hold margins are those of ``func``. The output hold margins are against the
+The worst input hold margins are on ``scan_in`` (slice 0: ``scan_in[1]``,
++3.5 ps). In ``shift`` the worst input setup margin is +708.2 ps (slice 3)
+and the hold margins are those of ``func``. The output hold margins are against the
 35 ps budget. The derivations of the
 ``out_valid`` and feed-through budgets, and the earlier misses that they
 answer, are recorded in ``runs/slice_budgets.rst``.
@@ -326,7 +329,7 @@ The top's sign-off counts each slice as a macro that draws the power of the
 slice's own sign-off run, 36.86 mW at TT, which includes its banks. The
 drops add up per rail.
 
-.. table:: Static IR drop, layout run 13
+.. table:: Static IR drop, layout run 15
 
    ======  ===========  ===========  ==============  =======
    Rail    Slice        Top          Added up        Limit
@@ -401,8 +404,9 @@ What sign-off did not judge
 ===========================
 
 * The DRC deck runs on a fifth of each die's windows, drawn by the sign-off
-  command. Layout run 13 was checked under three draws of each level
-  (``runs/release.rst``, Release 1.3); the rest of each die was not checked.
+  command. The top of layout run 15 and its slice, run 13's, were each
+  checked under three draws (``runs/release.rst``, Release 1.3); the rest of
+  each die was not checked.
 * The flat timing reads the top's SRAM derate on the pointer memories but
   none on the slices' banks, as the top's constraints give them.
 * The banks and the pointer memories are black boxes in DRC and LVS, and
@@ -413,11 +417,16 @@ What sign-off did not judge
   the cells' pins, and no device was extracted.
 * Glitch power is left out, since the activity comes from a simulation
   without cell delays.
+* Crosstalk is not timed. The top's router does not buffer the nets into
+  and over the slices against switching neighbours (``flow/streamer/config.mk``,
+  ``BLOCK_NOISE_REPAIR``); they meet the slew, capacitance and fanout limits
+  only. If your flow times coupling, check the write bus and command nets
+  above the slices.
 
 
 Status
 ======
 
-The README gives the targets against the measured results of layout run 13,
-the layout of release 1.3, with the run behind each figure and release 1.2's
+The README gives the targets against the measured results of layout run 15,
+the layout of release 1.3 (rebuilt as run 16), with the run behind each figure and release 1.2's
 figures beside them. The runs table lists every layout run.

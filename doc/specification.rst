@@ -622,7 +622,8 @@ Budgets
 =======
 
 The plan column gives the target, and the measured column the figure of
-layout run 13, which sign-off and the project's own checks judged. The runs
+layout run 15, which sign-off and the project's own checks judged (its
+slice is run 13's). The runs
 table in ``runs/`` lists that run.
 
 .. list-table:: Budgets
@@ -631,7 +632,7 @@ table in ``runs/`` lists that run.
 
    * - Item
      - Plan
-     - Measured, layout run 13
+     - Measured, layout run 15
    * - Cells, slice
      - About 17,000 synthesized and 20,000 routed, with 2,560 field flops
        and about 900 hold buffers. The ceiling in the limits is 50,000,
@@ -641,11 +642,11 @@ table in ``runs/`` lists that run.
    * - Cells, top level without slices
      - About 4,400 synthesized and 9,700 routed, of which about 1,200 hold
        buffers. The ceiling in the limits is 28,000.
-     - 4,390 synthesized (1,879 flops), 9,963 routed with 1,560 hold
-       buffers
+     - 4,390 synthesized (1,879 flops), 8,337 routed with 983 hold
+       cells (941 of them delay cells)
    * - Cells and SRAMs as placed
      - About 87,000 cells and 34 SRAMs
-     - 87,299 cells (four slices of 19,334 and the top's 9,963), 32 banks
+     - 85,673 cells (four slices of 19,334 and the top's 8,337), 32 banks
        and 2 pointer memories
    * - Slice area
      - 11,236 um2 of banks and about 3,500 um2 of cells, in an outline of
@@ -657,11 +658,11 @@ table in ``runs/`` lists that run.
      - 609.984 x 244.080 um = 148,885 um2
    * - SLVT cells
      - At most 25% of the cells at each level
-     - 3.41% in the slice, 13.92% at the top
+     - 3.41% in the slice, 10.12% at the top
    * - Idle power
      - Standard-cell power with no flips for 2,000 cycles, both clocks
        running, at most 15% of the sustained-workload figure
-     - 2.10% (1.128 mW)
+     - 2.14% (1.148 mW)
    * - Static IR drop
      - 1.0% in a slice and 2.0% at the top, 3.0% added up on each rail
      - Slice 0.13% VDD and 0.12% VSS, top 1.20% VDD and 1.01% VSS, so
@@ -695,7 +696,9 @@ counts match the scan table in section Scan. The top's count rose in
 layout run 9, when its side of each slice port was held to the slice's
 budgets, and fell again in layout run 13, when the output hold budget was
 taken from the slice's measured clock to output and the slices were clocked
-after the top's registers by design. The design was neither padded nor cut to reach a count.
+after the top's registers by design, and in layout run 15, when the top's
+router stopped buffering nets into and over the slices against switching
+neighbours and its hold repair took delay cells. The design was neither padded nor cut to reach a count.
 
 The idle target is the reason for the gating structure. Late in an anneal
 fewer than one trial in fifty flips a spin, so the streamer is idle most of

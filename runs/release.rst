@@ -1,9 +1,129 @@
-Release 1.3, layout runs 13 and 14
+Release 1.3, layout runs 15 and 16
 ==================================
 
-Release 1.3 is commit 34c70f9: release 1.2 with the counter-read fix in the RTL and its check in
-the locked bench, and the top's hold padding at the slice boundary recovered
-(``slice_budgets.rst``, section Hold padding at the slice boundary). Layout run 13 was built in
+Release 1.3 is commit 966b220: the first candidate below (commit 34c70f9) with two more changes
+of the top's layout flow, tries m and n of ``slice_budgets.rst`` (section Hold padding at the
+slice boundary, release 1.3): the router's repairs against switching neighbours are off on nets
+into and over the slices, and the top's hold repair may use the kit's HB delay cells. The RTL,
+the bench, the constraints, the margins and the slice are unchanged; the slice of run 15 is run
+13's, its routed DEF and views byte for byte. Layout run 15 was built in the work tree (stages at
+4 and 8 threads), and its sign-off figures were recorded first (commit 966b220). Layout run 16
+is ``make signoff`` in a fresh clone of 966b220, placed beside the locked limits and testbench,
+with ``build/`` linked to a new, empty folder.
+
+Sign-off of layout run 15
+-------------------------
+
+``signoff run signoff/slice.toml --record`` on the slice that run 15 rebuilt (its GDS differs
+from run 13's only in the dated header, and the top's ``levels`` check asks for a run of the
+slice's own on it) wrote the same figures as run 13:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 80 s
+   PASS  mutants      2 of 2 items passed, 884 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   (setup +38.5 ps, hold +15.9 ps, 19,334 placed cells, power 36.86 mW)
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 64 s
+   PASS  electrical   13 of 13 items passed, 63 s
+   PASS  mutants      2 of 2 items passed, 1138 s
+   PASS  drc          3 of 3 items passed, 1142 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+           placed_cells: 8337 (at most 9700)
+   PASS  faults       1 of 1 items passed, 270 s
+   SIGNOFF PASS streamer: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   (setup +17.5 ps, hold +1.2 ps, power 162.54 mW with each slice at 36.86 mW, of which 5.84 mW
+    is the top's own standard cells, IR 1.20% VDD, 1.01% VSS)
+
+A first ``--record`` run of the top, before the slice's, failed ``levels`` ("no run of its own
+has judged this GDS") and read 15.1 mW, since without the slice's run the slices' power is not
+counted; its figures were not committed.
+
+DRC draws
+---------
+
+Each draw of the top is ``signoff run signoff/streamer.toml --only drc --seed N --out DIR`` on
+the GDS of run 15, besides the default draw of its sign-off. Every draw passed with 0 markers in
+the deck's own rules. The slice is run 13's, whose draws are below.
+
+.. table:: DRC windows covered, layout run 15
+
+   ========  =========  ===================  ============================
+   Level     Draw       Windows              Counted by
+   ========  =========  ===================  ============================
+   streamer  default    305 of 1,525         sign-off's note
+   streamer  seed 2     305 of 1,525         sign-off's note
+   streamer  seed 3     305 of 1,525         sign-off's note
+   streamer  together   650 of 1,525 (43%)   ``scripts/drc_windows.py``
+   ========  =========  ===================  ============================
+
+The remaining windows were not checked. The mutant draws under seeds 2 and 3 were not run
+again: they judge the RTL and the bench, which run 15 did not change (first candidate, below).
+
+Release build, layout run 16
+----------------------------
+
+``make signoff`` in the fresh clone passed end to end in 3,046 s (50 min 46 s): both levels to
+GDS with their views, ``signoff run signoff/slice.toml`` (SIGNOFF PASS, 29 checks, lock with the
+testbench and record compared), ``signoff run signoff/streamer.toml`` (SIGNOFF PASS, 31 checks,
+lock and record compared), the hand-off with all 16 read-back figures equal to sign-off's, and
+every own check (idle ratio 2.14%, SLVT 3.41% in the slice and 10.12% at the top routed, 0 of
+1,368 control samples unknown, 6 and 28 chains flushed, flat timing and the slice budgets as in
+the README, count wrap and lockstep). Both routed DEFs equal run 15's byte for byte, and both
+GDS files equal run 15's record by record but for the dated headers
+(``scripts/gds_compare.py``: 3,867,933 and 6,358,837 records).
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 312 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS streamer: 31 passed; not applicable: frozen, antenna, rebuilt
+
+   handoff: PASS, 8 figures within 1 ps of sign-off's      (each level; every difference 0.000 ps)
+   own checks: PASS
+   make signoff exit 0 in 3046 s
+
+Then, in the same clone, ``signoff run signoff/slice.toml --release`` and
+``signoff run signoff/streamer.toml --release``:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS streamer: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Both exited 0: release 1.3 is signed off. ``signoff/pending`` is empty, and ``lock`` judged the
+locked limits and testbench (3 of 3 items, no pending row outside the locked list).
+
+CI's command (``.ci/run``, ``make test``) in another fresh clone of 966b220 with HOME unset:
+8 passed, 0 failed, in 663 s.
+
+
+Release 1.3 first candidate, layout runs 13 and 14
+==================================================
+
+The first candidate of release 1.3, commit 34c70f9, was release 1.2 with the counter-read fix in
+the RTL and its check in the locked bench, and the top's hold padding at the slice boundary
+partly recovered (``slice_budgets.rst``, section Hold padding at the slice boundary, tries a to l). Layout run 13 was built in
 the work tree at 8 threads, and its sign-off figures were recorded first
 (``signoff run CONFIG --record``, commit a33ce12). Layout run 14 is ``make signoff`` in a fresh
 clone of 34c70f9, placed beside the locked limits and testbench so that ``lock`` is judged, with

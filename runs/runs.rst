@@ -45,18 +45,28 @@ give the paths and the reasoning.
    streamer  13   6_final   -0.9 (budget views) *      -1.3     10.6/-16.6 *   0         0    9,963, 78.3%        slice_budgets.rst
    both      13   sign-off  +38.5 / +40.1              0        15.9 / 7.2     0         0    as run 13           slice_budgets.rst
    both      14   sign-off  +38.5 / +40.1              0        15.9 / 7.2     0         0    as run 13           release.rst
+   streamer  15   6_final   +1.2 (budget views) *      0        9.5/-28.2 *    0         0    8,337, 78.2%        slice_budgets.rst
+   both      15   sign-off  +38.5 / +17.5              0        15.9 / 1.2     0         0    as run 15           slice_budgets.rst
+   both      16   sign-off  +38.5 / +17.5              0        15.9 / 1.2     0         0    as run 15           release.rst
    ========  ===  ========  =========================  =======  =============  ========  ===  ==================  =============================
 
 Figures marked * were timed without wire parasitics (the SPEF was not read back), except for
 the tops of runs 9 and 10, whose flow reports time the slices by their budget views (see their
 records), and n/r marks a figure that the run's notes did not record.
 
+Run 15 keeps run 13's slice byte for byte and lays the top out again with the router's
+repairs against switching neighbours off on nets into and over the slices and with delay cells
+for its hold repair (``runs/slice_budgets.rst``, tries m and n); its sign-off row gives sign-off's
+figures (slice / top). Run 16 is the release build of release 1.3, ``make signoff`` in a fresh
+clone of commit 966b220.
+
 Run 13 recovers the top's hold padding at the slice boundary (``runs/slice_budgets.rst``,
 section Hold padding at the slice boundary, which also gives the attempts a to l at global
 route). Its slice's FF hold figure (†) is the flow's final report, which times the outputs
 against the 35 ps budget with the router's own extraction; the slice's sign-off reads 15.9 ps.
 Its sign-off row gives sign-off's figures (slice / top). Run 14 is the release build of release
-1.3, ``make signoff`` in a fresh clone of commit 34c70f9, and rebuilt run 13 byte for byte.
+1.3's first candidate, ``make signoff`` in a fresh clone of commit 34c70f9, and rebuilt run 13
+byte for byte; it was not signed off.
 
 Run 11 is the release build of release 1.1, ``make signoff`` in a fresh clone, and rebuilt run
 10 byte for byte; its figures are sign-off's (slice / top). E1 is the counter-read ECO on the

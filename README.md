@@ -10,21 +10,30 @@ banks. The design is implemented on ASAP7.
 
 ![The routed top level with its four slices](doc/images/streamer_route.png)
 
-**Release 1.3** is commit 34c70f9, layout run 14: release 1.2 with the counter-read fix in the
+The routed top of layout run 15, as `make streamer-image` draws it (`flow/common/image.tcl`),
+reduced to 1,200 pixels and 256 colours with ImageMagick
+(`convert IN -resize 1200x -colors 256 PNG8:OUT`); `doc/images/slice_route.png` is the slice of
+layout run 13, which run 15 keeps.
+
+**Release 1.3** is commit 966b220, layout run 16: release 1.2 with the counter-read fix in the
 RTL and the bench (the bench is the locked copy), and the top's hold padding at the slice
-boundary recovered at its cause. `make signoff` in a fresh clone of that commit passed end to
-end, and `signoff run signoff/slice.toml --release` passed there. The top's hold buffers fell
-from 3,575 to 1,560 and its placed cells from 11,884 to 9,963, against targets of 1,200 and
-9,700, which three attempts missed (`runs/slice_budgets.rst`). The placed-cell goal stands in
-`signoff/pending`, so the top's sign-off ends in `SIGNOFF OPEN`, its `--release` run fails on
-that goal alone, and release 1.3 is not signed off (`runs/release.rst`).
+boundary recovered. The top's hold buffers fell from 3,575 to 983 and its placed cells from
+11,884 to 8,337, against targets of 1,200 and 9,700 (`runs/slice_budgets.rst`, section Hold
+padding at the slice boundary, release 1.3: fourteen attempts, a to n). `signoff/pending` is
+empty. `make signoff` in a fresh clone of that commit passed end to end, and
+`signoff run signoff/LEVEL.toml --release` passed there at both levels with the testbench lock
+judged, so release 1.3 is signed off (`runs/release.rst`).
+
+The first candidate, commit 34c70f9 (layout run 14), reached 1,560 hold buffers and 9,963 placed
+cells and was not signed off; it is kept in the record (`runs/release.rst`).
 
 | Release | Commit | What changed | Signed off |
 | --- | --- | --- | --- |
 | 1.0 | 422d930 | First release: both levels to GDS, the top laid out against the slice's budget views, hand-off views | yes, layout run 9; the hand-off and own checks were run by hand after the record failed once |
 | 1.1 | f950d69 | Slice budgets from each pin's real launch or capture, one SDC per mode and corner | yes, layout run 11 |
 | 1.2 | ada1b66 | Counter-read ECO on release 1.1's routed top | yes, layout run 12 and ECO run 2 |
-| 1.3 | 34c70f9 | Counter-read fix folded into the RTL, hold padding recovered | no: top placed cells 9,963 against the goal of 9,700, layout run 14 |
+| 1.3 | 966b220 | Counter-read fix folded into the RTL, hold padding recovered | yes, layout run 16 |
+| (1.3 candidate) | 34c70f9 | The same, with the first three changes at the padding | no: top placed cells 9,963 against the goal of 9,700, layout run 14 |
 
 Release 1.2 is rebuilt from its own commit: `git checkout ada1b66`, then `make signoff` with
 `build/` empty, which builds release 1.1, applies `eco/rtl.patch` and `eco/streamer_tb.patch` to
@@ -38,10 +47,10 @@ takes it out again, is a `[[fault]]` of the top's sign-off and the bench catches
 
 ## Targets and results
 
-"Slice sign-off" and "top sign-off" are `signoff run signoff/LEVEL.toml --record` on layout run 13,
-whose figures are in `runs/signoff.csv`; "own checks" is `make own-checks` on the same build, as
-`make signoff` runs it. Release 1.2's figures are those of layout run 12. The runs table is
-`runs/runs.rst`.
+"Slice sign-off" and "top sign-off" are `signoff run signoff/LEVEL.toml --record` on layout run 15,
+whose figures are in `runs/signoff.csv`; "own checks" is `make own-checks` in `make signoff` of
+layout run 16, which rebuilt run 15 (`runs/release.rst`). Run 15's slice is run 13's, byte for
+byte. Release 1.2's figures are those of layout run 12. The runs table is `runs/runs.rst`.
 
 | Target | Limit | Release 1.2 | Release 1.3 | Run |
 | --- | --- | --- | --- | --- |
@@ -50,44 +59,46 @@ whose figures are in `runs/signoff.csv`; "own checks" is `make own-checks` on th
 | Latency spread between slices | 0 | 0 | 0 | bench, top sign-off |
 | Slice setup slack at SS, extracted, 5% OCV | at least 0 | +39.3 ps | +38.5 ps | slice sign-off |
 | Slice hold slack, all corners | at least 0 | +16.8 ps | +15.9 ps | slice sign-off |
-| Top setup slack (slices by their views) | at least 0 | +58.7 ps | +40.1 ps | top sign-off |
-| Top hold slack, all corners | at least 0 | +17.4 ps | +7.2 ps | top sign-off |
-| Flat setup, func, SS | at least 0 | +39.3 ps | +38.5 ps | own checks, flat timing |
-| Flat hold, func, SS and FF | at least 0 | +45.0 / +16.8 ps | +41.4 / +7.2 ps | own checks, flat timing |
-| Flat shift, setup SS, hold SS and FF | at least 0 | +606.7 / +45.0 / +16.8 ps | +628.3 / +27.5 / +7.2 ps | own checks, flat timing |
-| Slice port budgets, four placements, func and shift | one set, `doc/integration.rst` | met | met; worst margins +67.1 ps input setup, +90.3 ps output setup, +14.2 ps input hold, +43.0 ps output hold (against 35 ps) | own checks, slice budget check |
+| Top setup slack (slices by their views) | at least 0 | +58.7 ps | +17.5 ps | top sign-off |
+| Top hold slack, all corners | at least 0 | +17.4 ps | +1.2 ps | top sign-off |
+| Flat setup, func, SS | at least 0 | +39.3 ps | +17.5 ps | own checks, flat timing |
+| Flat hold, func, SS and FF | at least 0 | +45.0 / +16.8 ps | +42.6 / +16.2 ps | own checks, flat timing |
+| Flat shift, setup SS, hold SS and FF | at least 0 | +606.7 / +45.0 / +16.8 ps | +623.6 / +21.8 / +1.2 ps | own checks, flat timing |
+| Slice port budgets, four placements, func and shift | one set, `doc/integration.rst` | met | met; worst margins +78.5 ps input setup, +107.7 ps output setup, +3.5 ps input hold, +56.3 ps output hold (against 35 ps) | own checks, slice budget check |
 | Top port budgets | the interface's | met | met | top sign-off, timing of the ports |
-| Clock insertion at the registers, SS, func | report | top 440.8 ps, slices 444.1 to 451.8 ps | top 443.0 ps, slices 480.0 to 490.6 ps (45 ps later by design) | own checks, flat timing |
-| Top hold buffers | at most 1,200 | 3,575 | 1,560 (open, `signoff/pending`) | flow report, `scripts/hold_buffer_trace.tcl` |
-| Top placed cells | at most 9,700 | 11,884 | 9,963 (open, `signoff/pending`) | top sign-off, goals |
+| Clock insertion at the registers, SS, func | report | top 440.8 ps, slices 444.1 to 451.8 ps | top 445.3 ps, slices 497.5 to 501.9 ps (45 ps later by design, 52 to 57 ps as built) | own checks, flat timing |
+| Top hold buffers | at most 1,200 | 3,575 | 983, of which 941 delay cells | flow report, `scripts/hold_buffer_trace.tcl` |
+| Top placed cells | at most 9,700 | 11,884 | 8,337 | top sign-off, goals |
 | Slice placed cells | at most 19,550 | 19,359 | 19,334 | slice sign-off, goals |
-| Power of the top with its slices, TT, sustained | report | 163.2 mW | 163.0 mW | top sign-off |
-| Top's own standard-cell power, TT, sustained | report | 6.50 mW | 6.25 mW | top sign-off, less its macros |
+| Power of the top with its slices, TT, sustained | report | 163.2 mW | 162.5 mW (162.54) | top sign-off |
+| Top's own standard-cell power, TT, sustained | report | 6.50 mW | 5.84 mW | top sign-off, less its macros |
 | Slice static IR drop | 1.0% | VDD 0.13%, VSS 0.12% | VDD 0.13%, VSS 0.12% | slice sign-off |
 | Top static IR drop, slices at their own power | 2.0% | VDD 1.20%, VSS 1.01% | VDD 1.20%, VSS 1.01% | top sign-off |
 | IR drop of both levels added up, per rail | 3.0% | VDD 1.33%, VSS 1.14% | VDD 1.33%, VSS 1.14% | slice and top sign-off |
-| Idle standard-cell power against sustained | at most 15% | 2.03% | 2.10% (1.128 mW idle, 53.79 mW sustained) | own checks, idle ratio |
-| SLVT share of cells | at most 25% | slice 3.41%, top 10.96% | slice 3.41%, top 13.92% routed | own checks, SLVT share |
+| Idle standard-cell power against sustained | at most 15% | 2.03% | 2.14% (1.148 mW idle, 53.59 mW sustained) | own checks, idle ratio |
+| SLVT share of cells | at most 25% | slice 3.41%, top 10.96% | slice 3.41%, top 10.12% routed | own checks, SLVT share |
 | Slice cells, synthesized / routed | about 17,000 / 20,000 | 16,058 / 19,359 | 16,058 / 19,334 | slice sign-off / flow report |
-| Top cells, synthesized / routed | about 4,400 / 10,000 | 4,390 / 11,884 | 4,390 / 9,963 | top sign-off / flow report |
-| Cells and SRAMs as placed | about 90,000 and 34 | 89,320 | 87,299 cells, 32 banks and 2 pointer memories | flow reports |
+| Top cells, synthesized / routed | about 4,400 / 10,000 | 4,390 / 11,884 | 4,390 / 8,337 | top sign-off / flow report |
+| Cells and SRAMs as placed | about 90,000 and 34 | 89,320 | 85,673 cells, 32 banks and 2 pointer memories | flow reports |
 | Slice die, from 52% utilization | at most 28,030 um2 | 28,026 um2 | 130.896 x 214.110 um = 28,026 um2 | slice sign-off |
 | Top die | at most 148,890 um2, aspect about 2.5:1 | 148,885 um2 | 609.984 x 244.080 um = 148,885 um2, 2.499:1 | top sign-off |
 | Channels between slices | at most 12 um | 11.664 um | 11.664 um | flow report of the floorplan |
 | Scan chains, flushed in simulation | at most 1,000 flops a chain | slice 6, top 28 | slice 6 of at most 852, top 28 | own checks, scan shift |
 | Control outputs unknown after reset, four-state | 0 | 0 | 0 of 1,368 samples | own checks, reset check |
 | Hand-off read-back against sign-off | within 1 ps | 16 of 16 within 1 ps | 16 of 16 figures equal (SDCs written in sign-off's timer) | `make handoff` |
-| Mutants caught, default draws | sign-off's bars | slice and top 30 of 30, 19 of 20 | slice and top 30 of 30, 19 of 20; top seeds 2 and 3: 29 and 28 of 30, 18 and 20 of 20 (survivors below) | slice and top sign-off, `--only mutants --seed` |
-| DRC on drawn windows | 0 markers | 0 (slice 103 of 308, top 625 of 1,525 windows) | 0 in slice 102 of 308 windows, top 634 of 1,525 (3 draws each) | sign-off and `--only drc --seed` runs |
+| Mutants caught, default draws | sign-off's bars | slice and top 30 of 30, 19 of 20 | slice and top 30 of 30, 19 of 20; top seeds 2 and 3: 29 and 28 of 30, 18 and 20 of 20 (survivors below; seed draws run on the same RTL and bench with layout run 13) | slice and top sign-off, `--only mutants --seed` |
+| DRC on drawn windows | 0 markers | 0 (slice 103 of 308, top 625 of 1,525 windows) | 0 in slice 102 of 308 windows (run 13's slice), top 650 of 1,525 (run 15; 3 draws each) | sign-off and `--only drc --seed` runs |
 
 ### Open items and limits of this sign-off
 
-`signoff/pending` holds two rows: the top's placed-cell goal (9,963 against 9,700) and the
-project's own row for the top's hold buffers (1,560 against 1,200). Of the 1,560, 493 delay the
-load port's beat and write registers, which the interface's minimum input delay of 0 and the
-lead of the beat registers need; 437 delay the slices' inputs, which the slices' designed clock
-offset needs; and 387 delay merge registers that global routing pads from the tree stage's 10 ps
-of hold margin to its own 20 ps. `runs/slice_budgets.rst` gives the attempts and their figures.
+`signoff/pending` is empty: both of its rows of release 1.3's first candidate (the top's
+placed-cell goal and the project's own row for its hold buffers) are met. Of the top's 983 hold
+cells, 414 delay the load port's beat and write registers, which the interface's minimum input
+delay of 0 and the lead of the beat registers need, about 430 the slices' inputs, which the
+slices' designed clock offset needs, and 74 the merge registers. Two changes of the top's layout
+flow did it, after the three attempts at the budgets and the clock offset: the router's own
+repairs against switching neighbours on nets into and over the slices are off, and its hold
+repair may use the kit's delay cells (`runs/slice_budgets.rst`).
 
 These weaknesses stay listed:
 
@@ -103,8 +114,17 @@ These weaknesses stay listed:
   check fails on the routed slice with that gate tied open (own case `idle_ratio_root`). Slice
   mutants 7 and 106 are proved to change `out_tag` only while `out_valid` is low
   (`make tag-proofs`).
-- The top's worst hold path is now the load port's beat register into its write register
-  (+7.2 ps at FF), since the beat registers are clocked 33 ps ahead of the write registers.
+- The top's worst hold path is `core_rst_n` through the reset bypass into `u_control.stretch[0]`
+  in shift mode at FF, +1.2 ps. The layout flow holds `scan_mode` at 0 and so neither times nor
+  repairs that path; only sign-off's shift mode and the flat check see it. Its slack is what the
+  placement left, not a repaired margin.
+- The top's worst setup path, +17.5 ps at SS, is the pointer memory's read into
+  `u_pointer.start[35]`; it was +40.3 ps on the same path in a layout that differed only by the
+  hold cells (`runs/slice_budgets.rst`, try m).
+- The router's noise cures are off at the top. Sign-off's timer reads no crosstalk, so nothing in
+  this sign-off judges coupling on the long nets into and over the slices.
+- The HB delay cells that the top's hold repair uses are barred elsewhere by the platform's list
+  of cells kept out; the slice does not use them.
 - The flat timing reads no SRAM derate on the slices' banks, only the top's on its pointer
   memories, as the top's SDC gives them.
 
