@@ -319,25 +319,26 @@ placement, then through the whole flow.
                                                      bufs.                  cells
    ====  ==========================================  ======  ======  =====  ======  ===============
    k     Run 13                                      1,560   387     493    9,963   19,334
-   m     k with the router's noise cures off         1,450   74      591    8,823   19,334
+   m     k with no repair for switching neighbours   1,450   74      591    8,823   19,334
    n     m with delay cells for hold repair          983     74      414    8,337   19,334
    ====  ==========================================  ======  ======  =====  ======  ===============
 
-m. The global route stage's ``repair_design`` of run 13 reported 1,404 nets
-   "into or over blocks that need sharper edges" and inserted 1,477 buffers,
-   of which setup repair took 598 out again. That is the router's repair
-   against switching neighbours (its noise cures), which no limit of the
-   specification asks for and which sign-off's timer, reading no crosstalk,
-   does not see. A try of the router's own estimate of crosstalk in run 13
-   had not ended it; the cures themselves are now turned off at the top
-   (``BLOCK_NOISE_REPAIR = 0`` in ``flow/streamer/config.mk``, the hook in
-   ``tools/``). The slew, capacitance and fanout repairs stay. First on the
-   global route stage alone (9,006 cells), then from placement on: the top
-   ends with 8,823 cells, and the merge group falls from 387 to 74 hold
-   buffers (why the merge group fell was not traced). Sign-off's timing of this layout
-   (``--only slack,electrical``): setup +40.3 ps, hold +3.6 ps (shift mode, FF,
-   ``core_rst_n`` through the reset bypass), no slew, capacitance or fanout
-   miss. Hold buffers 1,450: the target of 1,200 was still missed.
+m. The global route stage's ``repair_design`` of run 13 buffered 1,404 nets
+   into or over the slices for sharper edges and inserted 1,477 buffers, of
+   which setup repair took 598 out again (the router's message is quoted in
+   ``tools/README.rst``). That is the router's repair against switching
+   neighbours, which no limit of the specification asks for and which
+   sign-off's timer, reading no crosstalk, does not see. A try of the
+   router's own estimate of crosstalk in run 13 had not ended it; these
+   repairs themselves are now turned off at the top (``BLOCK_NOISE_REPAIR =
+   0`` in ``flow/streamer/config.mk``, the hook in ``tools/``). The slew,
+   capacitance and fanout repairs stay. First on the global route stage
+   alone (9,006 cells), then from placement on: the top ends with 8,823
+   cells, and the merge group falls from 387 to 74 hold buffers (why the
+   merge group fell was not traced). Sign-off's timing of this layout
+   (``--only slack,electrical``): setup +40.3 ps, hold +3.6 ps (shift mode,
+   FF, ``core_rst_n`` through the reset bypass), no slew, capacitance or
+   fanout miss. Hold buffers 1,450: the target of 1,200 was still missed.
 
    .. code-block:: text
 

@@ -121,7 +121,7 @@ These weaknesses stay listed:
 - The top's worst setup path, +17.5 ps at SS, is the pointer memory's read into
   `u_pointer.start[35]`; it was +40.3 ps on the same path in a layout that differed only by the
   hold cells (`runs/slice_budgets.rst`, try m).
-- The router's noise cures are off at the top. Sign-off's timer reads no crosstalk, so nothing in
+- The router's repairs against switching neighbours are off at the top. Sign-off's timer reads no crosstalk, so nothing in
   this sign-off judges coupling on the long nets into and over the slices.
 - The HB delay cells that the top's hold repair uses are barred elsewhere by the platform's list
   of cells kept out; the slice does not use them.
