@@ -27,6 +27,16 @@
 
 THREADS ?= 4
 export THREADS
+# Speed grade of the core clock in MHz (constraints/*.sdc): the layout is built for the 1250 MHz
+# grade, and sign-off and the hand-off time it at both
+GRADE ?= 1250
+export CORE_GRADE_MHZ := $(GRADE)
+# Sign-off configurations of each grade: signoff/LEVEL$(GRADE_CONFIG_n).toml
+GRADES := 1250 1125
+GRADE_CONFIG_1250 := _1250mhz
+GRADE_CONFIG_1125 :=
+$(if $(filter $(GRADES),$(GRADE)),,$(error GRADE must be one of $(GRADES)))
+GRADE_CONFIG := $(GRADE_CONFIG_$(GRADE))
 export NUM_CORES := $(THREADS)
 BUILD := build/flow
 
@@ -155,9 +165,9 @@ SETUP := flow/common/setup.tcl flow/$(LEVEL)/config.mk $(SDC_FILE) $(wildcard to
   $(BLOCK_LIBS) $(BLOCK_LIBS:_ss_budget.lib=_ff_budget.lib)
 FLOW_VARS := $(LIB_FILES) $(ADDITIONAL_LEFS) $(DONT_USE_CELLS) $(DIE_WIDTH) $(DIE_HEIGHT) \
   $(CORE_MARGIN) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(BLOCK_NOISE_REPAIR) \
-  $(HOLD_DELAY_CELLS)
+  $(HOLD_DELAY_CELLS) $(CORE_GRADE_MHZ)
 synth_inputs := $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk flow/$(LEVEL)/config.mk
-synth_vars := $(SYNTH_LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_BLACKBOXES) $(SYNTH_EFFORT)
+synth_vars := $(SYNTH_LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_BLACKBOXES) $(SYNTH_EFFORT) $(CORE_GRADE_MHZ)
 floorplan_inputs := $(D)/1_synth.v $(SETUP) flow/common/floorplan.tcl flow/$(LEVEL)/floorplan.tcl flow/common/scan_swap.tcl \
   $(BLOCK_LEFS) $(BLOCK_LIBS) $(BLOCK_LIBS:_ss_budget.lib=_ff_budget.lib)
 tapcell_inputs := $(D)/2_1_floorplan.odb $(SETUP) flow/common/tapcell.tcl
@@ -365,12 +375,16 @@ endif
 include scripts/ci.mk
 include scripts/own_checks.mk
 
-# Full sign-off: both levels to GDS and their views, sign-off of the slice and then the top, the
-# read-back of the hand-off against both sign-off reports and the project's own checks
+# Full sign-off: both levels to GDS and their views, sign-off of the slice and then the top at
+# each grade, the read-back of the hand-off against the sign-off reports and the project's own
+# checks
 .PHONY: signoff
 signoff:
 	@$(MAKE) --no-print-directory handoff-views THREADS=8
-	signoff run signoff/slice.toml
-	signoff run signoff/streamer.toml
+	@set -e; for grade in $(GRADES); do \
+	  case $$grade in 1250) suffix=$(GRADE_CONFIG_1250) ;; 1125) suffix=$(GRADE_CONFIG_1125) ;; esac; \
+	  echo "signoff run signoff/slice$$suffix.toml"; signoff run signoff/slice$$suffix.toml; \
+	  echo "signoff run signoff/streamer$$suffix.toml"; signoff run signoff/streamer$$suffix.toml; \
+	done
 	@$(MAKE) --no-print-directory handoff THREADS=8
 	@$(MAKE) --no-print-directory own-checks

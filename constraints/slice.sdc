@@ -12,11 +12,23 @@ if {$mode ni {func shift}} {
   error "slice.sdc: unknown mode $mode"
 }
 
+# Speed grade
+# CORE_GRADE_MHZ selects the core clock's grade, 1250 or 1125 MHz. Both grades time the same
+# layout, which is built for the 1250 MHz grade.
+if {![info exists ::env(CORE_GRADE_MHZ)]} {
+  error "slice.sdc: CORE_GRADE_MHZ is not set"
+}
+set grade_periods {1250 800 1125 889}
+if {![dict exists $grade_periods $::env(CORE_GRADE_MHZ)]} {
+  error "slice.sdc: no core period for the grade $::env(CORE_GRADE_MHZ) MHz"
+}
+set core_grade_period [dict get $grade_periods $::env(CORE_GRADE_MHZ)]
+
 # Clock
 if {$mode eq "shift"} {
   set core_period 10000
 } else {
-  set core_period 889
+  set core_period $core_grade_period
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [all_clocks]

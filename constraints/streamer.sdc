@@ -12,12 +12,24 @@ if {$mode ni {func shift}} {
   error "streamer.sdc: unknown mode $mode"
 }
 
+# Speed grade
+# CORE_GRADE_MHZ selects the core clock's grade, 1250 or 1125 MHz. Both grades time the same
+# layout, which is built for the 1250 MHz grade.
+if {![info exists ::env(CORE_GRADE_MHZ)]} {
+  error "streamer.sdc: CORE_GRADE_MHZ is not set"
+}
+set grade_periods {1250 800 1125 889}
+if {![dict exists $grade_periods $::env(CORE_GRADE_MHZ)]} {
+  error "streamer.sdc: no core period for the grade $::env(CORE_GRADE_MHZ) MHz"
+}
+set core_grade_period [dict get $grade_periods $::env(CORE_GRADE_MHZ)]
+
 # Clocks
 if {$mode eq "shift"} {
   set core_period 10000
   set fabric_period 10000
 } else {
-  set core_period 889
+  set core_period $core_grade_period
   set fabric_period 2000
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -137,7 +149,7 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[27]}]
 if {$mode eq "func"} {
   # core_rst_n is asynchronous to both clocks and enters only through the reset synchronisers,
   # so it has no input delay and its route is bounded by one core period.
-  set_max_delay 889 -ignore_clock_latency -from [get_ports core_rst_n]
+  set_max_delay $core_grade_period -ignore_clock_latency -from [get_ports core_rst_n]
   # core_rst_n: asynchronous input, so it has no hold relation to either clock.
   set_false_path -hold -from [get_ports core_rst_n]
 } else {
@@ -168,9 +180,9 @@ if {$mode eq "func"} {
 # core_clk and fabric_clk are asynchronous. Every crossing ends in a two-flop synchroniser or a
 # four-phase handshake whose data is stable while its request is synchronised, so each direction
 # keeps a bound of one core period on its route.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $core_grade_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # fabric_clk to core_clk: asynchronous crossing, bounded as above.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $core_grade_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # core_clk to fabric_clk: asynchronous crossing, so there is no hold relation between the edges.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # fabric_clk to core_clk: asynchronous crossing, so there is no hold relation between the edges.

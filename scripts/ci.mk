@@ -67,7 +67,8 @@ ci-equivalence:
 	@EQUIV_SOURCES="$(SLICE_RTL)" EQUIV_LIBS="$(SS_LIBS) $(LIB_DIR)/fakeram_256x128.lib" THREADS=$(CI_THREADS) \
 	  bash tools/equivalence.sh slice $(BUILD)/slice/3_place.odb $(CI_DIR)/equivalence
 
-# Early sign-off of the placed slice and of the synthesized top
+# Early sign-off of the placed slice and of the synthesized top, at the grade that the layout is
+# built for
 # Only a partial verdict passes.
 define early_signoff
 	@test -f $(2) || { echo "early: no $(2)"; exit 1; }
@@ -77,11 +78,11 @@ define early_signoff
 endef
 
 ci-early-slice:
-	$(call early_signoff,slice,$(BUILD)/slice/3_place.def)
+	$(call early_signoff,slice$(GRADE_CONFIG),$(BUILD)/slice/3_place.def)
 
 ci-early-streamer:
 	@$(MAKE) --no-print-directory streamer-synth THREADS=$(CI_THREADS)
-	$(call early_signoff,streamer,$(BUILD)/streamer/1_synth.v)
+	$(call early_signoff,streamer$(GRADE_CONFIG),$(BUILD)/streamer/1_synth.v)
 
 # Floorplan and scan targets on the placed levels
 # CI places only the slice, so the top is checked where it has been placed before.

@@ -1,12 +1,11 @@
-# Coupling streamer top level: modes, macros and checks
+# Coupling streamer top level: files, macros, checks and goals of both speed grades
+design = "designs/streamer.json"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/streamer.sdc"]
+[files]
+synth = "build/flow/streamer/1_synth.v"
+def = "build/flow/streamer/6_final.def"
+gds = "build/flow/streamer/6_final.gds"
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/streamer.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
@@ -19,6 +18,8 @@ name = "slice"
 lef = "build/flow/slice/slice.lef"
 gds = "build/flow/slice/6_final.gds"
 lib = { slow = "build/flow/slice/slice_ss.lib", typical = "build/flow/slice/slice_tt.lib", fast = "build/flow/slice/slice_ff.lib" }
+# The slice's own sign-off run of the same grade
+report = "build/signoff/$slice_run/report.json"
 
 [[allow]]
 what = "unread_input"
@@ -48,3 +49,13 @@ scheme = "qualified"
 from = ["u_control.flip_count_held", "u_control.load_count_held"]
 to = ["u_ahb.count_data"]
 reason = "counter snapshot held stable by the core while the synchronised acknowledge of the four-phase handshake enables its capture"
+
+# The bench must catch the counter read that a core reset interrupts, once the fix is taken out
+[[fault]]
+patch = "tests/faults/snapshot_in_reset.patch"
+fails = "bench"
+
+# Cells placed after the hold padding at the slice boundary is recovered
+[[goal]]
+figure = "placed_cells"
+max = 9700

@@ -1,0 +1,15 @@
+# Coupling streamer top level, 1.25 GHz grade: sign-off configuration
+include = ["signoff/streamer_1250mhz.limits.toml", "signoff/streamer.common.toml"]
+
+[vars]
+slice_run = "slice_1250mhz"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/streamer.sdc"]
+vars = { CORE_GRADE_MHZ = "1250" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/streamer.sdc"]
+vars = { CORE_GRADE_MHZ = "1250" }
