@@ -1,8 +1,9 @@
 # Slice constraints
 
 # Mode
-# SIGNOFF_MODE is set by sign-off (func or shift). The layout flow leaves it unset and gets
-# the functional clock with scan_en free, so that shift paths are repaired too.
+# SIGNOFF_MODE (func or shift) is set by sign-off and by the layout stages, which time both
+# modes. Synthesis and a partition's timing views leave it unset and get the functional clock
+# with scan_en free, so that a view keeps the scan arcs.
 set mode func
 set signoff_mode [info exists ::env(SIGNOFF_MODE)]
 if {$signoff_mode} {
@@ -46,8 +47,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # Test mode
 if {!$signoff_mode} {
-  # Layout flow: scan_mode is static in every mode, so it is held at 0 to keep paths that exist
-  # in no mode out of repair. scan_en stays free, so that shift paths get hold repair.
+  # Synthesis and views: scan_mode is static in every mode, so it is held at 0 to keep paths
+  # that exist in no mode out of the view. scan_en stays free, so that the view keeps the scan
+  # arcs.
   set_case_analysis 0 [get_ports scan_mode]
 }
 if {$signoff_mode && $mode eq "func"} {
@@ -95,10 +97,10 @@ if {$mode eq "shift"} {
 set input_earliest 20
 set output_hold 35
 
-# Layout flow: the stage's hold repair margin (hold_repair_margin) is kept off the output ports,
+# Layout stages: the stage's hold repair margin (hold_repair_margin) is kept off the output ports,
 # because their hold budget is already the interface's figure, taken from the slice's measured
 # clock to output at FF, and the slice's sign-off checks it with no margin.
-if {!$signoff_mode && [info exists ::hold_repair_margin]} {
+if {[info exists ::hold_repair_margin]} {
   set output_hold [expr {$output_hold - $::hold_repair_margin}]
 }
 
@@ -154,3 +156,12 @@ set_input_delay {*}$core -max $feedthrough_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min $input_earliest [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max $feedthrough_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min -$output_hold [get_ports {scan_out[*]}]
+
+# Scan inputs in functional mode
+if {$signoff_mode && $mode eq "func"} {
+  # Functional mode: scan_en is held at 0, so every scan flop takes its D input and no scan_in
+  # bit is captured. Each bit reaches only scan inputs of scan flops whose scan enables come
+  # from scan_en alone (scripts/scan_port_proof.tcl proves it on both levels), so its setup
+  # paths are false. Hold stays timed, and shift mode times both at the shift clock.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}

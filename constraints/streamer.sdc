@@ -1,8 +1,9 @@
 # Streamer constraints
 
 # Mode
-# SIGNOFF_MODE is set by sign-off (func or shift). The layout flow leaves it unset and gets
-# the functional clocks with scan_en free, so that shift paths are repaired too.
+# SIGNOFF_MODE (func or shift) is set by sign-off and by the layout stages, which time both
+# modes. Synthesis and a partition's timing views leave it unset and get the functional clock
+# with scan_en free, so that a view keeps the scan arcs.
 set mode func
 set signoff_mode [info exists ::env(SIGNOFF_MODE)]
 if {$signoff_mode} {
@@ -49,11 +50,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # Test mode
 if {!$signoff_mode} {
-  # Layout flow: scan_mode is static in every mode and only selects the reset synchroniser's
-  # bypass, so it is held at 0 to keep port-to-port paths that exist in no mode out of repair.
-  # scan_en stays free, so that shift paths get hold repair.
+  # Synthesis and views: scan_mode is static in every mode and only selects the reset
+  # synchroniser's bypass, so it is held at 0 to keep port-to-port paths that exist in no mode
+  # out of synthesis.
   set_case_analysis 0 [get_ports scan_mode]
-  # Layout flow: scan_en changes only while the chains shift at the shift clock, so its setup
+  # Synthesis and views: scan_en changes only while the chains shift at the shift clock, so its setup
   # paths at the functional period are left to sign-off's shift mode. Hold stays timed.
   set_false_path -setup -from [get_ports scan_en]
 }
@@ -144,6 +145,15 @@ set_output_delay {*}$core -max $other_budget [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_output_delay {*}$fabric -max $other_budget [get_ports {scan_out[27]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[27]}]
+
+# Scan inputs in functional mode
+if {$signoff_mode && $mode eq "func"} {
+  # Functional mode: scan_en is held at 0, so every scan flop takes its D input and no scan_in
+  # bit is captured. Each bit reaches only scan inputs of scan flops whose scan enables come
+  # from scan_en alone (scripts/scan_port_proof.tcl proves it on both levels), so its setup
+  # paths are false. Hold stays timed, and shift mode times both at the shift clock.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
 
 # Core reset
 if {$mode eq "func"} {

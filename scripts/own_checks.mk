@@ -10,7 +10,7 @@ OWN_FLOW ?= build/flow
 OWN_PLATFORM = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 OWN_LIB_DIR = $(OWN_PLATFORM)/lib/NLDM
 OWN_MACRO_LIBS = $(OWN_LIB_DIR)/fakeram_256x128.lib $(OWN_LIB_DIR)/fakeram_256x64.lib
-OWN_CHECKS := slvt-share idle-ratio xcheck scan-shift flat-timing slice-budget count-wrap lockstep
+OWN_CHECKS := slvt-share idle-ratio xcheck scan-shift flat-timing slice-budget scan-port-proof count-wrap lockstep
 
 .PHONY: own-checks own-cases $(OWN_CHECKS) pointer-idle scan-shift-slice scan-shift-streamer own-cell-models tag-proofs
 
@@ -143,6 +143,20 @@ slice-budget:
 	if [ $$status -ne 0 ]; then echo "budget: FAIL, worst pins and paths in $(OWN)/slice_budget"; else echo "budget: PASS"; fi; \
 	exit $$status
 
+# Scan inputs in functional mode: each scan_in bit reaches only scan inputs of scan flops whose
+# scan enable the mode holds at 0, on both routed levels read flat (the proof behind the
+# functional mode's false setup paths from scan_in)
+OWN_PROOF_ENV = FLAT_SS_LIBS="$(SS_LIBS) $(OWN_MACRO_LIBS)" FLAT_TOP_NETLIST=$(OWN_FLOW)/streamer/6_final.v \
+  FLAT_TOP_SPEF=none FLAT_BLOCK_SPEF=none FLAT_SDC=constraints/streamer.sdc FLAT_WORK=$(OWN)/scan_proof \
+  SIGNOFF_MODE=func FLAT_CORNER=ss
+
+scan-port-proof:
+	@mkdir -p $(OWN)/scan_proof
+	@$(OWN_PROOF_ENV) FLAT_BLOCK_NETLIST=$(OWN_FLOW)/slice/6_final.v \
+	  sta -no_splash -exit scripts/scan_port_proof.tcl > $(OWN)/scan_proof/proof.log 2>&1; status=$$?; \
+	grep -h '^scan_proof: PASS\|^scan_proof: FAIL\|^FIGURE ' $(OWN)/scan_proof/proof.log; \
+	grep -q '^scan_proof: PASS' $(OWN)/scan_proof/proof.log && [ $$status -eq 0 ]
+
 # Tag register: mutants that change out_tag only while out_valid is low, proved from reset
 tag-proofs:
 	@status=0; \
@@ -171,6 +185,10 @@ own-cases: $(OWN_CELLS)/cells.f
 	  $(OWN)/cases/tag_proof; \
 	expect_fail flat_timing 'setup WNS' env $(OWN_FLAT_ENV) SIGNOFF_MODE=func FLAT_CORNER=ss FLAT_CORE_PERIOD_PS=600 \
 	  sta -no_splash -exit scripts/flat_timing.tcl; \
+	mkdir -p $(OWN)/cases/scan_proof; \
+	sed -f tests/cases/scan_proof/slice_scan_input_swapped.sed $(OWN_FLOW)/slice/6_final.v > $(OWN)/cases/scan_proof/slice.v; \
+	expect_fail scan_port_proof 'which is no scan input' env $(OWN_PROOF_ENV) FLAT_WORK=$(OWN)/cases/scan_proof \
+	  FLAT_BLOCK_NETLIST=$(OWN)/cases/scan_proof/slice.v sta -no_splash -exit scripts/scan_port_proof.tcl; \
 	mkdir -p $(OWN)/cases/budget; \
 	sed -f tests/cases/budget/slice_output_tight.sed constraints/slice.sdc > $(OWN)/cases/budget/slice.sdc; \
 	grep -q 'output_budget 200$$' $(OWN)/cases/budget/slice.sdc || { echo "case: no output budget tightened in constraints/slice.sdc"; failed="$$failed slice_budget"; }; \

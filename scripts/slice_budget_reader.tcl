@@ -40,6 +40,14 @@ $reader eval {
   foreach command {set_timing_derate set_case_analysis set_driving_cell set_load} {
     proc $command {args} {}
   }
+  # Take only the functional mode's false setup paths from the scan inputs, which leave every
+  # budget as written; the check then holds the scan inputs to their setup budget all the same
+  proc set_false_path {args} {
+    if {[llength $args] != 3 || [lindex $args 0] ne "-setup" || [lindex $args 1] ne "-from"
+        || [lindex $args 2] ne [list ports {scan_in[*]}]} {
+      error "set_false_path $args, which this check does not read"
+    }
+  }
   set recorded {}
 }
 set channel [open $slice_sdc]

@@ -1,5 +1,6 @@
 # Block abstract
 
+set ::view_constraints 1
 source flow/common/setup.tcl
 load_stage 6_final
 

@@ -109,8 +109,7 @@ detailed_placement
 
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_constraints
 estimate_parasitics -placement
 
 # Balance the blocks' registers against the top's

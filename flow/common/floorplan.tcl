@@ -5,7 +5,7 @@ source flow/common/setup.tcl
 # Read the netlist and constraints
 read_verilog [file join $results 1_synth.v]
 link_design $design
-read_sdc $::env(SDC_FILE)
+read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 run_hook PRE_FLOORPLAN_TCL

@@ -40,6 +40,45 @@ proc run_hook {name} {
   }
 }
 
+# Read the constraints of the modes that the stage times
+# Layout stages time sign-off's modes: func alone with one corner, and func and shift at every
+# corner with several, so that hold repair also sees the shift mode's paths through the reset
+# bypass and the scan chains. A session that sets SIGNOFF_MODE reads that mode alone, and one
+# that sets ::view_constraints reads the views' constraints (SIGNOFF_MODE unset).
+proc read_constraints {} {
+  if {[info exists ::view_constraints] && $::view_constraints} {
+    read_sdc $::env(SDC_FILE)
+    set_clocks_propagated
+    return
+  }
+  if {[info exists ::env(SIGNOFF_MODE)]} {
+    read_sdc $::env(SDC_FILE)
+    set_clocks_propagated
+    return
+  }
+  set several [expr {[info exists ::corners] && [llength $::corners] > 1}]
+  set modes [expr {$several ? {func shift} : {func}}]
+  foreach mode $modes {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc -mode $mode $::env(SDC_FILE)
+    set_clocks_propagated
+  }
+  unset ::env(SIGNOFF_MODE)
+  if {$several} {
+    foreach corner $::corners {
+      define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
+    }
+  }
+  set_mode func
+}
+
+# Propagate the clocks of the current mode once the tree is built
+proc set_clocks_propagated {} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
 # Open the database of an earlier stage with its constraints
 proc load_stage {name} {
   puts "flow: loading $name"
@@ -48,10 +87,7 @@ proc load_stage {name} {
   if {[regexp {^[4-6]_} $name]} {
     set ::clock_tree_built 1
   }
-  read_sdc $::env(SDC_FILE)
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-  }
+  read_constraints
   source $::env(PLATFORM_DIR)/setRC.tcl
   # Clock wires are routed on M5, whose resistance is less than half of the platform's clock figure
   set_wire_rc -clock -layer M5
@@ -133,10 +169,10 @@ proc report_stage {name} {
   }
   set hold_corners ""
   if {[info exists ::corners] && [llength $::corners] > 1} {
-    foreach corner $::corners {
-      set corner_hold [sta::worst_slack -min -corner $corner]
-      puts $out [format "hold_wns_%s_ps %.1f" $corner $corner_hold]
-      append hold_corners [format ", hold %s %.1f ps" $corner $corner_hold]
+    foreach scene [concat $::corners [lmap corner $::corners {string cat shift_ $corner}]] {
+      set scene_hold [sta::worst_slack -min -scene $scene]
+      puts $out [format "hold_wns_%s_ps %.1f" $scene $scene_hold]
+      append hold_corners [format ", hold %s %.1f ps" $scene $scene_hold]
     }
   }
   set hold_cells 0
@@ -151,6 +187,10 @@ proc report_stage {name} {
 
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > [file join $::env(REPORTS_DIR) $name.setup.rpt]
   report_checks -path_delay min -group_path_count 5 -digits 1 > [file join $::env(REPORTS_DIR) $name.hold.rpt]
+  if {[info exists ::corners] && [llength $::corners] > 1} {
+    report_checks -path_delay min -scenes shift_ff -group_path_count 5 -digits 1 \
+      > [file join $::env(REPORTS_DIR) $name.shift_ff.hold.rpt]
+  }
 }
 
 # Report the buffer tree on scan_en: depth and the largest fanout of its nets

@@ -6,6 +6,8 @@
 set corner $::env(VIEW_CORNER)
 set ::corners [list $corner]
 set ::env(SDC_NO_DRIVING_CELL) 1
+# Read the views' constraints, with scan_en free, so that the view keeps the scan arcs for shift
+set ::view_constraints 1
 source flow/common/setup.tcl
 load_stage 6_final
 read_spef [file join $results 6_final.spef]
