@@ -128,6 +128,8 @@ SCAN_EXCLUDE :=
 BLOCK_CLOCK_OFFSET :=
 export BLOCK_NOISE_REPAIR := 1
 export HOLD_DELAY_CELLS :=
+export SPACED_BLOCK_PINS :=
+export SRAM_CLOCK_BUFFER :=
 EARLY_CLOCK_GATES :=
 EARLY_CLOCK_LEAD :=
 include flow/$(LEVEL)/config.mk
@@ -165,7 +167,7 @@ SETUP := flow/common/setup.tcl flow/$(LEVEL)/config.mk $(SDC_FILE) $(wildcard to
   $(BLOCK_LIBS) $(BLOCK_LIBS:_ss_budget.lib=_ff_budget.lib)
 FLOW_VARS := $(LIB_FILES) $(ADDITIONAL_LEFS) $(DONT_USE_CELLS) $(DIE_WIDTH) $(DIE_HEIGHT) \
   $(CORE_MARGIN) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(BLOCK_NOISE_REPAIR) \
-  $(HOLD_DELAY_CELLS) $(CORE_GRADE_MHZ)
+  $(HOLD_DELAY_CELLS) $(SPACED_BLOCK_PINS) $(SRAM_CLOCK_BUFFER) $(CORE_GRADE_MHZ)
 synth_inputs := $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk flow/$(LEVEL)/config.mk
 synth_vars := $(SYNTH_LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_BLACKBOXES) $(SYNTH_EFFORT) $(CORE_GRADE_MHZ)
 floorplan_inputs := $(D)/1_synth.v $(SETUP) flow/common/floorplan.tcl flow/$(LEVEL)/floorplan.tcl flow/common/scan_swap.tcl \

@@ -36,9 +36,17 @@ clock_tree_synthesis \
   -max_skew $::env(CTS_MAX_SKEW)
 
 # Hang each SRAM clock pin on the register tree
-# The leaf nearest the SRAM's clock pin gives its driver's input net. A copy of that leaf buffer
-# on the same net, placed at the pin, drives the SRAM alone, so that the SRAM is clocked with
-# the registers and adds no load to their leaf.
+# The leaf nearest the SRAM's clock pin gives its driver's input net. A buffer on the same net,
+# placed at the pin, drives the SRAM alone, so that the SRAM is clocked with the registers and
+# adds no load to their leaf. It is a copy of the leaf buffer, or SRAM_CLOCK_BUFFER where the
+# level names one.
+set sram_clock_master ""
+if {[info exists ::env(SRAM_CLOCK_BUFFER)] && $::env(SRAM_CLOCK_BUFFER) ne ""} {
+  set sram_clock_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+  if {$sram_clock_master eq "NULL"} {
+    error "cts: no cell $::env(SRAM_CLOCK_BUFFER)"
+  }
+}
 proc tree_leaves {net} {
   set leaves {}
   set nets [list $net]
@@ -97,7 +105,8 @@ foreach item $sram_clocks {
   }
   set leaf_buffer [$best getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clock_buffer_$sram_index"]
+  set master [expr {$sram_clock_master ne "" ? $sram_clock_master : [$leaf_buffer getMaster]}]
+  set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$sram_index"]
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $clock_net
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]

@@ -14,7 +14,8 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.2
 
-# Route and report congestion
+# Space the buses into the blocks, route and report congestion
+space_block_buses
 global_route -congestion_report_file [file join $::env(REPORTS_DIR) congestion.rpt] -verbose
 estimate_parasitics -global_routing
 report_stage 5_1_grt_first
@@ -26,6 +27,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # Repair only the ends under the margin; padding beyond it would answer the estimates' pessimism
 repair_hold -hold_margin $::env(GRT_HOLD_MARGIN) -hold_missed_only -setup_margin 0
 detailed_placement
+space_block_buses
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_repair.rpt]
 check_placement -verbose
 

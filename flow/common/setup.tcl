@@ -98,6 +98,59 @@ proc load_stage {name} {
   run_hook BLOCK_NET_REPAIR_TCL
 }
 
+# Route the buses into the blocks at twice the spacing
+# SPACED_BLOCK_PINS names block input pins whose nets, and the buffered nets back to their
+# driving register, run long and side by side to several blocks; spacing halves their coupling.
+proc space_block_buses {} {
+  if {![info exists ::env(SPACED_BLOCK_PINS)] || $::env(SPACED_BLOCK_PINS) eq ""} {
+    return
+  }
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule bus_spacing]
+  if {$rule eq "NULL"} {
+    create_ndr -name bus_spacing -spacing *2
+    set rule [$block findNonDefaultRule bus_spacing]
+  }
+  set spaced 0
+  set seen [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match fakeram* [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set wanted 0
+      foreach pattern $::env(SPACED_BLOCK_PINS) {
+        if {[string match $pattern $pin]} {
+          set wanted 1
+        }
+      }
+      set net [$iterm getNet]
+      if {!$wanted || $net eq "NULL"} {
+        continue
+      }
+      # Walk back through buffers to the driving register
+      while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+        dict set seen [$net getName] 1
+        $net setNonDefaultRule $rule
+        incr spaced
+        set driver ""
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+          }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+          break
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  puts "flow: $spaced nets into the blocks at twice the spacing"
+}
+
 # Hold repair; a level that names HOLD_DELAY_CELLS lets this repair alone use those delay cells,
 # which the list of cells kept out bars everywhere else
 proc repair_hold {args} {

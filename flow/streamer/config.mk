@@ -34,6 +34,9 @@ export SCAN_EXCLUDE = u_core_reset_sync.stages*
 
 # Clock tree: the datapath gate stands right behind core_clk
 export ROOT_CLOCK_GATES = u_datapath_gate.gate_cell
+# The pointer memories' clock pins take 25 fF each, several times a leaf's load. A copy of their
+# leaf buffer (BUFx4) drove them with an 86 ps slew, 40 ps after the top's registers.
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
 # Clock tree and repair
 export CTS_MAX_SKEW = 30
@@ -55,6 +58,13 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_
 # against switching neighbours, which no limit of the specification asks for and sign-off's timer
 # does not read, put about 1,000 repeaters on them at global route (same section).
 export BLOCK_NOISE_REPAIR = 0
+
+# Buses into the slices
+# The command and write nets run side by side to all four slices, up to about 300 um over them
+# on M7 alone, and the router's repairs against switching neighbours are off. They are routed at
+# twice the spacing, nets and buffered segments back to their registers (integration notes,
+# section Crosstalk).
+export SPACED_BLOCK_PINS = cmd_* wr_*
 
 # Slice clocks behind the top's registers
 # Each slice's registers are clocked about 45 ps at SS (27 ps at FF) after the top's, so that the
