@@ -8,7 +8,11 @@ set_thread_count $::env(NUM_CORES)
 foreach lib $::env(SYNTH_LIB_FILES) {
   read_liberty $lib
 }
-set_dont_use $::env(DONT_USE_CELLS)
+set dont_use $::env(DONT_USE_CELLS)
+if {[info exists ::env(SYNTH_DONT_USE)]} {
+  lappend dont_use {*}$::env(SYNTH_DONT_USE)
+}
+set_dont_use $dont_use
 
 # Keep registers as written, for the RTL and equivalence checks
 set_register_policy keep
