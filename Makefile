@@ -130,6 +130,7 @@ export BLOCK_NOISE_REPAIR := 1
 export HOLD_DELAY_CELLS :=
 export SPACED_BLOCK_PINS :=
 export SRAM_CLOCK_BUFFER :=
+export SYNTH_DONT_USE :=
 EARLY_CLOCK_GATES :=
 EARLY_CLOCK_LEAD :=
 include flow/$(LEVEL)/config.mk
@@ -169,7 +170,8 @@ FLOW_VARS := $(LIB_FILES) $(ADDITIONAL_LEFS) $(DONT_USE_CELLS) $(DIE_WIDTH) $(DI
   $(CORE_MARGIN) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(BLOCK_NOISE_REPAIR) \
   $(HOLD_DELAY_CELLS) $(SPACED_BLOCK_PINS) $(SRAM_CLOCK_BUFFER) $(CORE_GRADE_MHZ)
 synth_inputs := $(VERILOG_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk flow/$(LEVEL)/config.mk
-synth_vars := $(SYNTH_LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_BLACKBOXES) $(SYNTH_EFFORT) $(CORE_GRADE_MHZ)
+synth_vars := $(SYNTH_LIB_FILES) $(DONT_USE_CELLS) $(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES) $(SYNTH_EFFORT) \
+  $(CORE_GRADE_MHZ)
 floorplan_inputs := $(D)/1_synth.v $(SETUP) flow/common/floorplan.tcl flow/$(LEVEL)/floorplan.tcl flow/common/scan_swap.tcl \
   $(BLOCK_LEFS) $(BLOCK_LIBS) $(BLOCK_LIBS:_ss_budget.lib=_ff_budget.lib)
 tapcell_inputs := $(D)/2_1_floorplan.odb $(SETUP) flow/common/tapcell.tcl

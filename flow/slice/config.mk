@@ -3,6 +3,12 @@
 export DESIGN_NAME = slice
 export SDC_FILE = constraints/slice.sdc
 
+# Synthesis
+# Flops stay RVT. At 800 ps synthesis chose 350 LVT and SLVT flops (70 at 889 ps), whose shorter
+# clock to output cost about 370 hold buffers on the scan chains, the field registers and the
+# output ports, and took the slice over its placed-cell goal (runs/grade_1250.rst).
+export SYNTH_DONT_USE = DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL
+
 # Floorplan
 # About 131 x 214 um at 52% utilization, snapped to the slice's placement grid (flow/slice/floorplan.tcl)
 export DIE_WIDTH = 131.0
