@@ -13,3 +13,7 @@ vars = { CORE_GRADE_MHZ = "1250" }
 name = "shift"
 sdc = ["constraints/streamer.sdc"]
 vars = { CORE_GRADE_MHZ = "1250" }
+
+# The sustained workload runs the core clock at this grade's period
+[power]
+workload = "test=workload +period_ns=0.8"

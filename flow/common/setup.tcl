@@ -61,6 +61,14 @@ proc read_constraints {} {
   foreach mode $modes {
     set ::env(SIGNOFF_MODE) $mode
     read_sdc -mode $mode $::env(SDC_FILE)
+    if {$mode eq "func"} {
+      # Leave scan_en free in func, so that its buffer tree is timed and repaired for slew. Held
+      # at 0, its nets got no slew in the timer, and sign-off read 0.353 ns (limit 0.32 ns) on a
+      # branch that repair had left to an INVx1. Its setup paths at the functional period are
+      # left to shift.
+      unset_case_analysis [get_ports scan_en]
+      set_false_path -setup -from [get_ports scan_en]
+    }
     set_clocks_propagated
   }
   unset ::env(SIGNOFF_MODE)

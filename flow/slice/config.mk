@@ -45,3 +45,9 @@ export HOLD_MARGIN = 15
 # Global route repairs only the ends under its margin, and extraction reads about 7 ps less hold
 # at FF than the global routes
 export GRT_HOLD_MARGIN = 20
+
+# Hold delay cells
+# As at the top, the hold repair alone may use the kit's HB delay cells, which the list of cells
+# kept out bars elsewhere. They cut the slice's hold cells from 990 to 856 at 800 ps
+# (runs/grade_1250.rst).
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
