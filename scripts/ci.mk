@@ -54,13 +54,14 @@ ci-function:
 	signoff run signoff/streamer.toml --only lock,design,bench,mutants,coverage --out $(CI_FUNCTION_OUT)
 	signoff run signoff/slice.toml --only lock,design,bench,mutants,coverage --out $(CI_FUNCTION_OUT)_slice
 
-# Own checks of the RTL that need no layout: the counters' carry and wrap, the slices' lockstep
-# and the pointer memories idle without an access
+# Own checks of the RTL that need no layout: the counters' carry and wrap, the slices' lockstep,
+# the pointer memories idle without an access and the slices' root clocks stopped while idle
 ci-rtl-checks:
 	@mkdir -p $(CI_DIR)
 	@bash tests/count_wrap/run.sh -work $(CI_DIR)/count_wrap
 	@bash tests/lockstep/run.sh -work $(CI_DIR)/lockstep
 	@bash tests/pointer_idle/run.sh -work $(CI_DIR)/pointer_idle
+	@bash tests/root_gate_idle/run.sh -work $(CI_DIR)/root_gate_idle
 
 # Placed slice netlist against the slice RTL
 ci-equivalence:

@@ -12,7 +12,8 @@ OWN_LIB_DIR = $(OWN_PLATFORM)/lib/NLDM
 OWN_MACRO_LIBS = $(OWN_LIB_DIR)/fakeram_256x128.lib $(OWN_LIB_DIR)/fakeram_256x64.lib
 OWN_CHECKS := slvt-share idle-ratio xcheck scan-shift flat-timing slice-budget count-wrap lockstep
 
-.PHONY: own-checks own-cases $(OWN_CHECKS) pointer-idle scan-shift-slice scan-shift-streamer own-cell-models tag-proofs
+.PHONY: own-checks own-cases $(OWN_CHECKS) pointer-idle root-gate-idle scan-shift-slice scan-shift-streamer own-cell-models \
+  tag-proofs
 
 # Run every check, then a summary
 own-checks:
@@ -78,6 +79,11 @@ lockstep:
 # stuck at 1 (sign-off's top survivor 14); it runs in CI and on its own, not in make signoff
 pointer-idle:
 	@bash tests/pointer_idle/run.sh -work $(OWN)/pointer_idle
+
+# Slice root clocks stopped while idle, on the RTL and on copies with sign-off's slice survivors
+# 94 and 104 (the root gate enable held on); it runs in CI and on its own, not in make signoff
+root-gate-idle:
+	@bash tests/root_gate_idle/run.sh -work $(OWN)/root_gate_idle
 
 # Scan shift
 scan-shift:
