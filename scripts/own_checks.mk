@@ -13,7 +13,7 @@ OWN_MACRO_LIBS = $(OWN_LIB_DIR)/fakeram_256x128.lib $(OWN_LIB_DIR)/fakeram_256x6
 OWN_CHECKS := slvt-share idle-ratio xcheck scan-shift flat-timing slice-budget count-wrap lockstep
 
 .PHONY: own-checks own-cases $(OWN_CHECKS) pointer-idle root-gate-idle scan-shift-slice scan-shift-streamer own-cell-models \
-  tag-proofs
+  tag-proofs slot-timer-proof
 
 # Run every check, then a summary
 own-checks:
@@ -157,6 +157,12 @@ tag-proofs:
 	done; \
 	exit $$status
 
+# Flip port slot timer reset to 4 (sign-off's top survivor 111), proved invisible with the specified
+# clocks and core reset length, with a flip and a clear reached after a reset
+slot-timer-proof:
+	@bash tests/formal/slot_timer_proof.sh tests/formal/slot_variants/slot_timer_reset_four.sed \
+	  $(OWN)/formal/slot_timer_reset_four
+
 # Bad inputs, each of which its check must refuse for the reason given
 own-cases: $(OWN_CELLS)/cells.f
 	@failed=""; \
@@ -175,6 +181,10 @@ own-cases: $(OWN_CELLS)/cells.f
 	  -work $(OWN)/cases/scan_shift; \
 	expect_fail tag_proof 'Assert failed' bash tests/formal/tag_proof.sh tests/cases/formal/tag_wrong.sed \
 	  $(OWN)/cases/tag_proof; \
+	expect_fail slot_timer_proof 'prove, Assert failed' bash tests/formal/slot_timer_proof.sh -prove-only \
+	  tests/cases/formal/slot_timer_reload_short.sed $(OWN)/cases/slot_timer_proof; \
+	expect_fail slot_timer_short_reset 'prove, Assert failed' bash tests/formal/slot_timer_proof.sh -prove-only \
+	  -reset-steps 1 tests/formal/slot_variants/slot_timer_reset_four.sed $(OWN)/cases/slot_timer_short_reset; \
 	expect_fail flat_timing 'setup WNS' env $(OWN_FLAT_ENV) SIGNOFF_MODE=func FLAT_CORNER=ss FLAT_CORE_PERIOD_PS=600 \
 	  sta -no_splash -exit scripts/flat_timing.tcl; \
 	mkdir -p $(OWN)/cases/budget; \
