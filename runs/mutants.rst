@@ -24,20 +24,23 @@ the slice's (47, from 46).
    ==========  ====  ======================================================  ============================================
    Draw        No.   Place and change                                        Status
    ==========  ====  ======================================================  ============================================
-   slice, 1    94    ``slice.sv:96``, root gate enable stuck at 1            No port shows it. The idle-ratio check fails
-                                                                             on the routed slice with only the root gate
-                                                                             tied open: 37.19% against the 15% limit on
-                                                                             layout run 9 (own case ``idle_ratio_root``)
-   slice, 3    104   ``command_valid`` stuck at 1 in the root gate enable    The same effect as slice 94, and the same
-                                                                             case catches it
+   slice, 1    94    ``slice.sv:96``, root gate enable stuck at 1            Caught by the own check ``make
+                                                                             root-gate-idle``: the slices' root clocks
+                                                                             pulse on idle edges in the bench's
+                                                                             ``power_up`` and ``workload`` runs (section
+                                                                             below). The idle-ratio check also fails on
+                                                                             the routed slice with the root gate tied
+                                                                             open (own case ``idle_ratio_root``)
+   slice, 3    104   ``command_valid`` stuck at 1 in the root gate enable    Caught by ``make root-gate-idle``, as 94
    slice, 3    7     ``out_tag`` resets to 1                                 Proved to change ``out_tag`` only while
                                                                              ``out_valid`` is 0 (``make tag-proofs``)
    slice, 3    106   ``out_tag`` loads on every edge                         Proved as 7
-   top, 1      111   ``flip_port.sv:53``, slot timer resets to 4             Open. A port sees it only if RUN or CLEAR
-                                                                             reaches the core within a cycle of the reset
-                                                                             release, which the specified clocks and
-                                                                             reset length do not allow; no proof, since a
-                                                                             free-input proof finds a difference
+   top, 1      111   ``flip_port.sv:53``, slot timer resets to 4             Equivalent: proved invisible at the flip
+                                                                             port's outputs with the specified clocks and
+                                                                             core reset length (``make
+                                                                             slot-timer-proof``, section below). With a
+                                                                             core reset shorter than specified the proof
+                                                                             fails, as the free-input proof did
    top, 2      11    ``output_stage.sv:22``, slice 3 ``out_valid`` reset     Open. The top reads ``out_valid`` of slice 0
                      inverted                                                only; two equivalence runs on the whole top
                                                                              ended undecided
@@ -79,11 +82,13 @@ numbers below are those of the new draws.
    Draw        No.   Place and change                                        Status
    ==========  ====  ======================================================  ============================================
    slice, 1    94    ``slice.sv:96``, ``reset | command_valid`` stuck at 1   Caught by the own case ``idle_ratio_root``,
-                     in the root gate enable                                 as before
+                     in the root gate enable                                 as before, and since by ``make
+                                                                             root-gate-idle``
    slice, 3    7     ``out_tag`` resets to 1                                 Proved as before (``make tag-proofs``)
    slice, 3    104   ``command_valid`` stuck at 1 in the root gate enable    Caught by ``idle_ratio_root``, as before
    slice, 3    106   ``out_tag`` loads on every edge                         Proved as before
-   top, 1      111   ``flip_port.sv:53``, slot timer resets to 4             Open, as before
+   top, 1      111   ``flip_port.sv:53``, slot timer resets to 4             Open then; since proved equivalent
+                                                                             (``make slot-timer-proof``)
    top, 2      11    slice 3 ``out_valid`` reset inverted                    Caught by the own check ``make lockstep``:
                                                                              the lockstep assertion fires in the bench's
                                                                              power-up run. Sign-off's mutant runs read
@@ -162,4 +167,145 @@ did not change; its default draw ran inside its sign-off.
    ==============  ==============  ==============  ============================================
 
 Survivors 11 and 12 are caught by the own check ``make lockstep``, 101 by ``make count-wrap`` and
-14 by ``make pointer-idle``, and 111 and 94 stay without a test, as in release 1.2.
+14 by ``make pointer-idle``, and 111 and 94 stay without a test, as in release 1.2. Both were
+settled after release 1.3, on the same RTL and bench: slice 94 is caught by
+``make root-gate-idle``, and top 111 is proved equivalent by ``make slot-timer-proof`` (sections
+below). Sign-off's own mutant runs still count both as survivors, because neither check is one of
+its bench runs.
+
+
+Slice survivor 94 and the own check root-gate-idle
+--------------------------------------------------
+
+With the root gate's enable stuck at 1, the pipeline, output and bank-reader registers of every
+slice are clocked on every edge. No port shows it, since those registers hold their values
+without a command, and only the idle power rises. ``tests/root_gate_idle/run.sh`` now catches it
+in simulation of the RTL itself, where ``idle_ratio_root`` only tied the gate of the routed
+netlist open. The runner inserts one monitor (``tests/root_gate_idle/monitor.sv``) for each slice
+into a copy of the bench. The monitor counts the edges since the last ``cmd_valid``,
+``wr_valid`` or low ``core_rst_n`` at the slice's pins, and fails on any rising edge of the slice's
+gated root clock more than 16 edges after that. The bound comes from the pipeline: a command
+sampled at edge E leaves its last group after edge E+5+GROUPS-1 (interface, section Slice), and
+``out_valid`` and ``busy`` clear on the next two edges, which gives GROUPS+7 = 15 edges, and one
+edge of margin is added. Each slice must also see at least 40 idle edges, so that a run without an
+idle stretch cannot pass.
+
+The check ran on the RTL and on copies with sign-off's mutants 94
+(``tests/cases/root_gate_idle/root_gate_open.sed``) and 104
+(``tests/cases/root_gate_idle/command_valid_stuck_high.sed``), in the bench's ``power_up`` and
+``workload`` runs, whose workload ends in the 2,000-cycle idle window of the idle-power target.
+The RTL passes, with its last root clock pulse 13 edges after a command. Both mutants fail both
+runs. The six simulations take about 3 s together (``make root-gate-idle``, in the work tree). The
+check runs in CI (``make test``, step rtl-checks) and as ``make root-gate-idle``, and not in
+``make signoff``. It was also seen to fail when the simulator cannot run (every run "none") and
+when a run times out.
+
+.. code-block:: text
+
+   root_gate_idle: mutant root_gate_open, .enable      (1'b1),
+   root_gate_idle: mutant command_valid_stuck_high, .enable      (reset | 1'b1 | write_valid | busy),
+   root_gate_idle: rtl power_up, pass in 0 s
+   root_gate_idle:   root_gate_idle: slice 0, 1121 idle edges, 0 root clock pulses on them, last pulse 13 quiet edges after activity
+   root_gate_idle: root_gate_open power_up, caught in 0 s
+   root_gate_idle:   root_gate_idle: slice 0, 1121 idle edges, 1121 root clock pulses on them, last pulse 895 quiet edges after activity
+   root_gate_idle: command_valid_stuck_high power_up, caught in 0 s
+   root_gate_idle: rtl workload, pass in 1 s
+   root_gate_idle:   root_gate_idle: slice 0, 10128 idle edges, 0 root clock pulses on them, last pulse 13 quiet edges after activity
+   root_gate_idle: root_gate_open workload, caught in 0 s
+   root_gate_idle:   root_gate_idle: slice 0, 10128 idle edges, 10128 root clock pulses on them, last pulse 7492 quiet edges after activity
+   root_gate_idle: command_valid_stuck_high workload, caught in 1 s
+   root_gate_idle: PASS, the RTL keeps each slice's root clock stopped while idle, and both mutants are caught
+
+
+Top survivor 111, proved equivalent
+-----------------------------------
+
+The mutant resets the flip port's slot timer to 4 instead of 0. After the internal core reset
+releases, its ``slot_free`` then stays low and ``ready_state`` cannot rise for the first four
+edges. A port could see that only if RUN or a CLEAR reached the core in that window. A proof with
+free inputs found a difference, because it could raise RUN at any edge. The new proof
+(``tests/formal/slot_timer_proof.sh``, run as ``make slot-timer-proof``) keeps the parts that
+decide when RUN and CLEAR reach the core and models the two clocks and the core reset. It pairs
+the RTL's flip port with a copy that has the mutant (``tests/formal/slot_variants``), both driven
+by the same inputs, inside the RTL's reset synchronizer, core control, crossings and AHB
+registers (``tests/formal/slot_timer_pair.sv``). The rest of the top (the load port, pointer
+table, slices and field merge) is left out, and its signals into these modules are free inputs,
+which allows more than the top can do. The AHB inputs, ``flip_valid``, ``flip_index``,
+``flip_dir`` and ``fabric_rst_n`` are free too. From the first edge at which the synchronized
+core reset is low, the proof requires every output of the pair that the top uses to be equal:
+``flip_ready``, the accept, ``ready_state``, and the command's valid, clear, row, direction and
+mode. ``slot_free`` must be equal whenever a CLEAR is pending, because it reaches only the clear's
+issue, behind the pending request. Before that first reset both ports are taken to behave alike,
+since they are the same logic in the same state until the reset acts.
+
+.. table:: Environment of the proof
+
+   ======================================  =====================================================  ==========================================
+   Assumption                              In the proof                                           Source
+   ======================================  =====================================================  ==========================================
+   Core clock period 0.889 ns              4 solver steps of 0.222 ns each, from any phase        Specification, section Clocks and modes
+   Fabric clock 2.0 ns, asynchronous       Rising edges 8 to 10 steps apart (1.78 to 2.22 ns),    Specification, section Clocks and modes
+                                           at any phase against the core clock
+   ``core_rst_n`` low for at least three   Low for at least 24 steps (5.33 ns), which is less     Interface, section Core reset; integration
+   ``fabric_clk`` cycles (6 ns)            than the 6 ns required                                 notes, section Clocks and resets
+   ``scan_mode`` and ``scan_en`` at 0      Tied to 0                                              Specification, section Clocks and modes
+   in ``func``
+   Reset at power-up                       The proof starts with ``core_rst_n`` low               None: the documents do not state it. The
+                                                                                                  bench's start-up does so, and the
+                                                                                                  comparison starts at the first reset
+   ======================================  =====================================================  ==========================================
+
+Flops sample the other domain's signals without delay, and the proof has no model of a
+metastable flop. A capture one edge earlier or later is covered only as far as the free phase of
+the fabric edges moves an edge against the data.
+The proof is an unbounded one (PDR), so it holds for traces of any length. Two more tasks of the
+same run turn a cover into an assertion that must fail, and both did, with a trace: a flip is
+accepted after a reset and a clear is issued after a reset, both at step 155 in the run below
+(the trace's length differs from run to run). The environment therefore does not exclude the
+behaviour the proof is about.
+
+.. code-block:: text
+
+   slot timer proof: slot_timer_reset_four, work folder build/own/formal/slot_timer_reset_four
+   slot timer proof:   slot_timer  <= 3'd4;
+   slot timer proof: solver runs done in 183 s, exit 2
+   slot timer proof:   2:20:02 [slot_timer_pair_prove] summary: Elapsed clock time [H:MM:SS (secs)]: 0:01:25 (85)
+   slot timer proof:   2:20:02 [slot_timer_pair_prove] summary: engine_0 (abc pdr) returned PASS
+   slot timer proof: prove, proved
+   slot timer proof:   2:21:39 [slot_timer_pair_reach_flip] summary: Elapsed clock time [H:MM:SS (secs)]: 0:03:02 (182)
+   slot timer proof:   2:21:39 [slot_timer_pair_reach_flip] summary: engine_0 (abc pdr) returned FAIL
+   slot timer proof:   2:21:39 [slot_timer_pair_reach_flip] summary:   failed assertion slot_timer_pair._witness_.check_523 at slot_timer_pair.sv:277.5-277.41 step 155
+   slot timer proof: reach_flip, reached
+   slot timer proof:   2:21:05 [slot_timer_pair_reach_clear] summary: Elapsed clock time [H:MM:SS (secs)]: 0:02:28 (148)
+   slot timer proof:   2:21:05 [slot_timer_pair_reach_clear] summary: engine_0 (abc pdr) returned FAIL
+   slot timer proof:   2:21:05 [slot_timer_pair_reach_clear] summary:   failed assertion slot_timer_pair._witness_.check_523 at slot_timer_pair.sv:281.5-281.41 step 155
+   slot timer proof: reach_clear, reached
+   slot timer proof: PASS, slot_timer_reset_four cannot be seen at the flip port's outputs with the specified clocks and reset
+
+The three tasks run as three processes and took 108 to 183 s of wall time in three runs. Other
+inputs were each run once with ``-prove-only``. The proof fails on the visible variant and on
+mutant 111 with too short a core reset:
+
+.. table:: Runs of the proof on other inputs
+
+   =====================================================  =======================  ==========================
+   Input                                                  Result                   Kept as
+   =====================================================  =======================  ==========================
+   Slot timer reloaded one cycle short after a flip       Assert failed, step 203  Own case
+   (``tests/cases/formal/slot_timer_reload_short.sed``)                            ``slot_timer_proof``
+   Mutant 111, ``core_rst_n`` low for 1 step (0.22 ns)    Assert failed, step 55   Own case
+                                                                                   ``slot_timer_short_reset``
+   Mutant 111, ``core_rst_n`` low for 8 steps (1.78 ns)   Assert failed, step 83   Not kept
+   Mutant 111, ``core_rst_n`` low for 16 steps (3.56 ns)  Proved                   Not kept
+   Slot timer reset to 7 instead of 4                     Proved                   Not kept
+   =====================================================  =======================  ==========================
+
+The failing trace with the short reset shows a weakness of the RTL itself, and not only of the
+mutant. When ``core_rst_n`` is too short for the fabric domain to see it before the core's reset
+ends, a RUN written at that time crosses to the core after its reset has released. The core has
+by then seen RUN at 0, so it takes the new RUN, and the RTL's flip port opens. The interface
+(section Core reset) says that the core always comes back stopped, and it excludes this case by
+the minimum reset length. A reset of at least 16 steps (3.56 ns) already passes, against the
+6 ns required. The own case ``slot_timer_short_reset`` keeps the failure, and the proof also fails
+when ``sby`` is missing, when it times out (``SLOT_TIMER_PROOF_LIMIT_S``, 1,200 s by default) and
+when a task ends without a verdict line.

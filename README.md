@@ -102,17 +102,22 @@ repair may use the kit's delay cells (`runs/slice_budgets.rst`).
 
 These weaknesses stay listed:
 
-- Surviving mutants of sign-off's default draws: top 111 (the flip port's slot timer reset to 4;
-  no port can see it within the specified clocks and reset length) and slice 94 (the root clock
-  gate held open). Earlier draws left top 94 (the counter data loads while no read completes,
-  which returns the same held value) without a test. Top 11 and 12 (`out_valid` of slices 3 and
-  1) are caught by the own check `make lockstep`, top 101 (bit 26 of LOAD_COUNT) by
-  `make count-wrap`, and top 14 (the pointer table's read enable held on, seen only in the
+- Sign-off's default draws leave top 111 (the flip port's slot timer reset to 4) and slice 94
+  (the root clock gate held open) as survivors, because its own mutant runs see neither. Top 111
+  is proved equivalent by `make slot-timer-proof`: no port can see it with the specified clocks
+  and a core reset of at least three fabric cycles. With `core_rst_n` low for less than one fabric
+  cycle the proof fails, and its trace shows a weakness of the RTL itself, which the specified
+  minimum excludes: a RUN written before the fabric sees the reset reaches the core after its
+  reset, so the core does not come back stopped. Slice 94, and slice 104 of the same
+  gate, are caught by `make root-gate-idle`, which fails on a pulse of a slice's root clock while
+  the slice is idle in the bench's `power_up` and `workload` runs, and by the own case
+  `idle_ratio_root` on the routed slice. Earlier draws left top 94 (the counter data loads while
+  no read completes, which returns the same held value) without a test. Top 11 and 12 (`out_valid`
+  of slices 3 and 1) are caught by the own check `make lockstep`, top 101 (bit 26 of LOAD_COUNT)
+  by `make count-wrap`, and top 14 (the pointer table's read enable held on, seen only in the
   memories' idle power) by `make pointer-idle`; sign-off's own mutant runs cannot see them
   (`runs/mutants.rst`).
-- Slice mutants 94 and 104 (the root clock gate held open) show only in power, and the idle-ratio
-  check fails on the routed slice with that gate tied open (own case `idle_ratio_root`). Slice
-  mutants 7 and 106 are proved to change `out_tag` only while `out_valid` is low
+- Slice mutants 7 and 106 are proved to change `out_tag` only while `out_valid` is low
   (`make tag-proofs`).
 - The top's worst hold path is `core_rst_n` through the reset bypass into `u_control.stretch[0]`
   in shift mode at FF, +1.2 ps. The layout flow holds `scan_mode` at 0 and so neither times nor
@@ -135,7 +140,8 @@ Limits of this sign-off:
 - The kit's SRAM models are typical-only, so slacks, power and IR figures through them are
   estimates.
 - The clock-gate and reset-bypass cells are library cells instantiated in the RTL.
-- The idle-ratio check, the own cases and `make tag-proofs` do not run in CI.
+- The idle-ratio check, the own cases, `make tag-proofs` and `make slot-timer-proof` do not run in
+  CI.
 
 ## Release 1.2: counter-read ECO
 
@@ -159,8 +165,8 @@ The tools that name the team's synthesis, layout, simulation and equivalence pro
 - `make test` is the test command. It runs what CI runs: the bench with the mutants of both levels through
   sign-off, the slice's flow through global placement with its checks, the equivalence of that
   netlist with the RTL, the early sign-off of both levels, the floorplan and scan check, and the
-  own checks of the RTL that need no layout (`make count-wrap`, `make lockstep` and
-  `make pointer-idle`).
+  own checks of the RTL that need no layout (`make count-wrap`, `make lockstep`,
+  `make pointer-idle` and `make root-gate-idle`).
 - `make slice-gds`, `make streamer-gds` build a level to GDS; every stage saves its database in
   `build/flow/LEVEL/` and reruns only when the content of its inputs changes.
 - `make handoff` writes GDS, LEF, Liberty per corner, netlist, SPEF, an SDC for each mode and
