@@ -106,9 +106,11 @@ proc load_stage {name} {
   run_hook BLOCK_NET_REPAIR_TCL
 }
 
-# Route the buses into the blocks at twice the spacing
+# Route the buses into the blocks at twice the spacing on M4 to M7
 # SPACED_BLOCK_PINS names block input pins whose nets, and the buffered nets back to their
 # driving register, run long and side by side to several blocks; spacing halves their coupling.
+# The long runs are on M4 to M7. Spaced on every layer, the buses overflowed M2 by 9,580 tracks at
+# global route, around the slices' pins (runs/grade_1250.rst).
 proc space_block_buses {} {
   if {![info exists ::env(SPACED_BLOCK_PINS)] || $::env(SPACED_BLOCK_PINS) eq ""} {
     return
@@ -116,7 +118,7 @@ proc space_block_buses {} {
   set block [ord::get_db_block]
   set rule [$block findNonDefaultRule bus_spacing]
   if {$rule eq "NULL"} {
-    create_ndr -name bus_spacing -spacing *2
+    create_ndr -name bus_spacing -spacing {M4:M7 *2}
     set rule [$block findNonDefaultRule bus_spacing]
   }
   set spaced 0
