@@ -40,6 +40,13 @@ modes = ["func"]
 reason = "core_rst_n is asynchronous; both edges are synchronised to core_clk by two flops, and the fabric side sees it through its own synchroniser"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "func holds scan_en at 0, so no scan flop captures scan_in, and the constraints declare its setup paths false there; scripts/scan_port_proof.tcl proves on both routed levels, read flat, that each bit reaches only scan inputs whose scan enable is held at 0. In shift the scan inputs are timed at the shift clock."
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.init", "u_ahb.run", "u_bridge.clear_ack", "u_bridge.clear_req", "u_bridge.snapshot_ack", "u_bridge.snapshot_req", "u_control.busy", "u_control.format_error", "u_control.running", "u_load.error", "u_control.stretch[3]"]
 reason = "levels and four-phase request and acknowledge bits, each into a two-flop synchroniser of the other clock"
