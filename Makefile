@@ -12,14 +12,16 @@
 #   make slice-gds           GDS of the routed level
 #   make slice-image         picture of the routed level (slice-place-image: of the placed one)
 #   make streamer-...        the same for the top (builds the slice's views and GDS first)
-#   make handoff             hand-off views of both levels in build/handoff/, then their read-back
-#                            against the sign-off reports (handoff-views: the views alone)
+#   make handoff             hand-off views of both levels in build/handoff/, then the read-back of
+#                            each grade's SDCs against that grade's sign-off reports (handoff-views:
+#                            the views alone)
 #   make images              pictures of both routed levels
 #   make ci-flow             slice through placement, then the checks that CI needs
 #   make clean-flow          removes both levels' results
 #
 # Variables:
 #   THREADS=8                threads for each tool (default 4)
+#   GRADE=1250               grade of the core clock for the layout stages and the early runs
 #   SLICE_RTL, STREAMER_RTL  source lists in compile order (default the files under rtl/)
 #
 # Each stage leaves its database and DEF in build/flow/LEVEL/. A stage runs again only when
@@ -281,14 +283,19 @@ $(D)/$(LEVEL)_%.png: $(D)/$$(if $$(filter place,$$*),3_place,6_final).def flow/c
 	  || { tail -20 $(LOG_DIR)/image_$*.log; exit 1; }
 
 # Hand-off views of the level
+# GDS, LEF, Liberty, netlist and SPEF serve both grades. The SDCs are written for each grade, mode
+# and corner, and their names carry the grade (LEVEL_1250mhz_func_ss.sdc).
 LEVEL_HANDOFF := $(HANDOFF)/$(LEVEL)
 HANDOFF_MODES := func shift
 READBACK_CORNERS := ss ff
-READBACK_RUNS := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(READBACK_CORNERS)))
-SIGNOFF_REPORT := build/signoff/$(LEVEL)/report.json
+MODE_CORNERS := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(READBACK_CORNERS)))
+READBACK_RUNS := $(foreach grade,$(GRADES),$(addprefix $(grade)mhz_,$(MODE_CORNERS)))
+grade_of = $(patsubst %mhz,%,$(word 1,$(subst _, ,$(1))))
+mode_of = $(word 2,$(subst _, ,$(1)))
+corner_of = $(word 3,$(subst _, ,$(1)))
 
-# Constraints of each mode at each corner as plain commands, read on the routed level in a
-# session of their own with that corner's libraries alone
+# Constraints of each grade and mode at each corner as plain commands, read on the routed level in
+# a session of their own with that corner's libraries alone
 # They are written in sign-off's timer (HANDOFF_SDC), from the routed DEF, so that each port delay
 # counts from the reference register that sign-off takes: the router's own session can take
 # another, which put one read-back 1.19 ps off.
@@ -297,9 +304,11 @@ $(foreach run,$(READBACK_RUNS),$(eval sdc_$(run)_inputs := $(D)/6_final.odb $(D)
   flow/common/handoff_sdc.tcl $(D)/6_final.def scripts/liberty_gates.tcl))
 $(foreach run,$(READBACK_RUNS),$(eval sdc_$(run)_vars := $(if $(filter %_ss,$(run)),$(REAL_LIB_FILES),$(REAL_FF_LIB_FILES)) \
   $(ADDITIONAL_LEFS)))
+# Give the session's make the grade of the SDC. That make must run no layout stage, whose settings
+# would then follow the grade.
 $(D)/$(LEVEL)_%.sdc: $(D)/sdc_%.stamp
-	@HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
-	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) run-sdc-$*
+	@HANDOFF_MODE=$(call mode_of,$*) HANDOFF_CORNER=$(call corner_of,$*) \
+	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) GRADE=$(call grade_of,$*) run-sdc-$*
 run-sdc-%:
 	$(call run_stage,handoff_sdc,sdc_$*,$(HANDOFF_SDC_SESSION))
 
@@ -321,30 +330,42 @@ handoff-level: $(D)/6_final.gds $(D)/$(LEVEL).lef $(foreach corner,$(CORNERS),$(
 	@for run in $(READBACK_RUNS); do cp $(D)/$(LEVEL)_$$run.sdc $(LEVEL_HANDOFF)/$(LEVEL)_$$run.sdc; done
 	@cp $(D)/6_final_scan_chains.txt $(LEVEL_HANDOFF)/$(LEVEL)_scan_chains.txt
 	@cp $(D)/$(LEVEL)_pins.csv $(LEVEL_HANDOFF)/$(LEVEL)_pins.csv
+	@python3 scripts/handoff_index.py -level $(LEVEL) -built $(GRADE) -grades "$(GRADES)" $(LEVEL_HANDOFF)
 	@echo "flow: $(LEVEL) hand-off views in $(LEVEL_HANDOFF)"; ls $(LEVEL_HANDOFF)
 
-# Read-back of the hand-off: each mode and corner's SDC with the level's netlist and SPEF in a new
-# timing session, one mode and one corner a session, the top with each block by its view of the corner
+# Read-back of the hand-off: each SDC with the level's netlist and SPEF in a new timing session,
+# one grade, mode and corner a session, the top with each block by its view of the corner
 READBACK_LIBS_ss = $(SS_LIBS) $(MACRO_LIBS)
 READBACK_LIBS_ff = $(FF_LIBS) $(MACRO_LIBS)
 READBACK_VIEWS = $(foreach block,$(BLOCKS),$(HANDOFF)/$(block)/$(block)_$(1).lib)
 $(foreach run,$(READBACK_RUNS),$(eval readback_$(run)_inputs := scripts/handoff_readback.tcl \
   $(LEVEL_HANDOFF)/$(LEVEL)_$(run).sdc $(LEVEL_HANDOFF)/$(LEVEL).v $(LEVEL_HANDOFF)/$(LEVEL).spef \
-  $(call READBACK_VIEWS,$(word 2,$(subst _, ,$(run))))))
-$(foreach run,$(READBACK_RUNS),$(eval readback_$(run)_vars := $(READBACK_LIBS_$(word 2,$(subst _, ,$(run))))))
+  $(call READBACK_VIEWS,$(call corner_of,$(run)))))
+$(foreach run,$(READBACK_RUNS),$(eval readback_$(run)_vars := $(READBACK_LIBS_$(call corner_of,$(run)))))
 
 $(REPORTS_DIR)/readback_%.txt: $(D)/readback_%.stamp
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
 	@echo "handoff: $(LEVEL) read-back $*, log $(LOG_DIR)/readback_$*.log"
-	@READBACK_DESIGN=$(DESIGN_NAME) READBACK_MODE=$(word 1,$(subst _, ,$*)) READBACK_CORNER=$(word 2,$(subst _, ,$*)) \
-	  READBACK_SDC=$(LEVEL_HANDOFF)/$(LEVEL)_$*.sdc READBACK_NETLIST=$(LEVEL_HANDOFF)/$(LEVEL).v \
-	  READBACK_SPEF=$(LEVEL_HANDOFF)/$(LEVEL).spef READBACK_RESULT=$@ \
-	  READBACK_LIBS="$(READBACK_LIBS_$(word 2,$(subst _, ,$*))) $(call READBACK_VIEWS,$(word 2,$(subst _, ,$*)))" \
+	@rm -f $@
+	@READBACK_DESIGN=$(DESIGN_NAME) READBACK_GRADE=$(call grade_of,$*) READBACK_MODE=$(call mode_of,$*) \
+	  READBACK_CORNER=$(call corner_of,$*) READBACK_SDC=$(LEVEL_HANDOFF)/$(LEVEL)_$*.sdc \
+	  READBACK_NETLIST=$(LEVEL_HANDOFF)/$(LEVEL).v READBACK_SPEF=$(LEVEL_HANDOFF)/$(LEVEL).spef READBACK_RESULT=$@ \
+	  READBACK_LIBS="$(READBACK_LIBS_$(call corner_of,$*)) $(call READBACK_VIEWS,$(call corner_of,$*))" \
 	  sta -no_splash -exit scripts/handoff_readback.tcl > $(LOG_DIR)/readback_$*.log 2>&1; \
 	  status=$$?; grep '^handoff: ' $(LOG_DIR)/readback_$*.log; exit $$status
 
-handoff-readback: $(foreach run,$(READBACK_RUNS),$(REPORTS_DIR)/readback_$(run).txt)
-	@python3 scripts/handoff_compare.py -report $(SIGNOFF_REPORT) -tolerance 1 $^
+# Compare each grade with its own sign-off report, so that a failure at one grade still shows the
+# other's figures
+handoff-readback:
+	@status=0; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory LEVEL=$(LEVEL) handoff-readback-$$grade || status=1; \
+	done; \
+	exit $$status
+
+handoff-readback-%: $$(foreach run,$$(MODE_CORNERS),$(REPORTS_DIR)/readback_$$*mhz_$$(run).txt)
+	@python3 scripts/handoff_compare.py -grade $* -report build/signoff/$(LEVEL)$(GRADE_CONFIG_$*)/report.json \
+	  -tolerance 1 $^
 
 .PHONY: synth floorplan place cts grt route final views gds image place-image checks handoff-level \
   handoff-readback

@@ -20,9 +20,9 @@ Clocks and resets
    * - Signal
      - Requirement
    * - ``core_clk``
-     - 1.125 GHz (0.889 ns) in ``func`` and 100 MHz in ``shift``. The
-       block's constraints reserve 27 ps of setup and 8 ps of hold
-       uncertainty.
+     - 1.25 GHz (0.800 ns) or 1.125 GHz (0.889 ns) in ``func``, by speed
+       grade, and 100 MHz in ``shift``. The block's constraints reserve
+       27 ps of setup and 8 ps of hold uncertainty.
    * - ``fabric_clk``
      - 500 MHz (2.0 ns) in ``func``, asynchronous to ``core_clk``, and
        100 MHz in ``shift``. It clocks the AHB-Lite port only.
@@ -303,8 +303,8 @@ are the only flops outside the chains.
 
 ``LEVEL_scan_chains.txt`` lists the flops of each chain in shift order, with
 the inverters between them, since the kit's scan flop has only an inverted
-output. ``LEVEL_shift_ss.sdc`` and ``LEVEL_shift_ff.sdc`` constrain shift mode
-on their own. The project's
+output. The ``shift`` SDCs of your grade (``LEVEL_GRADEmhz_shift_ss.sdc`` and
+``LEVEL_GRADEmhz_shift_ff.sdc``) constrain shift mode on their own. The project's
 scan check shifts a pattern through every chain of both routed netlists in
 simulation. No test patterns come with the block.
 
@@ -342,39 +342,74 @@ drops add up per rail.
 Hand-off views
 ==============
 
+The block comes in two speed grades of ``core_clk``, 1250 MHz (800 ps) and
+1125 MHz (889 ps), on one layout, which is built for the 1250 MHz grade.
+Each grade is signed off on its own. The layout views serve both grades,
+and only the SDCs differ between them.
+
 ``make handoff`` writes the views of each level into ``build/handoff/LEVEL/``
-and then reads each SDC back with its netlist and parasitics. ``make
-handoff-views`` writes the views alone.
+and then reads each grade's SDCs back with the netlist and parasitics.
+``make handoff-views`` writes the views alone. ``README.txt`` in each
+level's folder lists every file with the grade that it serves.
 
 .. table:: Views and what each is built from
 
-   ======================  ===============================================================
-   View                    Built from
-   ======================  ===============================================================
-   ``LEVEL.gds``           The routed DEF, merged by KLayout with the kit's cell layouts and,
-                           at the top, the slice's GDS
-   ``LEVEL.lef``           The abstract of the routed database: outline, pins, blockages and
-                           supply straps
-   ``LEVEL_ss.lib``,       The routed database with the parasitics of ``LEVEL.spef``, one
-   ``LEVEL_tt.lib``,       corner a timing session, written from the constraints without a
-   ``LEVEL_ff.lib``        driving cell
-   ``LEVEL.v``             The routed netlist, with the scan chains stitched
-   ``LEVEL.spef``          OpenROAD's extraction of the routed DEF with the kit's rules and via
-                           resistances, which equals the extraction of the sign-off command
-   ``LEVEL_func_ss.sdc``,  The committed constraints read on the routed database in one mode
-   ``LEVEL_func_ff.sdc``,  with one corner's libraries, written back as plain commands (see
-   ``LEVEL_shift_ss.sdc``, below)
-   ``LEVEL_shift_ff.sdc``
-   ``LEVEL_scan_chains``   The chains as routed: ports, clock and the flops in shift order
-   ``LEVEL_pins.csv``      The routed DEF and the RTL's ports, by ``scripts/pin_table.py``
-   ======================  ===============================================================
+   ====================================  ===============================================================
+   View                                  Built from
+   ====================================  ===============================================================
+   ``LEVEL.gds``                         The routed DEF, merged by KLayout with the kit's cell layouts and,
+                                         at the top, the slice's GDS
+   ``LEVEL.lef``                         The abstract of the routed database: outline, pins, blockages and
+                                         supply straps
+   ``LEVEL_ss.lib``,                     The routed database with the parasitics of ``LEVEL.spef``, one
+   ``LEVEL_tt.lib``,                     corner a timing session, written from the constraints without a
+   ``LEVEL_ff.lib``                      driving cell
+   ``LEVEL.v``                           The routed netlist, with the scan chains stitched
+   ``LEVEL.spef``                        OpenROAD's extraction of the routed DEF with the kit's rules and via
+                                         resistances, which equals the extraction of the sign-off command
+   ``LEVEL_GRADEmhz_MODE_CORNER.sdc``    The committed constraints read on the routed database at one
+                                         grade in one mode with one corner's libraries, written back as
+                                         plain commands (see below)
+   ``LEVEL_scan_chains``                 The chains as routed: ports, clock and the flops in shift order
+   ``LEVEL_pins.csv``                    The routed DEF and the RTL's ports, by ``scripts/pin_table.py``
+   ``README.txt``                        The files of the folder with the grade that each serves, by
+                                         ``scripts/handoff_index.py``
+   ====================================  ===============================================================
 
-There is one SDC for each mode and corner. Use ``LEVEL_MODE_ss.sdc`` with
-``LEVEL_ss.lib`` and the slow libraries, and ``LEVEL_MODE_ff.sdc`` with
-``LEVEL_ff.lib`` and the fast ones. The files of one mode differ only in the
-register that each port delay names (``-reference_pin``): it is the register
-nearest the clock's mean arrival at that corner, which is not the same
-register at SS and FF. The typical view has no SDC of its own, and
+There is one SDC for each grade, mode and corner, eight for each level, and
+the grade stands in the name and in the title line.
+
+.. table:: SDCs of each level
+
+   ========  ======  ======  ====================================  ===================
+   Grade     Mode    Corner  SDC                                   Timing view
+   ========  ======  ======  ====================================  ===================
+   1250 MHz  func    SS      ``LEVEL_1250mhz_func_ss.sdc``         ``LEVEL_ss.lib``
+   1250 MHz  func    FF      ``LEVEL_1250mhz_func_ff.sdc``         ``LEVEL_ff.lib``
+   1250 MHz  shift   SS      ``LEVEL_1250mhz_shift_ss.sdc``        ``LEVEL_ss.lib``
+   1250 MHz  shift   FF      ``LEVEL_1250mhz_shift_ff.sdc``        ``LEVEL_ff.lib``
+   1125 MHz  func    SS      ``LEVEL_1125mhz_func_ss.sdc``         ``LEVEL_ss.lib``
+   1125 MHz  func    FF      ``LEVEL_1125mhz_func_ff.sdc``         ``LEVEL_ff.lib``
+   1125 MHz  shift   SS      ``LEVEL_1125mhz_shift_ss.sdc``        ``LEVEL_ss.lib``
+   1125 MHz  shift   FF      ``LEVEL_1125mhz_shift_ff.sdc``        ``LEVEL_ff.lib``
+   ========  ======  ======  ====================================  ===================
+
+Use the SDCs of your grade only. In ``func`` the grades differ in the core
+period, and at the top also in the bounds of the core reset and of the
+crossings between the clocks, which are one core period. Shift runs at
+100 MHz at both grades. The slice's ``shift`` SDCs are the same constraints
+at both grades, while the top's differ in the crossing bounds, so ``shift``
+is written for each grade at both levels and each grade reads back against
+its own sign-off report. Use each SS file with ``LEVEL_ss.lib`` and the slow
+libraries, and each FF file with ``LEVEL_ff.lib`` and the fast ones. The
+files of one grade and mode differ only in the register that each port delay
+names (``-reference_pin``): it is the register nearest the clock's mean
+arrival at that corner, which is not the same register at SS and FF.
+
+The Liberty views do not depend on the core period. Each view of both
+levels was written at both grades, at SS, TT and FF, and the two files were
+equal, except the slice's SS view, whose ``minimum_period`` arc on
+``core_clk`` differed by 0.12 fs of rounding. The typical view has no SDC of its own, and
 sign-off's typical figures are not read back. The SDCs are written in
 sign-off's own timer from the routed DEF and name the registers that
 sign-off names.
@@ -384,8 +419,10 @@ exceptions are resolved to plain commands, and each exception keeps its
 written reason as a comment. No file is sourced and no environment variable
 is read. The read-back times each SDC in a new session at its own corner,
 the top with each slice by its Liberty view of the corner, and fails on an
-unmatched object, an unconstrained endpoint or a worst slack more than 1 ps
-from the sign-off report's.
+unmatched object, an unconstrained endpoint, a core period other than the
+grade's or a worst slack more than 1 ps from the report of that grade's
+sign-off run (``signoff/LEVEL_1250mhz.toml`` for 1250 MHz and
+``signoff/LEVEL.toml`` for 1125 MHz).
 
 The kit's clock gates make their clock arc conditional on an open gate. With
 ``scan_en`` held at 1, OpenSTA then passes no clock edge through a gate, and

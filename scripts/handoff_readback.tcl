@@ -13,6 +13,7 @@ proc setting {name} {
 }
 
 set design [setting READBACK_DESIGN]
+set grade [setting READBACK_GRADE]
 set mode [setting READBACK_MODE]
 set corner [setting READBACK_CORNER]
 set sdc [setting READBACK_SDC]
@@ -20,7 +21,7 @@ set netlist [setting READBACK_NETLIST]
 set spef [setting READBACK_SPEF]
 set libs [setting READBACK_LIBS]
 set result [setting READBACK_RESULT]
-set label "$design $mode [string toupper $corner]"
+set label "$design $grade MHz $mode [string toupper $corner]"
 
 # Check every input before the long steps
 foreach file [list $sdc $netlist $spef {*}$libs] {
@@ -73,6 +74,13 @@ if {[llength $unmatched]} {
 }
 if {[llength $warnings]} {
   fail "$label: [llength $warnings] warnings while reading $sdc"
+}
+
+# Hold the core period to the grade, so that no SDC is compared against another grade's report
+set period [get_property [get_clocks core_clk] period]
+set expected [expr {$mode eq "shift" ? 10000 : round(1e6 / $grade)}]
+if {abs($period - $expected) > 0.5} {
+  fail "$label: core_clk period $period ps in $sdc, $expected ps expected"
 }
 
 # Read the parasitics, and time as sign-off does
@@ -147,7 +155,7 @@ foreach {side word} {max setup min hold} {
     fail "$label: no $word path is timed"
   }
   set slack_ps [format %.3f [expr {$slack * 1e12}]]
-  puts $out "$design $mode $corner $word $slack_ps"
+  puts $out "$design $grade $mode $corner $word $slack_ps"
   puts "handoff: $label $word slack $slack_ps ps"
 }
 close $out

@@ -95,7 +95,7 @@ scan-shift-slice scan-shift-streamer: scan-shift-%: $(OWN_CELLS)/cells.f
 # source SDC read flat would take the mean over the slices' registers too, which are clocked
 # 45 ps later by design.
 OWN_FLAT_RUNS := func_ss func_ff shift_ss shift_ff
-OWN_FLAT_SDC = $(HANDOFF)/streamer/streamer_$(1).sdc
+OWN_FLAT_SDC = $(HANDOFF)/streamer/streamer_$(GRADE)mhz_$(1).sdc
 OWN_FLAT_ENV = FLAT_SS_LIBS="$(SS_LIBS) $(OWN_MACRO_LIBS)" FLAT_FF_LIBS="$(FF_LIBS) $(OWN_MACRO_LIBS)" \
   FLAT_TOP_NETLIST=$(OWN_FLOW)/streamer/6_final.v FLAT_TOP_SPEF=$(OWN_FLOW)/streamer/6_final.spef \
   FLAT_BLOCK_NETLIST=$(OWN_FLOW)/slice/6_final.v FLAT_BLOCK_SPEF=$(OWN_FLOW)/slice/6_final.spef
@@ -196,16 +196,24 @@ own-cases: $(OWN_CELLS)/cells.f
 	  IDLE_SLICE_NETLIST=$(OWN)/cases/root_gate/slice.v IDLE_SLICE_SPEF=$(OWN_FLOW)/slice/6_final.spef bash scripts/idle_ratio.sh; \
 	mkdir -p $(OWN)/cases/handoff; \
 	for case in slice_port_misspelled slice_output_unconstrained; do \
-	  sed -f tests/cases/handoff/$$case.sed build/handoff/slice/slice_func_ss.sdc > $(OWN)/cases/handoff/$$case.sdc \
+	  sed -f tests/cases/handoff/$$case.sed build/handoff/slice/slice_$(GRADE)mhz_func_ss.sdc > $(OWN)/cases/handoff/$$case.sdc \
 	    || { echo "case: no hand-off SDC in build/handoff/slice"; failed="$$failed handoff_$$case"; }; \
 	done; \
 	for case in port_misspelled:'unmatched objects' output_unconstrained:'unconstrained or incomplete'; do \
-	  expect_fail handoff_$${case%%:*} "$${case#*:}" env READBACK_DESIGN=slice READBACK_MODE=func READBACK_CORNER=ss \
+	  expect_fail handoff_$${case%%:*} "$${case#*:}" env READBACK_DESIGN=slice READBACK_GRADE=$(GRADE) READBACK_MODE=func READBACK_CORNER=ss \
 	    READBACK_SDC=$(OWN)/cases/handoff/slice_$${case%%:*}.sdc READBACK_NETLIST=build/handoff/slice/slice.v \
 	    READBACK_SPEF=build/handoff/slice/slice.spef READBACK_RESULT=$(OWN)/cases/handoff/readback.txt \
 	    READBACK_LIBS="$(SS_LIBS) $(OWN_LIB_DIR)/fakeram_256x128.lib" sta -no_splash -exit scripts/handoff_readback.tcl; \
 	done; \
-	expect_fail handoff_figure 'has no figure' python3 scripts/handoff_compare.py \
+	expect_fail handoff_figure 'has no figure' python3 scripts/handoff_compare.py -grade 1250 \
 	  -report tests/cases/handoff/report_no_hold.json -tolerance 1 tests/cases/handoff/readback_func_ff.txt; \
+	rm -rf $(OWN)/cases/handoff_index; \
+	mkdir -p $(OWN)/cases/handoff_index; \
+	cp -rs $(CURDIR)/build/handoff/slice $(OWN)/cases/handoff_index/slice \
+	  && rm $(OWN)/cases/handoff_index/slice/README.txt $(OWN)/cases/handoff_index/slice/slice_1250mhz_func_ss.sdc \
+	  && cp build/handoff/slice/slice_1125mhz_func_ss.sdc $(OWN)/cases/handoff_index/slice/slice_1250mhz_func_ss.sdc \
+	  || { echo "case: no hand-off folder build/handoff/slice"; failed="$$failed handoff_index"; }; \
+	expect_fail handoff_index 'does not name the 1250 MHz grade' python3 scripts/handoff_index.py -level slice \
+	  -built 1250 -grades "1250 1125" $(OWN)/cases/handoff_index/slice; \
 	if [ -n "$$failed" ]; then echo "own cases: FAIL:$$failed"; exit 1; fi; \
 	echo "own cases: PASS, every check refused its bad input"

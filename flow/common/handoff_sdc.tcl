@@ -5,6 +5,8 @@
 # nearest that corner's mean clock arrival, which differs from corner to corner.
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
+set grade $::env(CORE_GRADE_MHZ)
+set stem ${grade}mhz_${mode}_$corner
 if {$corner ni {ss ff}} {
   error "handoff: no constraints for corner $corner"
 }
@@ -24,7 +26,7 @@ if {$signoff_timer} {
   set libs {}
   foreach lib $::env($variable) {
     if {[string match *_SEQ_* [file tail $lib]]} {
-      set copy [file join $::env(RESULTS_DIR) handoff_${mode}_${corner}_[file tail $lib]]
+      set copy [file join $::env(RESULTS_DIR) handoff_${stem}_[file tail $lib]]
       if {![copy_without_gate_condition $lib $copy]} {
         error "handoff: no clock gate arc with an open-gate condition in $lib"
       }
@@ -156,10 +158,10 @@ foreach command $exception_commands {
 set ::clock_tree_built 1
 source $sdc_file
 set_propagated_clock [all_clocks]
-puts "flow: $design $mode [string toupper $corner] constraints, [llength $exceptions] exceptions in $sdc_file"
+puts "flow: $design $grade MHz $mode [string toupper $corner] constraints, [llength $exceptions] exceptions in $sdc_file"
 
 # Write the constraints as the timer holds them
-set written [file join $results ${design}_${mode}_$corner.sdc]
+set written [file join $results ${design}_$stem.sdc]
 write_sdc -no_timestamp $written.raw
 
 # Name the written objects as object_label does, and exceptions by their key
@@ -179,7 +181,7 @@ foreach command $exception_commands {
 # Copy the written file under a title line, with each exception's reason above it
 set in [open $written.raw]
 set out [open $written.new w]
-puts $out "# $design constraints, mode $mode, corner [string toupper $corner], written from $sdc_file on $odb and $spef"
+puts $out "# $design constraints, $grade MHz grade, mode $mode, corner [string toupper $corner], written from $sdc_file on $odb and $spef"
 set started 0
 set command ""
 set matched {}
@@ -240,4 +242,4 @@ for {set index 0} {$index < [llength $exceptions]} {incr index} {
 }
 file rename -force $written.new $written
 file delete $written.raw
-puts "flow: $design $mode [string toupper $corner] constraints in $written, [llength $matched] exceptions with their reasons"
+puts "flow: $design $grade MHz $mode [string toupper $corner] constraints in $written, [llength $matched] exceptions with their reasons"

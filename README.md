@@ -163,9 +163,10 @@ The tools that name the team's synthesis, layout, simulation and equivalence pro
   `make pointer-idle`).
 - `make slice-gds`, `make streamer-gds` build a level to GDS; every stage saves its database in
   `build/flow/LEVEL/` and reruns only when the content of its inputs changes.
-- `make handoff` writes GDS, LEF, Liberty per corner, netlist, SPEF, an SDC for each mode and
-  corner, the scan chains and the pin table of both levels into `build/handoff/`, then reads each
-  SDC back against the sign-off reports (`doc/integration.rst` describes the views).
+- `make handoff` writes GDS, LEF, Liberty per corner, netlist, SPEF, an SDC for each speed grade,
+  mode and corner, the scan chains and the pin table of both levels into `build/handoff/`, then
+  reads each grade's SDCs back against that grade's sign-off reports (`doc/integration.rst`
+  describes the views).
 - `make signoff` rebuilds both levels and runs `signoff run` on the slice, then on the top, the
   hand-off read-back and the project's own checks (`make own-checks`: SLVT share, idle ratio,
   four-state reset check, scan shift simulation, flat timing, the slice budget check, the counter
