@@ -13,3 +13,8 @@ vars = { CORE_GRADE_MHZ = "1250" }
 name = "shift"
 sdc = ["constraints/streamer.sdc"]
 vars = { CORE_GRADE_MHZ = "1250" }
+
+# Run the workload at the grade's period, which power is judged at: the bench clocks the core at
+# 0.889 ns unless it is told another period
+[power]
+workload = "test=workload +period_ns=0.8"
