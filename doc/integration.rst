@@ -327,7 +327,13 @@ from the activity of the bench's sustained workload run
 
 The top's sign-off counts each slice as a macro that draws the power of the
 slice's own sign-off run, 36.86 mW at TT, which includes its banks. The
-drops add up per rail.
+drops add up per rail. ``make ir-drop`` adds the slice's drop to the top's
+for each rail at each grade, from the two sign-off reports of that grade,
+and fails above 3% or where a report or a rail's figure is missing. It also
+fails where the top's macro power is below four times the slice's power.
+The top's run takes the slice's power only from a run of the slice that read
+the slice's GDS, so after a partial run of the slice the slices draw no
+current at the top and its drop is too low.
 
 .. table:: Static IR drop, layout run 15
 

@@ -1,7 +1,8 @@
 # Flat session of both levels
 
 proc fail {message} {
-  puts "$::prefix: FAIL, $message"
+  set grade [expr {[info exists ::grade] ? "$::grade MHz, " : ""}]
+  puts "$::prefix: FAIL, $grade$message"
   exit 1
 }
 
@@ -15,6 +16,7 @@ proc setting {name {default ""}} {
   return $default
 }
 
+set grade [setting CORE_GRADE_MHZ]
 set mode [setting SIGNOFF_MODE]
 set corner [setting FLAT_CORNER]
 if {$mode ni {func shift}} {
@@ -44,7 +46,7 @@ foreach file $inputs {
     fail "missing input $file"
   }
 }
-puts "$::prefix: $mode mode, $corner corner"
+puts "$::prefix: $grade MHz grade, $mode mode, $corner corner"
 puts "$::prefix: top $top_netlist, slice $block_netlist"
 
 # Read the corner's cells and macros, then both netlists
@@ -131,6 +133,13 @@ if {$status} {
   fail "$sdc: $message"
 }
 set_propagated_clock [all_clocks]
+
+# Hold the core period to the grade, so that no grade is timed with another's constraints
+set core_period [get_property [get_clocks core_clk] period]
+set grade_period [expr {$mode eq "shift" ? 10000 : round(1e6 / $grade)}]
+if {abs($core_period - $grade_period) > 0.5} {
+  fail "core_clk period $core_period ps in $sdc, $grade_period ps expected"
+}
 set sdc_warnings [regexp -all -line {^Warning} $text]
 if {$sdc_warnings} {
   puts "$::prefix: $sdc_warnings warnings while reading $sdc, first ones:"

@@ -2,7 +2,7 @@
 
 set prefix flat
 source [file join [file dirname [info script]] flat_session.tcl]
-set label "flat_${mode}_${corner}"
+set label "flat_${grade}mhz_${mode}_${corner}"
 puts "FIGURE ${label}_sdc_warnings $sdc_warnings"
 
 # Clock insertion at the registers of each level, in func only
@@ -115,4 +115,4 @@ foreach check $checks {
 if {[llength $failures]} {
   fail "$mode $corner: [join $failures {, }]"
 }
-puts "flat: pass, $mode $corner"
+puts "flat: pass, $grade MHz $mode $corner"

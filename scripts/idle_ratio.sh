@@ -10,14 +10,19 @@ limit=${IDLE_LIMIT_PCT:-15}
 sdc=${IDLE_SDC:-constraints/streamer.sdc}
 seed=${IDLE_SEED:-1}
 simulator=${SIM_RUN:-tools/sim.sh}
+grade=${CORE_GRADE_MHZ:-}
+period_ps=${IDLE_PERIOD_PS:-}
 
 fail() {
-  echo "idle: FAIL, $*"
+  echo "idle: FAIL${grade:+ at $grade MHz}, $*"
   exit 1
 }
 
 [ -n "$cells" ] && [ -r "$cells" ] || fail "no cell model list (OWN_CELLS_F)"
 [ -n "$tt_libs" ] || fail "no typical Liberty (OWN_TT_LIBS)"
+[ -n "$grade" ] || fail "no grade of the core clock (CORE_GRADE_MHZ)"
+[[ "$period_ps" =~ ^[1-9][0-9]*$ ]] || fail "no core period in ps for the bench (IDLE_PERIOD_PS)"
+period_ns=$(awk -v ps="$period_ps" 'BEGIN { printf "%.3f", ps / 1000 }')
 command -v sta > /dev/null || fail "sta not found"
 
 # Take each level's latest netlist: final, then placed, then synthesized
@@ -53,6 +58,7 @@ for level in streamer slice; do
     [ $level = streamer ] && top_spef=$work/$level.spef || slice_spef=$work/$level.spef
   fi
 done
+echo "idle: $grade MHz grade, core_clk at $period_ns ns in the bench"
 echo "idle: top $top, slice $slice"
 if [ -z "$top_spef" ] || [ -z "$slice_spef" ]; then
   echo "idle: without parasitics on every level, so the figures are estimates"
@@ -66,7 +72,8 @@ done
 
 # Run the workload on the netlists for the window times
 echo "idle: workload run on the netlists, log $work/workload.log"
-$simulator -log "$work/workload.log" -netlist -random-start "$seed" -top streamer_tb "${sources[@]}" +test=workload
+$simulator -log "$work/workload.log" -netlist -random-start "$seed" -top streamer_tb "${sources[@]}" +test=workload \
+  +period_ns=$period_ns
 status=$?
 grep -q '^BENCH PASS' "$work/workload.log" && [ $status -eq 0 ] \
   || { tail -5 "$work/workload.log"; fail "the workload run failed on the netlists (status $status)"; }
@@ -84,7 +91,7 @@ for window in sustained idle; do
   if [ $window = sustained ]; then from=$sustained_start; to=$sustained_end; else from=$idle_start; to=$idle_end; fi
   echo "idle: $window window dump, log $work/$window.log"
   $simulator -log "$work/$window.log" -netlist -random-start "$seed" -top streamer_tb -top power_window \
-    "${sources[@]}" tests/power_window.sv +test=workload \
+    "${sources[@]}" tests/power_window.sv +test=workload +period_ns=$period_ns \
     +window_from_ns=$from +window_to_ns=$to +window_file=$work/$window.vcd &
 done
 wait
@@ -101,11 +108,11 @@ done
 echo "idle: power, log $work/power.log"
 IDLE_TOP_NETLIST=$work/streamer.v IDLE_SLICE_NETLIST=$work/slice.v IDLE_TOP_SPEF=$top_spef IDLE_SLICE_SPEF=$slice_spef \
   IDLE_TT_LIBS="$tt_libs" IDLE_SDC=$sdc IDLE_SUSTAINED_VCD=$work/sustained.vcd IDLE_IDLE_VCD=$work/idle.vcd \
-  IDLE_LIMIT_PCT=$limit sta -no_splash -exit scripts/idle_ratio.tcl > "$work/power.log" 2>&1
+  IDLE_LIMIT_PCT=$limit IDLE_PERIOD_PS=$period_ps sta -no_splash -exit scripts/idle_ratio.tcl > "$work/power.log" 2>&1
 status=$?
 grep '^idle: \|^FIGURE ' "$work/power.log"
 [ $status -eq 0 ] && grep -q '^idle: pass' "$work/power.log" || fail "see $work/power.log"
 
 # Keep the dumps only while they are needed
 rm -f "$work/sustained.vcd" "$work/idle.vcd"
-echo "idle: PASS"
+echo "idle: PASS at $grade MHz"

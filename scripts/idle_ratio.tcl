@@ -5,7 +5,8 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {IDLE_TOP_NETLIST IDLE_SLICE_NETLIST IDLE_TT_LIBS IDLE_SDC IDLE_SUSTAINED_VCD IDLE_IDLE_VCD IDLE_LIMIT_PCT} {
+foreach name {IDLE_TOP_NETLIST IDLE_SLICE_NETLIST IDLE_TT_LIBS IDLE_SDC IDLE_SUSTAINED_VCD IDLE_IDLE_VCD IDLE_LIMIT_PCT
+    IDLE_PERIOD_PS CORE_GRADE_MHZ} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -62,7 +63,14 @@ if {$status} {
   puts $text
   fail "$::env(IDLE_SDC): $message"
 }
-puts "idle: $::env(IDLE_SDC) read in func mode, [regexp -all -line {^Warning} $text] warnings"
+set grade $::env(CORE_GRADE_MHZ)
+puts "idle: $::env(IDLE_SDC) read in func mode at $grade MHz, [regexp -all -line {^Warning} $text] warnings"
+
+# Check that the constraints clock the core as the bench did
+set period [get_property [get_clocks core_clk] period]
+if {abs($period - $::env(IDLE_PERIOD_PS)) > 0.5} {
+  fail "core_clk is $period ps in $::env(IDLE_SDC) and $::env(IDLE_PERIOD_PS) ps in the bench"
+}
 
 # Power of each window's activity, without macros and pads
 proc window_power {name file} {
@@ -97,10 +105,10 @@ if {$sustained <= 0} {
   fail "no sustained power"
 }
 set ratio [expr {100.0 * $idle / $sustained}]
-puts [format "FIGURE sustained_power_mw %.3f" $sustained]
-puts [format "FIGURE idle_power_mw %.3f" $idle]
-puts [format "FIGURE idle_ratio_pct %.2f" $ratio]
+puts [format "FIGURE idle_%smhz_sustained_power_mw %.3f" $grade $sustained]
+puts [format "FIGURE idle_%smhz_idle_power_mw %.3f" $grade $idle]
+puts [format "FIGURE idle_%smhz_ratio_pct %.2f" $grade $ratio]
 if {$ratio > $::env(IDLE_LIMIT_PCT)} {
-  fail [format "idle power is %.2f%% of the sustained power, over %s%%" $ratio $::env(IDLE_LIMIT_PCT)]
+  fail [format "%s MHz, idle power is %.2f%% of the sustained power, over %s%%" $grade $ratio $::env(IDLE_LIMIT_PCT)]
 }
-puts [format "idle: pass, %.2f%% within %s%%" $ratio $::env(IDLE_LIMIT_PCT)]
+puts [format "idle: pass, %s MHz, %.2f%% within %s%%" $grade $ratio $::env(IDLE_LIMIT_PCT)]

@@ -10,7 +10,13 @@ OWN_FLOW ?= build/flow
 OWN_PLATFORM = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)
 OWN_LIB_DIR = $(OWN_PLATFORM)/lib/NLDM
 OWN_MACRO_LIBS = $(OWN_LIB_DIR)/fakeram_256x128.lib $(OWN_LIB_DIR)/fakeram_256x64.lib
-OWN_CHECKS := slvt-share idle-ratio xcheck scan-shift flat-timing slice-budget count-wrap lockstep
+OWN_CHECKS := slvt-share idle-ratio xcheck scan-shift flat-timing slice-budget ir-drop count-wrap lockstep
+
+# Grades for the checks whose figures follow the core period, which OWN_GRADES=1125 limits to one
+# A grade's period is 10^6 / MHz in ps, rounded as in the constraints.
+OWN_GRADES ?= $(GRADES)
+OWN_GRADE_PERIOD_PS = $$(( (1000000 + $(1) / 2) / $(1) ))
+OWN_GRADE_LIST = $$(echo $(1) | sed 's/ / and /g') MHz
 
 .PHONY: own-checks own-cases $(OWN_CHECKS) pointer-idle scan-shift-slice scan-shift-streamer own-cell-models tag-proofs
 
@@ -55,11 +61,20 @@ OWN_SLVT_INPUTS = $(OWN_FLOW)/slice/1_synth.v $(OWN_FLOW)/streamer/1_synth.v \
 slvt-share:
 	@tclsh scripts/slvt_share.tcl -limit 25 $(OWN_SLVT_INPUTS)
 
-# Idle ratio
+# Idle ratio at each grade
+# Power follows the clock, so the bench runs the workload at the grade's period and the power
+# session reads the constraints of that grade.
 idle-ratio: $(OWN_CELLS)/cells.f
-	@OWN_WORK=$(OWN)/idle_ratio OWN_FLOW=$(OWN_FLOW) OWN_CELLS_F=$(OWN_CELLS)/cells.f \
-	  OWN_TT_LIBS="$(TT_LIBS) $(OWN_MACRO_LIBS)" IDLE_LIMIT_PCT=15 \
-	  bash scripts/idle_ratio.sh
+	@status=0; passed=""; failed=""; \
+	for grade in $(OWN_GRADES); do \
+	  echo "idle: $$grade MHz grade, work $(OWN)/idle_ratio/$${grade}mhz"; \
+	  if OWN_WORK=$(OWN)/idle_ratio/$${grade}mhz OWN_FLOW=$(OWN_FLOW) OWN_CELLS_F=$(OWN_CELLS)/cells.f \
+	    OWN_TT_LIBS="$(TT_LIBS) $(OWN_MACRO_LIBS)" IDLE_LIMIT_PCT=15 CORE_GRADE_MHZ=$$grade \
+	    IDLE_PERIOD_PS=$(call OWN_GRADE_PERIOD_PS,$$grade) bash scripts/idle_ratio.sh; \
+	  then passed="$$passed $$grade"; else failed="$$failed $$grade"; status=1; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "idle: FAIL at $(call OWN_GRADE_LIST,$$failed)"; else echo "idle: PASS at $(call OWN_GRADE_LIST,$$passed)"; fi; \
+	exit $$status
 
 # Reset check
 XCHECK_DESIGN ?= designs/streamer.json
@@ -89,59 +104,81 @@ scan-shift:
 scan-shift-slice scan-shift-streamer: scan-shift-%: $(OWN_CELLS)/cells.f
 	@tclsh scripts/scan_shift.tcl -level $* -flow $(OWN_FLOW) -cells $(OWN_CELLS)/cells.f -work $(OWN)/scan_shift/$*
 
-# Flat timing: each mode and corner in a session of its own, four at a time
-# The top's constraints are its hand-off SDC of the mode and corner, whose port delays count from
-# the top's own reference registers, as at the top's sign-off, where the slices are blocks. The
-# source SDC read flat would take the mean over the slices' registers too, which are clocked
+# Flat timing: each grade, mode and corner in a session of its own, one grade's four at a time
+# The top's constraints are its hand-off SDC of the grade, mode and corner, whose port delays count
+# from the top's own reference registers, as at the top's sign-off, where the slices are blocks.
+# The source SDC read flat would take the mean over the slices' registers too, which are clocked
 # 45 ps later by design.
 OWN_FLAT_RUNS := func_ss func_ff shift_ss shift_ff
-OWN_FLAT_SDC = $(HANDOFF)/streamer/streamer_$(GRADE)mhz_$(1).sdc
+OWN_FLAT_SDC = $(HANDOFF)/streamer/streamer_$(1)mhz_$(2).sdc
 OWN_FLAT_ENV = FLAT_SS_LIBS="$(SS_LIBS) $(OWN_MACRO_LIBS)" FLAT_FF_LIBS="$(FF_LIBS) $(OWN_MACRO_LIBS)" \
   FLAT_TOP_NETLIST=$(OWN_FLOW)/streamer/6_final.v FLAT_TOP_SPEF=$(OWN_FLOW)/streamer/6_final.spef \
   FLAT_BLOCK_NETLIST=$(OWN_FLOW)/slice/6_final.v FLAT_BLOCK_SPEF=$(OWN_FLOW)/slice/6_final.spef
 
 flat-timing:
-	@mkdir -p $(OWN)/flat_timing
-	@for run in $(OWN_FLAT_RUNS); do \
-	  mode=$${run%_*}; corner=$${run#*_}; \
-	  echo "flat: $$mode $$corner, log $(OWN)/flat_timing/$$run.log"; \
-	  ( $(OWN_FLAT_ENV) SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(call OWN_FLAT_SDC,$$run) \
-	    sta -no_splash -exit scripts/flat_timing.tcl > $(OWN)/flat_timing/$$run.log 2>&1; \
-	    echo "flat: exit $$?" >> $(OWN)/flat_timing/$$run.log ) & \
-	done; wait
-	@status=0; \
-	for run in $(OWN_FLAT_RUNS); do \
-	  log=$(OWN)/flat_timing/$$run.log; \
-	  grep -h '^flat: \|^FIGURE ' $$log | grep -v '^flat: exit'; \
-	  grep -q '^flat: exit 0$$' $$log || status=1; \
+	@status=0; passed=""; failed=""; \
+	for grade in $(OWN_GRADES); do \
+	  work=$(OWN)/flat_timing/$${grade}mhz; \
+	  mkdir -p $$work; \
+	  for run in $(OWN_FLAT_RUNS); do \
+	    mode=$${run%_*}; corner=$${run#*_}; \
+	    echo "flat: $$grade MHz $$mode $$corner, log $$work/$$run.log"; \
+	    ( $(OWN_FLAT_ENV) CORE_GRADE_MHZ=$$grade SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner \
+	      FLAT_SDC=$(call OWN_FLAT_SDC,$${grade},$${run}) \
+	      sta -no_splash -exit scripts/flat_timing.tcl > $$work/$$run.log 2>&1; \
+	      echo "flat: exit $$?" >> $$work/$$run.log ) & \
+	  done; \
+	  wait; \
+	  grade_status=0; \
+	  for run in $(OWN_FLAT_RUNS); do \
+	    log=$$work/$$run.log; \
+	    grep -h '^flat: \|^FIGURE ' $$log | grep -v '^flat: exit'; \
+	    grep -q '^flat: exit 0$$' $$log && grep -q '^flat: pass, ' $$log || grade_status=1; \
+	  done; \
+	  if [ $$grade_status -ne 0 ]; then failed="$$failed $$grade"; status=1; else passed="$$passed $$grade"; fi; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "flat: FAIL"; else echo "flat: PASS"; fi; \
+	if [ $$status -ne 0 ]; then echo "flat: FAIL at $(call OWN_GRADE_LIST,$$failed)"; else echo "flat: PASS at $(call OWN_GRADE_LIST,$$passed)"; fi; \
 	exit $$status
 
-# Slice port budgets in the same flat sessions, against the slice's own constraints
+# Slice port budgets in the same flat sessions, against the slice's own constraints of the grade
 # A session that runs past the time-out is stopped and counts as a failure.
 OWN_BUDGET_SDC := constraints/slice.sdc
 
 slice-budget:
-	@mkdir -p $(OWN)/slice_budget
-	@start=$$(date +%s); \
-	for run in $(OWN_FLAT_RUNS); do \
-	  mode=$${run%_*}; corner=$${run#*_}; \
-	  echo "budget: $$mode $$corner, log $(OWN)/slice_budget/$$run.log"; \
-	  ( $(OWN_FLAT_ENV) SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(call OWN_FLAT_SDC,$$run) \
-	    BUDGET_SLICE_SDC=$(OWN_BUDGET_SDC) \
-	    timeout 3600 sta -no_splash -exit scripts/slice_budget.tcl > $(OWN)/slice_budget/$$run.log 2>&1; \
-	    echo "budget: exit $$?" >> $(OWN)/slice_budget/$$run.log ) & \
-	done; wait; \
-	echo "budget: sessions done in $$(( $$(date +%s) - start )) s"
-	@status=0; \
-	for run in $(OWN_FLAT_RUNS); do \
-	  log=$(OWN)/slice_budget/$$run.log; \
-	  grep -h '^budget: \|^FIGURE ' $$log | grep -v '^budget: exit\|^budget: |\|, worst pat\|, worst pins'; \
-	  grep -q '^budget: PASS' $$log && grep -q '^budget: exit 0$$' $$log || status=1; \
+	@status=0; passed=""; failed=""; \
+	for grade in $(OWN_GRADES); do \
+	  work=$(OWN)/slice_budget/$${grade}mhz; \
+	  mkdir -p $$work; \
+	  start=$$(date +%s); \
+	  for run in $(OWN_FLAT_RUNS); do \
+	    mode=$${run%_*}; corner=$${run#*_}; \
+	    echo "budget: $$grade MHz $$mode $$corner, log $$work/$$run.log"; \
+	    ( $(OWN_FLAT_ENV) CORE_GRADE_MHZ=$$grade SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner \
+	      FLAT_SDC=$(call OWN_FLAT_SDC,$${grade},$${run}) BUDGET_SLICE_SDC=$(OWN_BUDGET_SDC) \
+	      timeout 3600 sta -no_splash -exit scripts/slice_budget.tcl > $$work/$$run.log 2>&1; \
+	      echo "budget: exit $$?" >> $$work/$$run.log ) & \
+	  done; \
+	  wait; \
+	  echo "budget: $$grade MHz sessions done in $$(( $$(date +%s) - start )) s"; \
+	  grade_status=0; \
+	  for run in $(OWN_FLAT_RUNS); do \
+	    log=$$work/$$run.log; \
+	    grep -h '^budget: \|^FIGURE ' $$log | grep -v '^budget: exit\|^budget: |\|, worst pat\|, worst pins'; \
+	    grep -q '^budget: PASS' $$log && grep -q '^budget: exit 0$$' $$log || grade_status=1; \
+	  done; \
+	  if [ $$grade_status -ne 0 ]; then failed="$$failed $$grade"; status=1; else passed="$$passed $$grade"; fi; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "budget: FAIL, worst pins and paths in $(OWN)/slice_budget"; else echo "budget: PASS"; fi; \
+	if [ $$status -ne 0 ]; then echo "budget: FAIL at $(call OWN_GRADE_LIST,$$failed), worst pins and paths in $(OWN)/slice_budget"; \
+	else echo "budget: PASS at $(call OWN_GRADE_LIST,$$passed)"; fi; \
 	exit $$status
+
+# Static IR drop of both levels added up per rail, from the sign-off reports of each grade
+# The slice's drop adds to the top's at the slice pins, so the sum is held to the block's limit.
+OWN_IR_REPORT = build/signoff/$(1)$(GRADE_CONFIG_$(2))/report.json
+
+ir-drop:
+	@python3 scripts/ir_drop.py -limit 3 -slices 4 \
+	  $(foreach grade,$(OWN_GRADES),-grade $(grade) $(call OWN_IR_REPORT,slice,$(grade)) $(call OWN_IR_REPORT,streamer,$(grade)))
 
 # Tag register: mutants that change out_tag only while out_valid is low, proved from reset
 tag-proofs:
@@ -185,6 +222,7 @@ own-cases: $(OWN_CELLS)/cells.f
 	done; \
 	expect_fail idle_ratio 'of the sustained power, over' env OWN_WORK=$(OWN)/cases/idle_ratio OWN_FLOW=$(OWN_FLOW) \
 	  OWN_CELLS_F=$(OWN_CELLS)/cells.f OWN_TT_LIBS="$(TT_LIBS) $(OWN_MACRO_LIBS)" IDLE_LIMIT_PCT=15 \
+	  CORE_GRADE_MHZ=$(GRADE) IDLE_PERIOD_PS=$(call OWN_GRADE_PERIOD_PS,$(GRADE)) \
 	  IDLE_TOP_NETLIST=$(OWN)/cases/idle_netlists/streamer.v IDLE_SLICE_NETLIST=$(OWN)/cases/idle_netlists/slice.v \
 	  IDLE_TOP_SPEF=$(OWN)/cases/idle_netlists/streamer.spef IDLE_SLICE_SPEF=$(OWN)/cases/idle_netlists/slice.spef \
 	  bash scripts/idle_ratio.sh; \
@@ -193,6 +231,7 @@ own-cases: $(OWN_CELLS)/cells.f
 	grep -q "ENA(1'b1)" $(OWN)/cases/root_gate/slice.v || { echo "case: no root gate tied in the slice netlist"; failed="$$failed idle_ratio_root"; }; \
 	expect_fail idle_ratio_root 'of the sustained power, over' env OWN_WORK=$(OWN)/cases/idle_ratio_root OWN_FLOW=$(OWN_FLOW) \
 	  OWN_CELLS_F=$(OWN_CELLS)/cells.f OWN_TT_LIBS="$(TT_LIBS) $(OWN_MACRO_LIBS)" IDLE_LIMIT_PCT=15 \
+	  CORE_GRADE_MHZ=$(GRADE) IDLE_PERIOD_PS=$(call OWN_GRADE_PERIOD_PS,$(GRADE)) \
 	  IDLE_SLICE_NETLIST=$(OWN)/cases/root_gate/slice.v IDLE_SLICE_SPEF=$(OWN_FLOW)/slice/6_final.spef bash scripts/idle_ratio.sh; \
 	mkdir -p $(OWN)/cases/handoff; \
 	for case in slice_port_misspelled slice_output_unconstrained; do \
@@ -215,5 +254,11 @@ own-cases: $(OWN_CELLS)/cells.f
 	  || { echo "case: no hand-off folder build/handoff/slice"; failed="$$failed handoff_index"; }; \
 	expect_fail handoff_index 'does not name the 1250 MHz grade' python3 scripts/handoff_index.py -level slice \
 	  -built 1250 -grades "1250 1125" $(OWN)/cases/handoff_index/slice; \
+	expect_fail ir_drop_missing 'has no figure ir_drop_pct' python3 scripts/ir_drop.py -limit 3 -slices 4 \
+	  -grade 1250 tests/cases/ir_drop/slice_report_high.json tests/cases/ir_drop/top_report_no_vss.json; \
+	expect_fail ir_drop_over 'over 3%: VDD' python3 scripts/ir_drop.py -limit 3 -slices 4 \
+	  -grade 1250 tests/cases/ir_drop/slice_report_high.json tests/cases/ir_drop/top_report.json; \
+	expect_fail ir_drop_slices "leaves the slices' current out" python3 scripts/ir_drop.py -limit 3 -slices 4 \
+	  -grade 1250 tests/cases/ir_drop/slice_report_high.json tests/cases/ir_drop/top_report_slices_unpowered.json; \
 	if [ -n "$$failed" ]; then echo "own cases: FAIL:$$failed"; exit 1; fi; \
 	echo "own cases: PASS, every check refused its bad input"

@@ -8,7 +8,7 @@ if {[info exists ::env(BUDGET_SLICE_SDC)] && $::env(BUDGET_SLICE_SDC) ne ""} {
 }
 set extra_inputs [list $slice_sdc]
 source [file join [file dirname [info script]] flat_session.tcl]
-set label "budget_${mode}_${corner}"
+set label "budget_${grade}mhz_${mode}_${corner}"
 puts "budget: slice budgets from $slice_sdc"
 
 # Read the slice's budgets for this mode
@@ -17,7 +17,7 @@ set period [get_property [get_clocks core_clk] period]
 if {abs($period - $sdc_period) > 0.01} {
   fail "core_clk is $period ps at the top and $sdc_period ps in $slice_sdc"
 }
-puts [format "budget: %s, core_clk %.0f ps, slice uncertainty %s" $mode $period $uncertainty]
+puts [format "budget: %s MHz %s, core_clk %.0f ps, slice uncertainty %s" $grade $mode $period $uncertainty]
 
 # Pin times from the reports, as {clock edge} {rise_min rise_max fall_min fall_max}
 proc clock_times {command pin} {
@@ -253,4 +253,4 @@ puts "budget: done in [expr {[clock seconds] - $started}] s"
 if {[llength $failures]} {
   fail "$mode $corner: [join $failures {, }]"
 }
-puts "budget: PASS, $mode $corner"
+puts "budget: PASS, $grade MHz $mode $corner"

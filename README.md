@@ -167,10 +167,12 @@ The tools that name the team's synthesis, layout, simulation and equivalence pro
   mode and corner, the scan chains and the pin table of both levels into `build/handoff/`, then
   reads each grade's SDCs back against that grade's sign-off reports (`doc/integration.rst`
   describes the views).
-- `make signoff` rebuilds both levels and runs `signoff run` on the slice, then on the top, the
-  hand-off read-back and the project's own checks (`make own-checks`: SLVT share, idle ratio,
-  four-state reset check, scan shift simulation, flat timing, the slice budget check, the counter
-  carry and wrap, and the slices' lockstep).
+- `make signoff` rebuilds both levels and runs `signoff run` on the slice, then on the top, at
+  the 1250 and 1125 MHz grades, the hand-off read-back and the project's own checks
+  (`make own-checks`: SLVT share, idle ratio, four-state reset check, scan shift simulation,
+  flat timing, the slice budget check, the IR drop of both levels added up per rail, the counter
+  carry and wrap, and the slices' lockstep). The idle ratio, flat timing, budget and IR drop
+  checks run at both grades; `OWN_GRADES=1125` limits them to one.
 - `scripts/hold_buffer_trace.tcl` counts a level's hold buffers by the pins that they delay.
 
 `build/` is a link to a folder under `/var/cache` on the team's machines; a plain folder works
