@@ -399,13 +399,22 @@ include scripts/own_checks.mk
 # Full sign-off: both levels to GDS and their views, sign-off of the slice and then the top at
 # each grade, the read-back of the hand-off against the sign-off reports and the project's own
 # checks
+# Every step runs even after a failed one, so that a miss at one grade still shows the other
+# grade's verdicts and figures. The steps that failed are listed in SIGNOFF_MISSES, and the target
+# fails at the end.
+SIGNOFF_CONFIGS := $(foreach grade,$(GRADES),slice$(GRADE_CONFIG_$(grade)) streamer$(GRADE_CONFIG_$(grade)))
+SIGNOFF_MISSES := build/signoff/make_signoff_misses.txt
+
 .PHONY: signoff
 signoff:
 	@$(MAKE) --no-print-directory handoff-views THREADS=8
-	@set -e; for grade in $(GRADES); do \
-	  case $$grade in 1250) suffix=$(GRADE_CONFIG_1250) ;; 1125) suffix=$(GRADE_CONFIG_1125) ;; esac; \
-	  echo "signoff run signoff/slice$$suffix.toml"; signoff run signoff/slice$$suffix.toml; \
-	  echo "signoff run signoff/streamer$$suffix.toml"; signoff run signoff/streamer$$suffix.toml; \
+	@mkdir -p $(dir $(SIGNOFF_MISSES))
+	@rm -f $(SIGNOFF_MISSES)
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  echo "signoff run signoff/$$config.toml"; \
+	  signoff run signoff/$$config.toml || echo "signoff/$$config.toml" >> $(SIGNOFF_MISSES); \
 	done
-	@$(MAKE) --no-print-directory handoff THREADS=8
-	@$(MAKE) --no-print-directory own-checks
+	@$(MAKE) --no-print-directory handoff THREADS=8 || echo handoff >> $(SIGNOFF_MISSES)
+	@$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_MISSES)
+	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: FAIL:" $$(cat $(SIGNOFF_MISSES)); exit 1; fi
+	@echo "signoff: every sign-off run, the read-back and the own checks passed"
