@@ -350,7 +350,7 @@ Hand-off views
 
 The block comes in two speed grades of ``core_clk``, 1250 MHz (800 ps) and
 1125 MHz (889 ps), on one layout, which is built for the 1250 MHz grade.
-Each grade is signed off on its own. The layout views serve both grades,
+Each grade has sign-off runs of its own. The layout views serve both grades,
 and only the SDCs differ between them.
 
 ``make handoff`` writes the views of each level into ``build/handoff/LEVEL/``

@@ -172,7 +172,7 @@ The tools that name the team's synthesis, layout, simulation and equivalence pro
   (`make own-checks`: SLVT share, idle ratio, four-state reset check, scan shift simulation,
   flat timing, the slice budget check, the IR drop of both levels added up per rail, the counter
   carry and wrap, and the slices' lockstep). The idle ratio, flat timing, budget and IR drop
-  checks run at both grades; `OWN_GRADES=1125` limits them to one.
+  checks run at both grades, and `OWN_GRADES=1125` limits them to one.
 - `scripts/hold_buffer_trace.tcl` counts a level's hold buffers by the pins that they delay.
 
 `build/` is a link to a folder under `/var/cache` on the team's machines; a plain folder works
