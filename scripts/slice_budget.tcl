@@ -171,6 +171,12 @@ foreach slice $slices {
     set budget_min [dict get $budgets $name min]
     foreach check $checks {
       set time [expr {$check eq "setup" ? $late : $early}]
+      # The functional mode declares the setup paths from scan_in false (make scan-port-proof)
+      if {[llength $time] < 3 && $check eq "setup" && $mode eq "func" && $direction eq "input"
+          && [string match {scan_in\[*\]} [regsub {^[^/]+/} $name {}]]} {
+        dict lappend unchecked "scan inputs, setup false in func" $name
+        continue
+      }
       if {[llength $time] < 3} {
         dict lappend unchecked "with no $check path at the top" $name
         continue
