@@ -173,4 +173,72 @@ plusarg.
      - The top's sign-off (power and ir), whose report notes that each
        slice counts with 36.97 mW. Passed.
 
+Rows R15 to R19 are the findings on release 1.3, answered while the design was closed at the
+1.25 GHz grade. They changed the flow and the constraints, not the RTL or the pipeline.
+
+.. list-table:: Findings of the release 1.3 review
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R15
+     - The layout flow held ``scan_mode`` at 0, so no stage timed or
+       repaired the shift mode's path from ``core_rst_n`` through the reset
+       bypass into ``u_control.stretch[0]``. Its +1.2 ps at FF was what
+       placement left, and an 800 ps layout read -47.4 ps there.
+     - serious
+     - Every layout stage with two corners times sign-off's ``func`` and
+       ``shift`` modes at SS and FF, so hold repair sees both. Each stage
+       reports the shift mode's hold at FF.
+     - Layout runs 18 to 23 (``runs/grade_1250.rst``). The top's sign-off
+       at 800 ps reads +15.9 ps of hold over all modes and corners.
+   * - R16
+     - The pointer memory was clocked 111 ps after its capturing register,
+       through a BUFx4 copy of its leaf buffer that drove the memory's
+       25 fF clock pin with an 86 ps slew, and its read path lost 23 ps.
+     - moderate
+     - A BUFx12f drives each pointer memory's clock pin. The slew is 35 ps
+       and the memory is clocked 42 ps after the registers' mean. The
+       repeaters on the path are sized for the slew limit, since the path
+       has slack.
+     - Layout run 22, whose pointer read path has +101 ps in the flow at
+       800 ps.
+   * - R17
+     - The write bus and the command nets run up to about 300 um side by
+       side into and over all four slices, with the router's repairs
+       against switching neighbours off, and no timer reads crosstalk.
+     - moderate
+     - Those nets and their buffered segments back to the registers are
+       routed at twice the spacing on M4 to M7, which halves their lateral
+       coupling. The integration notes give what is bounded and what is
+       left to the chip's own crosstalk analysis.
+     - Layout run 23 against a run without spacing: 19 fewer cells, 1.2 ps
+       less setup, 4.1% more wire.
+   * - R18
+     - ``scan_in`` paths into the slices were timed at the functional
+       period, with 310 ps of input delay and up to 143 ps of hold cells,
+       though ``scan_en`` is 0 in ``func`` and no scan input is captured.
+       At 800 ps the top missed by 32.3 ps on them.
+     - serious
+     - In ``func`` the setup paths from ``scan_in`` are false. Hold stays
+       timed, and ``shift`` times both at the shift clock.
+     - ``make scan-port-proof`` proves on both routed levels that every
+       bit reaches only scan inputs whose enable is held at 0, and refuses a
+       netlist with the flops' inputs swapped. Sign-off's exceptions and
+       crossings checks pass.
+   * - R19
+     - Top mutant 111 (slot timer reset to 4) and slice mutant 94 (root
+       clock gate held open) had no catching test since release 1.1.
+     - minor
+     - Slice 94 is caught by an idle-clock monitor on the slices' gated
+       root clocks. Top 111 is proved invisible at the ports with the
+       specified clocks and reset length.
+     - ``make root-gate-idle`` and ``make slot-timer-proof``
+       (``runs/mutants.rst``). Both passed, and both fail on their bad
+       inputs.
+
 Results are those of the runs of the current layout, listed in the runs table.

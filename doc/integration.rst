@@ -66,35 +66,59 @@ The block's clocks are propagated, and a port budget is measured from the
 mean arrival of the clock at the registers, so you only need to know the
 insertion delay if you balance the block against your own registers. The
 figures below are from the flat timing run of the project's own checks on
-layout run 15, in ``func``, with both netlists and the extracted parasitics
+layout run 23, in ``func``, with both netlists and the extracted parasitics
 of both levels, each register's arrival taken midway between early and
-late.
+late. They do not depend on the grade.
 
-.. table:: Clock insertion at the registers, ``core_clk``, layout run 15
+.. table:: Clock insertion at the registers, ``core_clk``, layout run 23
 
    ==============  =====================  =====================
    Registers       SS, mean (min-max)     FF, mean (min-max)
    ==============  =====================  =====================
-   Top             445.3 (408.6-458.6)    261.0 (237.2-272.2)
-   Slice 0         500.4 (491.9-509.7)    300.8 (297.0-306.8)
-   Slice 1         497.5 (489.0-506.8)    291.6 (287.8-297.6)
-   Slice 2         500.1 (491.6-509.4)    297.8 (294.0-303.8)
-   Slice 3         501.9 (493.4-511.3)    299.7 (295.9-305.7)
+   Top             426.6 (393.3-450.9)    253.1 (222.7-273.6)
+   Slice 0         486.8 (482.7-499.0)    291.9 (287.4-305.5)
+   Slice 1         484.2 (480.1-496.4)    289.9 (285.4-303.4)
+   Slice 2         480.1 (476.0-492.4)    284.1 (279.6-297.7)
+   Slice 3         480.9 (476.8-493.2)    285.0 (280.5-298.6)
    ==============  =====================  =====================
+
+The top's tree is two trees in series. ``core_clk`` enters at the south
+edge, and a tree of three levels spreads it over the 610 um die to the
+datapath gate, the load port's gate, the 141 ungated flops of the flip port,
+core control and the crossings, and the four slices' clock pins. Behind the
+datapath gate a second tree of eight levels reaches its 1,547 registers and
+the two pointer memories. The tree builder balances the gated branch against
+the ungated flops, so these sit twelve levels deep as well. That gives 427 ps at SS with 58 ps of skew, against
+445 ps in release 1.3. Each slice adds its own tree of about 277 ps behind
+its pin. The 5% derate acts on every part of a clock path that two
+registers do not share, which at a slice boundary is all but the first
+level or two, so the top and slice insertion costs about 10% of itself on
+each path between the levels, as it did at 0.889 ns. The layout was closed
+with the tree as it is. A tree with the datapath gate at the root would
+take about 120 ps off the top's insertion, but the ungated flops and the
+slices' pins would then have to be rebalanced by hand, and this is left
+for a later release.
 
 The slices are clocked after the top's registers by design. The top's clock
 tree puts four delay buffers ahead of each slice's clock pin, so that the
-slice's registers arrive 45 ps after the top's mean at SS (52 to 57 ps in
-layout run 15, whose tree came out longer on the slices' branches). At each
-slice boundary the slice's port registers are then clocked 49.5 to 54.6 ps
-later on average than the top registers that launch into the slice or
-capture from it at SS, and 34.0 to 40.0 ps at FF. The offset lets the field merge registers above
-the ``out_*`` pins capture the slices' outputs without hold delay, and the
-slices' outputs keep setup margin for it (section Slice budgets). The load
-port's beat registers are clocked ahead of the mean instead, by about 33 ps
-at SS, because ``load_tdata`` may change at the mean arrival; their gate takes
-its clock from higher up the tree. ``fabric_clk`` reaches its 60 registers
-with about 90 ps of insertion at SS.
+slice's registers arrive 45 ps after the top's mean at SS (53 to 60 ps in
+layout run 23). At each slice boundary the slice's port registers are then
+clocked 51.1 to 57.0 ps later on average than the top registers that
+launch into the slice or capture from it at SS, and 30.8 to 35.8 ps at
+FF. The offset was derived again at 0.800 ns. It lets the field merge
+registers above the ``out_*`` pins capture the slices' outputs without hold
+delay, and it costs each slice output its own size in setup. At 0.800 ns
+the worst output setup margin of any placement is +73.9 ps (``out_valid``
+of slice 0) and that of the field data is at least +120 ps (section Slice
+budgets), so the offset stays at 45 ps.
+
+The load port's beat registers are clocked ahead of the mean instead, by
+39.5 ps at SS in layout run 23 against the 30 ps asked for
+(``EARLY_CLOCK_LEAD``), because ``load_tdata`` may change at the mean
+arrival. The lead costs the load port's inputs setup: at 0.800 ns the
+worst path of the top at sign-off is ``load_tvalid`` into the beat gate's
+enable, with +15.9 ps, so the lead was not raised. ``fabric_clk`` reaches
+its 60 registers with about 84 ps of insertion at SS.
 
 
 Port timing budgets
@@ -111,15 +135,20 @@ output drives 4 fF.
 
 .. table:: Budgets in ``func``
 
-   =====================  ==============  ===========  ==================
-   Interface              Clock           External     Left in the block
-   =====================  ==============  ===========  ==================
-   Flip request           ``core_clk``    310 ps       552 ps
-   Field stream           ``core_clk``    310 ps       552 ps
-   Load, AXI4-Stream      ``core_clk``    445 ps       417 ps
-   AHB-Lite               ``fabric_clk``  800 ps       1,173 ps
-   Resets and test pins   their clock     310 ps       552 or 1,663 ps
-   =====================  ==============  ===========  ==================
+   =====================  ==============  ===========  ===================  ===================
+   Interface              Clock           External     Left, 1.25 GHz       Left, 1.125 GHz
+   =====================  ==============  ===========  ===================  ===================
+   Flip request           ``core_clk``    310 ps       463 ps               552 ps
+   Field stream           ``core_clk``    310 ps       463 ps               552 ps
+   Load, AXI4-Stream      ``core_clk``    445 ps       328 ps               417 ps
+   AHB-Lite               ``fabric_clk``  800 ps       1,173 ps             1,173 ps
+   Resets and test pins   their clock     310 ps       463 or 1,663 ps      552 or 1,663 ps
+   =====================  ==============  ===========  ===================  ===================
+
+The budgets are the same at both grades, because the trial array and the
+network that drive the ports are the same silicon, so the block keeps
+89 ps less inside at 1.25 GHz. In ``func`` the ``scan_in`` ports have no
+setup path, since no scan flop captures them there (section Scan).
 
 In ``shift`` every port has 3.0 ns of the 10 ns period outside the block,
 which leaves 6,973 ps inside. The flip and field budgets are short because
@@ -145,8 +174,8 @@ launch or capture of its pins, and the top is held to the same figure.
    Command and write inputs,     ``func``   400 ps        A top register in the centre column or the
    latest                                                 south strip up to about 300 um away: about
                                                           60 ps clock to output, 230 ps of buffered
-                                                          route and 30 ps of skew, rounded up to 45%
-                                                          of the period
+                                                          route and 30 ps of skew, rounded up; 50%
+                                                          of 0.800 ns and 45% of 0.889 ns
    Data outputs and status,      ``func``   400 ps        The capturing registers stand in the north
    latest                                                 strip above ``out_*`` and in the centre
                                                           column for ``busy`` and ``format_error``
@@ -158,10 +187,13 @@ launch or capture of its pins, and the top is held to the same figure.
                                                           skew: about 430 ps. The slice drives the
                                                           pin from a register about 185 ps after its
                                                           clock at SS
-   ``scan_in``, ``scan_out``,    ``func``   500 ps        Feed-throughs between a slice pin and a top
-   latest                                                 port with no top register between: the top
+   ``scan_out``, latest          ``func``   500 ps        Feed-throughs between a slice pin and a top
+                                                          port with no top register between: the top
                                                           port's 310 ps plus 190 ps for the route and
-                                                          its port and hold buffers (154 ps measured)
+                                                          its port and hold buffers (154 ps measured).
+                                                          ``scan_in`` keeps the figure in its
+                                                          constraints but has no setup path in
+                                                          ``func``
    ``scan_in``, ``scan_out``,    ``shift``  4.0 ns        The top port's 3.0 ns plus 1.0 ns for the
    ``core_rst_n``, latest                                 route (455 ps measured). In ``shift``
                                                           ``core_rst_n`` comes through the top's reset
@@ -177,14 +209,15 @@ launch or capture of its pins, and the top is held to the same figure.
                                                           layout
    ============================  =========  ============  ============================================
 
-The scan flops time their scan input with ``scan_en`` at 0 as well, so the
-``func`` budget of ``scan_in`` is judged at both levels, and the slice's own
-sign-off meets all of these budgets. The slice's layout flow repairs hold
+In ``func`` no scan flop captures its scan input, so ``scan_in`` is timed
+for hold only, at both levels, and ``make scan-port-proof`` proves the
+exception. Every other budget is the same at both grades, and the slice's
+own sign-off meets all of them at both. The slice's layout flow repairs hold
 with a margin of 15 ps at the tree stage and 20 ps at global route on its
 internal paths, but not on its output ports, whose hold budget is already
 the interface's figure. The slice's sign-off checks that budget with no
-margin and reads 15.9 ps of slack on layout run 13, whose slice layout run 15
-keeps byte for byte.
+margin. Its worst hold on layout run 23 is +3.0 ps at FF, on the write data
+into a bank.
 
 The top's side of each port path is held to these budgets in two ways. The
 top's layout stages time each slice through a budget view, a copy of the
@@ -193,29 +226,30 @@ The view's output arcs are divided by the top's cell derate, so that the
 derated arc reaches the pin at its budget. Repair then works on the top's
 side of each path. The project's budget check (``make slice-budget``) then
 measures every slice pin in each placement on the routed top, flat with the
-extracted parasitics of both levels: in each mode, at SS for the latest
-arrival and at SS and FF for the earliest. An input's latest arrival and an
-output's hold requirement are taken from the slice's mean late clock
-arrival, an input's earliest arrival and an output's setup requirement from
-the mean early one, as the slice's sign-off takes each budget from its
-reference register.
+extracted parasitics of both levels, at each grade: in each mode, at SS for
+the latest arrival and at SS and FF for the earliest. An input's latest
+arrival and an output's hold requirement are taken from the slice's mean
+late clock arrival, an input's earliest arrival and an output's setup
+requirement from the mean early one, as the slice's sign-off takes each
+budget from its reference register. Since the budgets are absolute, the
+margins are the same at both grades.
 
-.. table:: Worst budget margin of each placement, layout run 15
+.. table:: Worst budget margin of each placement, layout run 23, both grades
 
    =====  ===============  ===============  ===============  ===============
    Slice  Input setup,     Output setup,    Input hold,      Output hold,
           ``func`` SS      ``func`` SS      ``func`` FF      ``func`` FF
    =====  ===============  ===============  ===============  ===============
-   0      +83.4 ps         +107.7 ps        +3.5 ps          +62.1 ps
-   1      +78.5 ps         +146.5 ps        +12.3 ps         +58.7 ps
-   2      +82.6 ps         +144.5 ps        +6.3 ps          +56.3 ps
-   3      +85.8 ps         +111.6 ps        +4.1 ps          +59.1 ps
+   0      +104.2 ps        +73.9 ps         +50.8 ps         +58.8 ps
+   1      +121.0 ps        +138.4 ps        +41.0 ps         +57.6 ps
+   2      +123.4 ps        +142.4 ps        +50.5 ps         +54.3 ps
+   3      +92.2 ps         +120.0 ps        +58.8 ps         +52.0 ps
    =====  ===============  ===============  ===============  ===============
 
-The worst input hold margins are on ``scan_in`` (slice 0: ``scan_in[1]``,
-+3.5 ps). In ``shift`` the worst input setup margin is +708.2 ps (slice 3)
-and the hold margins are those of ``func``. The output hold margins are against the
-35 ps budget. The derivations of the
+The worst output setup margin is on ``out_valid`` of slice 0 against its
+600 ps budget. In ``shift`` the worst input setup margin is +641.9 ps
+(slice 3, ``core_rst_n``) and the hold margins are those of ``func``. The
+output hold margins are against the 35 ps budget. The derivations of the
 ``out_valid`` and feed-through budgets, and the earlier misses that they
 answer, are recorded in ``runs/slice_budgets.rst``.
 
@@ -320,13 +354,15 @@ than bumps, that grid's drop is outside the block's budget.
 The static IR drop limit of 3% is shared inside the block, 1.0% for each
 slice and 2.0% for the top from M9 down to the slice pins. The analysis
 assumes 3 mW for each active ``fakeram_256x128`` (32 in the block) and
-2 mW for each ``fakeram_256x64`` (2). These macro figures are estimates,
+2 mW for each ``fakeram_256x64`` (2) at 1.125 GHz, and 3.34 mW and 2.23 mW
+at 1.25 GHz, scaled by the frequency. These macro figures are estimates,
 and so are the IR results that rest on them. The standard-cell power comes
 from the activity of the bench's sustained workload run
 (``+test=workload``).
 
 The top's sign-off counts each slice as a macro that draws the power of the
-slice's own sign-off run, 36.86 mW at TT, which includes its banks. The
+slice's own sign-off run of the same grade at TT, which includes its banks:
+40.89 mW at 1.25 GHz and 36.87 mW at 1.125 GHz on layout run 23. The
 drops add up per rail. ``make ir-drop`` adds the slice's drop to the top's
 for each rail at each grade, from the two sign-off reports of that grade,
 and fails above 3% or where a report or a rail's figure is missing. It also
@@ -335,14 +371,54 @@ The top's run takes the slice's power only from a run of the slice that read
 the slice's GDS, so after a partial run of the slice the slices draw no
 current at the top and its drop is too low.
 
-.. table:: Static IR drop, layout run 15
+.. table:: Static IR drop, layout run 23
 
-   ======  ===========  ===========  ==============  =======
-   Rail    Slice        Top          Added up        Limit
-   ======  ===========  ===========  ==============  =======
-   VDD     0.13%        1.20%        1.33%           3.0%
-   VSS     0.12%        1.01%        1.14%           3.0%
-   ======  ===========  ===========  ==============  =======
+   =========  ======  ===========  ===========  ==============  =======
+   Grade      Rail    Slice        Top          Added up        Limit
+   =========  ======  ===========  ===========  ==============  =======
+   1.25 GHz   VDD     0.21%        1.34%        1.55%           3.0%
+   1.25 GHz   VSS     0.24%        1.12%        1.36%           3.0%
+   1.125 GHz  VDD     0.19%        1.21%        1.40%           3.0%
+   1.125 GHz  VSS     0.21%        1.01%        1.23%           3.0%
+   =========  ======  ===========  ===========  ==============  =======
+
+
+Crosstalk
+=========
+
+No timer in the project's flow or in sign-off reads coupling between
+neighbouring wires, so the layout bounds it by construction where it is
+largest. The command and write buses (``cmd_*`` and ``wr_*``, 1,553 nets
+with their buffered segments) leave the top's centre column and south
+strip and run side by side to all four slices, up to about 300 um, and over
+a slice only M7 is open to them. The top's router does not buffer them
+against switching neighbours (``BLOCK_NOISE_REPAIR = 0``). Instead they are
+routed at twice the layer's spacing on M4 to M7, from each driving register
+to the slice pins (``SPACED_BLOCK_PINS``). At twice the spacing the lateral
+coupling capacitance of a wire falls to about half, and with it the delay
+that a switching neighbour can add or take away.
+
+.. table:: What the layout bounds
+
+   ==========================================  ====================================================
+   Item                                        Bound
+   ==========================================  ====================================================
+   Spacing of the buses into the slices        Twice the layer's on M4 to M7; M2 and M3, used near
+                                               the pins, at the layer's own
+   Slew on every net, both levels              0.32 ns at SS (the kit's limit, checked by sign-off);
+                                               the layout repairs to 0.272 ns by its 15% margin
+   Setup margin on the bus paths               At least the top's +15.9 ps at 0.800 ns, and the
+                                               slice's input budget of 400 ps
+   Hold margin at the slice inputs             Held to the 20 ps earliest-input budget at FF
+   ==========================================  ====================================================
+
+Spacing cost 1.2 ps of setup and 4.1% more wire in layout run 23, against
+the same layout without it, and 19 fewer cells (``runs/grade_1250.rst``).
+What is left to your own crosstalk analysis: the delay and glitch on the
+spaced buses with their real timing windows, every other net of both
+levels, which meets only the slew, capacitance and fanout limits, the field
+stream from the slices' north pins to the merge registers, and coupling to
+your own wires over the block, since the top routes signals up to M7.
 
 
 Hand-off views
@@ -447,9 +523,9 @@ What sign-off did not judge
 ===========================
 
 * The DRC deck runs on a fifth of each die's windows, drawn by the sign-off
-  command. The top of layout run 15 and its slice, run 13's, were each
-  checked under three draws (``runs/release.rst``, Release 1.3); the rest of
-  each die was not checked.
+  command. Both levels of layout run 23 were each checked under three draws
+  (slice 100 of 308 windows, top 629 of 1,525; ``runs/release.rst``,
+  Release 1.4); the rest of each die was not checked.
 * The flat timing reads the top's SRAM derate on the pointer memories but
   none on the slices' banks, as the top's constraints give them.
 * The banks and the pointer memories are black boxes in DRC and LVS, and
@@ -460,16 +536,14 @@ What sign-off did not judge
   the cells' pins, and no device was extracted.
 * Glitch power is left out, since the activity comes from a simulation
   without cell delays.
-* Crosstalk is not timed. The top's router does not buffer the nets into
-  and over the slices against switching neighbours (``flow/streamer/config.mk``,
-  ``BLOCK_NOISE_REPAIR``); they meet the slew, capacitance and fanout limits
-  only. If your flow times coupling, check the write bus and command nets
-  above the slices.
+* Crosstalk is not timed, at either level. Section Crosstalk says what the
+  layout bounds and what is left to your analysis.
 
 
 Status
 ======
 
-The README gives the targets against the measured results of layout run 15,
-the layout of release 1.3 (rebuilt as run 16), with the run behind each figure and release 1.2's
-figures beside them. The runs table lists every layout run.
+The README gives the targets against the measured results of layout run 23,
+the layout of release 1.4, at both grades, with the run behind each figure
+and release 1.3's figures beside them. The runs table lists every layout
+run.

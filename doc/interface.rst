@@ -28,7 +28,7 @@ of the 10 ns period.
    =================  ===  =====  ==============  ==========  ==========================================
    Port               Dir  Width  Clock           Budget      Function
    =================  ===  =====  ==============  ==========  ==========================================
-   ``core_clk``       in   1                                  Core clock, 1.125 GHz
+   ``core_clk``       in   1                                  Core clock, 1.25 or 1.125 GHz
    ``core_rst_n``     in   1      asynchronous    310 ps      Core reset, active low
    ``fabric_clk``     in   1                                  Fabric clock, 500 MHz
    ``fabric_rst_n``   in   1      ``fabric_clk``  in 310 ps   AHB reset, active low, released on ``fabric_clk``
@@ -69,8 +69,9 @@ Slice
 The slice has one set of budgets, valid in all four placements. At the top,
 a slice input comes from a register up to about 250 um away (the broadcast
 register for slices 0 and 3), and an output goes to a register above it or
-in the centre column. The top takes 400 ps of the 889 ps period on either
-side, which leaves the slice 462 ps after uncertainty. The slice needs that
+in the centre column. The top takes 400 ps of the period on either side,
+which leaves the slice 373 ps after uncertainty at 1.25 GHz (462 ps at
+1.125 GHz). The slice needs that
 margin for ``cmd_valid`` and ``wr_valid``, which enable a clock gate whose
 clock arrives early.
 

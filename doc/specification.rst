@@ -8,7 +8,7 @@ adds plus or minus twice each coupling to each local field. The spin-trial
 array reads the updated fields as they leave the streamer. The chip carries
 16 streamers, one for each parallel-tempering replica of a 512-spin, fully
 connected problem. The design is implemented on ASAP7 with a core clock of
-1.125 GHz.
+1.25 GHz, and the same layout also serves a 1.125 GHz grade.
 
 The design has two levels. The top level, ``streamer``, holds the flip port,
 the pointer table, the load port, the control registers and the field stream
@@ -256,8 +256,8 @@ is therefore a register, a wire and a register, and the port budgets in the
 interface document share that cycle between the two levels.
 
 The read path from the banks is the longest inside a slice. The kit's SRAM
-model gives a read access time of 218 ps, which leaves about 640 ps of the
-889 ps period, less 27 ps of uncertainty, for the wire from the bank to the
+model gives a read access time of 218 ps, which leaves about 555 ps of the
+800 ps period, less 27 ps of uncertainty, for the wire from the bank to the
 reader column, the 4:1 bank select, the reorder and the setup of the slot
 register. The model is typical-only, so this margin at the slow corner is an
 estimate.
@@ -376,9 +376,15 @@ Clocks and modes
    ==============  ==============  ==============================================  =========
    Clock           Port            ``func``                                        ``shift``
    ==============  ==============  ==============================================  =========
-   ``core_clk``    ``core_clk``    0.889 ns (1.125 GHz)                            10 ns
+   ``core_clk``    ``core_clk``    0.800 ns (1.25 GHz grade) or 0.889 ns           10 ns
+                                   (1.125 GHz grade)
    ``fabric_clk``  ``fabric_clk``  2.0 ns (500 MHz), asynchronous to ``core_clk``  10 ns
    ==============  ==============  ==============================================  =========
+
+The design has two speed grades, which differ only in the core period. One
+layout, built at 0.800 ns, is signed off at both. The constraints take the
+period from the grade (``CORE_GRADE_MHZ``, 1250 or 1125), and every other
+figure, the port budgets in ps included, is the same at both grades.
 
 The two modes are ``func`` and ``shift``. Clock uncertainty is 27 ps for
 setup and 8 ps for hold in both modes. Setup is signed off at the slow
@@ -399,8 +405,9 @@ domains passes through ``fabric_core_bridge``:
 * The running, busy and sticky error levels, and ``core_rst_n`` itself,
   cross from the core to the fabric through two-flop synchronizers.
 
-The crossing paths are bounded at one core period (0.889 ns) with a maximum
-delay constraint, and the sign-off crossings check covers them.
+The crossing paths are bounded at one core period of the grade (0.800 ns or
+0.889 ns) with a maximum delay constraint, and the sign-off crossings check
+covers them.
 
 
 Clock gating
@@ -427,10 +434,11 @@ reset reaches all of them. All gates are the kit's ICG cell behind the
 The clock tree of the top clocks the slices' registers about 45 ps after
 its own at SS, by four delay buffers ahead of each slice's clock pin. The
 field merge registers then capture the slices' outputs without hold delay
-on the 1,280-bit field path, and the slices' outputs keep at least 90 ps of
-setup margin for it. The load port's beat registers are clocked about 33 ps
+on the 1,280-bit field path, and the slices' outputs keep setup margin for
+it at 0.800 ns. The load port's beat registers are clocked about 40 ps
 ahead of the top's mean instead, since ``load_tdata`` may change at the mean
-clock arrival. The integration notes give the measured insertion.
+clock arrival. The integration notes give the measured insertion and the
+derivation of both offsets at 0.800 ns.
 
 The gate enabled by ``cmd_valid`` is worth noting for timing. Its enable
 comes straight from the pin and must arrive before the gate's clock,
@@ -507,6 +515,14 @@ The chains are stitched by location after the first global placement. The
 flop counts come from the first synthesis, and the scan shift simulation
 shifts a pattern through each chain. The scan ports and their use are
 described in the integration notes.
+
+``scan_en`` and ``scan_mode`` are held by case analysis in both modes. In
+``shift`` every scan port is timed at the shift clock. In ``func`` no scan
+flop captures its scan input, so the setup paths from ``scan_in`` are
+false there and only their hold is timed. ``make scan-port-proof`` proves
+on both routed levels that each ``scan_in`` bit reaches only scan inputs
+whose scan enable the mode holds at 0. ``scan_out`` keeps its budget in
+both modes.
 
 
 Floorplan
@@ -622,9 +638,8 @@ Budgets
 =======
 
 The plan column gives the target, and the measured column the figure of
-layout run 15, which sign-off and the project's own checks judged (its
-slice is run 13's). The runs
-table in ``runs/`` lists that run.
+layout run 23, built at 0.800 ns, which sign-off judged at both grades. The
+runs table in ``runs/`` lists that run.
 
 .. list-table:: Budgets
    :header-rows: 1
@@ -632,41 +647,42 @@ table in ``runs/`` lists that run.
 
    * - Item
      - Plan
-     - Measured, layout run 15
+     - Measured, layout run 23
    * - Cells, slice
      - About 17,000 synthesized and 20,000 routed, with 2,560 field flops
        and about 900 hold buffers. The ceiling in the limits is 50,000,
        and the slice's goal since release 1.3 is 19,550 placed cells.
-     - 16,058 synthesized (5,109 flops), 19,334 routed with 826 hold
-       buffers
+     - 16,146 synthesized (5,109 flops, all RVT), 19,525 routed with 856
+       hold cells (734 of them delay cells)
    * - Cells, top level without slices
      - About 4,400 synthesized and 9,700 routed, of which about 1,200 hold
        buffers. The ceiling in the limits is 28,000.
-     - 4,390 synthesized (1,879 flops), 8,337 routed with 983 hold
-       cells (941 of them delay cells)
+     - 4,375 synthesized (1,879 flops), 8,526 routed with 983 hold
+       cells (946 of them delay cells)
    * - Cells and SRAMs as placed
      - About 87,000 cells and 34 SRAMs
-     - 85,673 cells (four slices of 19,334 and the top's 8,337), 32 banks
+     - 86,626 cells (four slices of 19,525 and the top's 8,526), 32 banks
        and 2 pointer memories
    * - Slice area
      - 11,236 um2 of banks and about 3,500 um2 of cells, in an outline of
        28,030 um2 at most
-     - 11,236 um2 of banks, 3,356 um2 of cells, outline 130.896 x
+     - 11,236 um2 of banks, 3,358 um2 of cells, outline 130.896 x
        214.110 um = 28,026 um2 (54.0% of the core used)
    * - Top area
      - An outline of 148,890 um2 at most
      - 609.984 x 244.080 um = 148,885 um2
    * - SLVT cells
      - At most 25% of the cells at each level
-     - 3.41% in the slice, 10.12% at the top
+     - 2.54% in the slice, 13.52% at the top
    * - Idle power
      - Standard-cell power with no flips for 2,000 cycles, both clocks
        running, at most 15% of the sustained-workload figure
-     - 2.14% (1.148 mW)
+     - 2.10% at 1.25 GHz (1.268 mW) and 2.13% at 1.125 GHz (1.156 mW)
    * - Static IR drop
      - 1.0% in a slice and 2.0% at the top, 3.0% added up on each rail
-     - Slice 0.13% VDD and 0.12% VSS, top 1.20% VDD and 1.01% VSS, so
-       1.33% VDD and 1.14% VSS added up. These rest on the estimated SRAM power.
+     - At 1.25 GHz, slice 0.21% VDD and 0.24% VSS, top 1.34% VDD and
+       1.12% VSS, so 1.55% VDD and 1.36% VSS added up; at 1.125 GHz 1.40%
+       VDD and 1.23% VSS added up. These rest on the estimated SRAM power.
    * - Flip interval
      - 8 cycles (figure ``flip_interval_cycles``, limit 8)
      - 8 cycles
@@ -698,7 +714,10 @@ budgets, and fell again in layout run 13, when the output hold budget was
 taken from the slice's measured clock to output and the slices were clocked
 after the top's registers by design, and in layout run 15, when the top's
 router stopped buffering nets into and over the slices against switching
-neighbours and its hold repair took delay cells. The design was neither padded nor cut to reach a count.
+neighbours and its hold repair took delay cells. At 0.800 ns the slice first
+needed 20,090 cells, and came back under its goal in layout run 22 once its
+flops were held at RVT and its hold repair took delay cells as well. The
+design was neither padded nor cut to reach a count.
 
 The idle target is the reason for the gating structure. Late in an anneal
 fewer than one trial in fifty flips a spin, so the streamer is idle most of

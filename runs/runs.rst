@@ -48,11 +48,31 @@ give the paths and the reasoning.
    streamer  15   6_final   +1.2 (budget views) *      0        9.5/-28.2 *    0         0    8,337, 78.2%        slice_budgets.rst
    both      15   sign-off  +38.5 / +17.5              0        15.9 / 1.2     0         0    as run 15           slice_budgets.rst
    both      16   sign-off  +38.5 / +17.5              0        15.9 / 1.2     0         0    as run 15           release.rst
+   slice     17   6_final   +2.1                       0        20.2/-3.0 †    n/r       0    21,048, 54.4%       grade_1250.rst
+   streamer  17   6_final   -32.3                      -473.2   17.0/-1.3      n/r       0    9,864, 78.3%        grade_1250.rst
+   slice     18   6_final   +11.9                      0        22.3/3.4 †     n/r       0    20,090, 54.1%       grade_1250.rst
+   streamer  18   6_final   +8.8                       0        37.1/12.0      n/r       0    8,370, 78.2%        grade_1250.rst
+   slice     19   6_final   +20.3                      0        21.9/-9.5 †    n/r       0    20,181, 54.1%       grade_1250.rst
+   streamer  19   6_final   +11.8                      0        26.7/4.3       n/r       0    9,296, 78.3%        grade_1250.rst
+   streamer  20   6_final   +13.9                      0        24.2/11.1      n/r       0    8,284, 78.2%        grade_1250.rst
+   slice     21   6_final   +8.8                       0        29.0/10.7 †    n/r       0    19,547, 54.1%       grade_1250.rst
+   slice     22   6_final   +15.0                      0        26.5/-0.9 †    n/r       0    19,525, 54.0%       grade_1250.rst
+   streamer  22   6_final   +13.5                      0        29.1/12.5      9,580     0    8,559, 78.2%        grade_1250.rst
+   streamer  23   6_final   +14.4                      0        23.7/9.7       13        0    8,526, 78.2%        grade_1250.rst
    ========  ===  ========  =========================  =======  =============  ========  ===  ==================  =============================
 
 Figures marked * were timed without wire parasitics (the SPEF was not read back), except for
 the tops of runs 9 and 10, whose flow reports time the slices by their budget views (see their
 records), and n/r marks a figure that the run's notes did not record.
+
+Runs 17 to 23 are laid out at the 1.25 GHz grade's 800 ps core period, and their setup figures
+are against 800 ps (``runs/grade_1250.rst``). From run 18 on, the stages time the ``func`` and
+``shift`` modes at SS and FF, and the hold figures are the worst over both modes. Run 20's slice
+is run 18's, run 21's slice was laid out with run 20's top settings, and run 23 keeps run 22's
+slice byte for byte. The overflow of runs 22 and 23 is that of the top's first global route, in
+tracks. The † marks the slice's final FF hold against the full 35 ps output budget with the
+router's extraction, as for run 13. Sign-off of run 23 at 800 ps reads +20.1 ps of setup and
++3.0 ps of hold in the slice and +15.9 ps and +15.9 ps at the top.
 
 Run 15 keeps run 13's slice byte for byte and lays the top out again with the router's
 repairs against switching neighbours off on nets into and over the slices and with delay cells
