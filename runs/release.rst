@@ -1,3 +1,95 @@
+Release 1.4, layout runs 23 and 24
+==================================
+
+Release 1.4 is commit d3bb8c6: the design of release 1.3 closed at 800 ps for the 1.25 GHz grade
+and signed off on one layout at both grades (``runs/grade_1250.rst``). The RTL and the bench are
+unchanged. Layout run 23 was built in the work tree at 8 threads, and its sign-off figures at
+both grades were recorded first (commit d3bb8c6). Layout run 24 is ``make signoff`` in a fresh
+clone of d3bb8c6, placed beside the locked limits and testbench, with ``build/`` linked to a new,
+empty folder. Its routed DEFs equal run 23's byte for byte at both levels.
+
+Sign-off of layout run 23
+-------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS slice_1250mhz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   (setup +20.1 ps, hold +3.0 ps, 19,525 placed cells, power 40.89 mW)
+   SIGNOFF FAIL streamer_1250mhz (not signed off): 29 passed; failed: crossings
+   (setup +15.9 ps, hold +15.9 ps, 8,526 placed cells, power 180.38 mW)
+   SIGNOFF PARTIAL streamer_1250mhz: crossings passed, once the scan inputs were listed
+   SIGNOFF PASS slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   (setup +109.1 ps, hold +3.0 ps, power 36.87 mW)
+   SIGNOFF PASS streamer: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   (setup +104.9 ps, hold +15.9 ps, power 162.63 mW)
+
+The own checks on run 23, each at both grades where its figure follows the period: flat timing
+PASS (setup +15.9 ps at 1.25 GHz and +104.9 ps at 1.125 GHz, hold +24.3 ps at SS and +3.0 ps at
+FF), the slice budget check PASS in four placements (the first run at 1.25 GHz failed on the
+scan inputs, which have no setup path in ``func``; the check now lists them as the proved
+exception), idle ratio PASS (2.10% and 2.13%), IR drop added up PASS (VDD 1.55% and 1.40%),
+scan port proof PASS (28 of 28), hand-off read-back PASS (16 figures a grade, all equal).
+
+DRC draws
+---------
+
+Each draw is ``signoff run signoff/LEVEL_1250mhz.toml --only drc --seed N --out DIR`` on the GDS
+of run 23, besides the default draw of its sign-off. Every draw passed with 0 markers in the
+deck's own rules.
+
+.. table:: DRC windows covered, layout run 23
+
+   ========  =========  ===================  ============================
+   Level     Draw       Windows              Counted by
+   ========  =========  ===================  ============================
+   slice     default    62 of 308            sign-off's note
+   slice     seed 2     62 of 308            sign-off's note
+   slice     seed 3     62 of 308            sign-off's note
+   slice     together   100 of 308 (32%)     ``scripts/drc_windows.py``
+   streamer  default    305 of 1,525         sign-off's note
+   streamer  seed 2     305 of 1,525         sign-off's note
+   streamer  seed 3     305 of 1,525         sign-off's note
+   streamer  together   629 of 1,525 (41%)   ``scripts/drc_windows.py``
+   ========  =========  ===================  ============================
+
+The remaining windows were not checked. The mutant draws were not run again, because the RTL
+and the bench did not change since release 1.3.
+
+Release build, layout run 24
+----------------------------
+
+``make signoff`` in a fresh clone of d3bb8c6, with ``build/`` linked to a new, empty folder and
+the lock beside the clone, rebuilt both levels (their routed DEFs equal run 23's byte for byte),
+wrote the hand-off views and ran every step, in 7,069 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS slice_1250mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS streamer_1250mhz: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS streamer: 31 passed; not applicable: frozen, antenna, rebuilt
+   handoff: PASS at 1250 MHz and at 1125 MHz, at both levels (8 figures each, all equal)
+   own checks: PASS
+   signoff: every sign-off run, the read-back and the own checks passed
+
+Each run judged the lock (limits and the locked testbench) and compared the record. Then
+``signoff run signoff/CONFIG.toml --release --out DIR`` ran in the same clone on each of the four
+configurations, each with its own output folder, so that the reports of ``make signoff`` stayed
+for its read-back and own checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS slice_1250mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (881 s)
+   SIGNOFF PASS streamer_1250mhz: 31 passed; not applicable: frozen, antenna, rebuilt   (1,431 s)
+   SIGNOFF PASS slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (866 s)
+   SIGNOFF PASS streamer: 31 passed; not applicable: frozen, antenna, rebuilt   (1,583 s)
+
+Each ``--release`` run passed ``lock`` (3 of 3) and ``record``, so release 1.4 is signed off at
+both grades.
+
+CI's ``.ci/run``, with ``HOME`` unset, in another fresh clone of d3bb8c6: 8 passed, 0 failed.
+
+
 Release 1.3, layout runs 15 and 16
 ==================================
 

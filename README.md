@@ -24,10 +24,12 @@ seven attempts, recorded in `runs/grade_1250.rst` (layout runs 17 to 23): the la
 both modes at both corners, the scan inputs have no setup path in `func` (proved), the pointer
 memories' clock buffer is sized for their pin, the buses into the slices are spaced on M4 to M7,
 the slice's flops stay RVT and its hold repair takes delay cells, and the `scan_en` tree is
-repaired for slew. Sign-off passed at both grades and both levels on layout run 23
-(`signoff run signoff/LEVEL_1250mhz.toml --record` and `signoff run signoff/LEVEL.toml
---record`). The release build, `make signoff` in a fresh clone, and the `--release` runs are
-recorded in `runs/release.rst`.
+repaired for slew. Release 1.4 is commit d3bb8c6, layout run 23, rebuilt byte for byte as layout run 24. Sign-off
+passed at both grades and both levels on run 23 (`signoff run signoff/LEVEL_1250mhz.toml
+--record` and `signoff run signoff/LEVEL.toml --record`). The release build, `make signoff` in a
+fresh clone of d3bb8c6, passed end to end, and `signoff run signoff/CONFIG.toml --release`
+passed there on all four configurations with the testbench lock judged, so release 1.4 is
+signed off (`runs/release.rst`, section Release 1.4).
 
 | Release | Commit | What changed | Signed off |
 | --- | --- | --- | --- |
@@ -36,7 +38,7 @@ recorded in `runs/release.rst`.
 | 1.2 | ada1b66 | Counter-read ECO on release 1.1's routed top | yes, layout run 12 and ECO run 2 |
 | 1.3 | 966b220 | Counter-read fix folded into the RTL, hold padding recovered | yes, layout run 16 |
 | (1.3 candidate) | 34c70f9 | The same, with the first three changes at the padding | no: top placed cells 9,963 against the goal of 9,700, layout run 14 |
-| 1.4 | see `runs/release.rst` | 1.25 GHz grade on the same design, one layout for both grades | see `runs/release.rst` |
+| 1.4 | d3bb8c6 | 1.25 GHz grade on the same design, one layout signed off at both grades | yes, layout run 24 at both grades |
 
 Release 1.3 is rebuilt from its own commit: `git checkout 966b220`, then `make signoff` with
 `build/` empty and the lock beside it. That commit knows one grade only, 1.125 GHz, and builds
