@@ -80,11 +80,11 @@ set_load 4 [all_outputs]
 # Register to register: inputs are launched by top registers in the centre column and the south
 # strip, up to about 300 um of route away from slice 0 and 3: clock to output at SS about 60 ps,
 # about 230 ps of buffered route and 30 ps of skew between the levels give 320 ps, kept as 400 ps
-# (45% of the period). The nearest launch (slices 1 and 2 beside the centre column) is taken as
-# 20 ps after the edge. Outputs go to the top's registers in the north strip right above the
-# out_* pins, and busy and format_error to the centre column, so they get the same 400 ps. The
-# top registers' hold and skew are taken as 20 ps, which the slice must hold its outputs for
-# after the edge.
+# (50% of the 800 ps period, 45% of 889 ps). The nearest launch (slices 1 and 2 beside the centre
+# column) is taken as 20 ps after the edge. Outputs go to the top's registers in the north strip
+# right above the out_* pins, and busy and format_error to the centre column, so they get the
+# same 400 ps. The slice must hold its outputs for 35 ps after the edge, its earliest clock to
+# output at FF less the hold uncertainty and a layout allowance.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 if {$mode eq "shift"} {

@@ -102,7 +102,7 @@ clock arrives early.
    ===================  ===  =====  ============  ==========  ==============================================
 
 For hold, an input arrives at the earliest 20 ps after the clock edge, and
-the slice must hold its outputs for 20 ps after the edge. In ``shift`` the
+the slice must hold its outputs for 35 ps after the edge. In ``shift`` the
 budgets are 3.0 ns in and out.
 
 The slice samples a command at edge E (T3) and drives group 0 on ``out_*``
