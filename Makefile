@@ -86,6 +86,7 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_MERGE := python3
 CORNERS := ss ff tt
 HANDOFF := build/handoff
+ECO_BUILD := build/eco
 
 .PHONY: FORCE images ci-flow clean-flow handoff handoff-views
 FORCE:
@@ -131,6 +132,9 @@ BLOCK_CLOCK_OFFSET :=
 export BLOCK_NOISE_REPAIR := 1
 export HOLD_DELAY_CELLS :=
 export SPACED_BLOCK_PINS :=
+export SPARE_PITCH :=
+export SPARE_FLOPS :=
+export SPARE_FLOP_EVERY :=
 export SRAM_CLOCK_BUFFER :=
 export SYNTH_DONT_USE :=
 EARLY_CLOCK_GATES :=
@@ -138,6 +142,11 @@ EARLY_CLOCK_LEAD :=
 include flow/$(LEVEL)/config.mk
 
 D := $(BUILD)/$(LEVEL)
+# A metal-only ECO of the routed level (ECO=1) has a folder of its own and starts from the base's
+# routed database
+ifdef ECO
+D := $(ECO_BUILD)/$(LEVEL)
+endif
 export RESULTS_DIR := $(D)
 export REPORTS_DIR := $(D)/reports
 LOG_DIR := $(D)/logs
@@ -180,8 +189,8 @@ tapcell_inputs := $(D)/2_1_floorplan.odb $(SETUP) flow/common/tapcell.tcl
 pdn_inputs := $(D)/2_2_tapcell.odb $(SETUP) flow/common/pdn.tcl flow/$(LEVEL)/pdn.tcl
 io_inputs := $(D)/2_3_pdn.odb $(SETUP) flow/common/io.tcl flow/$(LEVEL)/pins.tcl \
   $(wildcard flow/$(LEVEL)/pin_order.tcl)
-place_inputs := $(D)/2_4_io.odb $(SETUP) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/clock_gates.tcl \
-  flow/common/port_buffers.tcl
+place_inputs := $(D)/2_4_io.odb $(SETUP) flow/common/place.tcl flow/common/spares.tcl flow/common/scan_stitch.tcl \
+  flow/common/clock_gates.tcl flow/common/port_buffers.tcl
 cts_inputs := $(D)/3_place.odb $(SETUP) flow/common/cts.tcl $(BLOCK_LATENCY_FILES)
 grt_inputs := $(D)/4_cts.odb $(SETUP) flow/common/grt.tcl
 route_inputs := $(D)/5_1_grt.odb $(SETUP) flow/common/route.tcl
@@ -211,7 +220,7 @@ define run_stage
 	@echo "flow: $(LEVEL) $(or $(2),$(1)) with $(THREADS) threads, log $(LOG_DIR)/$(or $(2),$(1)).log"
 	@start=$$(date +%s); \
 	$(or $(3),$(PNR)) flow/common/$(1).tcl > $(LOG_DIR)/$(or $(2),$(1)).log 2>&1 || { tail -40 $(LOG_DIR)/$(or $(2),$(1)).log; exit 1; }; \
-	grep '^flow: \|^floorplan: \|^io: \|^abstract: \|^scan: \|^clock gates: \|^extract: ' $(LOG_DIR)/$(or $(2),$(1)).log || true; \
+	grep '^flow: \|^floorplan: \|^io: \|^abstract: \|^spares: \|^scan: \|^clock gates: \|^extract: ' $(LOG_DIR)/$(or $(2),$(1)).log || true; \
 	echo "flow: $(LEVEL) $(or $(2),$(1)) done in $$(( $$(date +%s) - start )) s"
 endef
 
@@ -240,8 +249,21 @@ $(D)/5_1_grt.odb: $(D)/grt.stamp
 	$(call run_stage,grt)
 $(D)/5_2_route.odb: $(D)/route.stamp
 	$(call run_stage,route)
+ifdef ECO
+# ECO: the plan rewires spares of the base's routed database, which keeps its cells and fill
+BASE := $(BUILD)/$(LEVEL)
+eco_inputs := $(BASE)/6_final.odb $(BASE)/scan_chains.txt $(ECO_PLAN) $(SETUP) flow/common/eco.tcl \
+  flow/common/scan_trace.tcl
+eco_vars := $(FLOW_VARS) $(FILL_CELLS)
+$(D)/6_final.odb $(D)/6_final.def $(D)/6_final.v $(D)/6_final_router.spef $(D)/6_final.sdc &: $(D)/eco.stamp
+	@cp $(BASE)/scan_chains.txt $(D)/scan_chains.txt
+	@ECO_BASE=$(BASE)/6_final.odb ECO_PLAN=$(ECO_PLAN) $(MAKE) --no-print-directory run-eco
+run-eco:
+	$(call run_stage,eco)
+else
 $(D)/6_final.odb $(D)/6_final.def $(D)/6_final.v $(D)/6_final_router.spef $(D)/6_final.sdc &: $(D)/finish.stamp
 	$(call run_stage,finish)
+endif
 
 # Parasitics of the routed level for its views, the hand-off and the checks
 $(D)/6_final.spef: $(D)/extract.stamp
@@ -268,7 +290,7 @@ $(D)/6_final.gds: $(D)/gds.stamp
 
 # Views and layouts of the blocks that this level places, from their own flow
 $(BLOCK_LEFS) $(BLOCK_VIEWS) $(BLOCK_LATENCY_FILES) &: FORCE
-	@$(MAKE) --no-print-directory LEVEL=$(notdir $(@D)) views
+	@$(MAKE) --no-print-directory LEVEL=$(notdir $(@D)) ECO= views
 # Budget views of the blocks, for the layout stages only; the margin tightens every port budget
 BUDGET_MARGIN_ss := 15
 BUDGET_MARGIN_ff := 5
@@ -278,7 +300,7 @@ $(BUILD)/%_budget.lib: $(BUILD)/%.lib flow/common/budget_view.tcl scripts/slice_
 	  $(lastword $(subst _, ,$*)) $(BUDGET_MARGIN_$(lastword $(subst _, ,$*))) $(SDC_FILE) $@
 
 $(BLOCK_GDS): FORCE
-	@$(MAKE) --no-print-directory LEVEL=$(notdir $(@D)) gds
+	@$(MAKE) --no-print-directory LEVEL=$(notdir $(@D)) ECO= gds
 
 # Pictures of the level, drawn from its DEF
 $(D)/$(LEVEL)_%.png: $(D)/$$(if $$(filter place,$$*),3_place,6_final).def flow/common/image.tcl
@@ -368,7 +390,7 @@ handoff-readback:
 	exit $$status
 
 handoff-readback-%: $$(foreach run,$$(MODE_CORNERS),$(REPORTS_DIR)/readback_$$*mhz_$$(run).txt)
-	@python3 scripts/handoff_compare.py -grade $* -report build/signoff/$(LEVEL)$(GRADE_CONFIG_$*)/report.json \
+	@python3 scripts/handoff_compare.py -grade $* -report build/signoff/$(LEVEL)$(if $(ECO),_eco)$(GRADE_CONFIG_$*)/report.json \
 	  -tolerance 1 $^
 
 .PHONY: synth floorplan place cts grt route final views gds image place-image checks handoff-level \
@@ -397,6 +419,7 @@ checks: $(D)/3_place.odb
 endif
 
 # Project checks and CI
+include scripts/eco.mk
 include scripts/ci.mk
 include scripts/own_checks.mk
 

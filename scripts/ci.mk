@@ -14,7 +14,8 @@ CI_CASES := $(sort $(basename $(notdir $(wildcard tests/cases/floorplan/*.sed te
 
 # The flow step is the Makefile's ci-flow: the slice through placement and the checks on
 # constraints, macros and supplies
-.PHONY: test $(addprefix ci-,$(filter-out flow,$(CI_STEPS))) check-floorplan-slice check-floorplan-streamer
+.PHONY: test $(addprefix ci-,$(filter-out flow,$(CI_STEPS))) check-floorplan-slice check-floorplan-streamer \
+  check-spares-slice check-spares-streamer
 
 # Run every step and count them
 # The function step runs beside the others, because its mutants take longest.
@@ -92,6 +93,15 @@ check-floorplan-slice check-floorplan-streamer: check-floorplan-%:
 	@CHECK_LEVEL=$* CHECK_DEF=$(or $(DEF),$(BUILD)/$*/3_place.def) CHECK_LEFS="$(CI_LEFS_$*)" $(CI_CHECK) \
 	  > $(CI_DIR)/floorplan_$*.log 2>&1; status=$$?; \
 	grep '^check: ' $(CI_DIR)/floorplan_$*.log || tail -20 $(CI_DIR)/floorplan_$*.log; \
+	exit $$status
+
+# Spare cells on the placed levels: as listed, tied, clocked ahead of every clock gate and inside
+# a chain of their clock
+check-spares-slice check-spares-streamer: check-spares-%:
+	@mkdir -p $(CI_DIR)
+	@CHECK_LEVEL=$* CHECK_DEF=$(or $(DEF),$(BUILD)/$*/3_place.def) CHECK_LEFS="$(CI_LEFS_$*)" \
+	  openroad -exit -no_splash -threads $(CI_THREADS) scripts/check_spares.tcl > $(CI_DIR)/spares_$*.log 2>&1; status=$$?; \
+	grep '^spares: ' $(CI_DIR)/spares_$*.log || tail -20 $(CI_DIR)/spares_$*.log; \
 	exit $$status
 
 ci-floorplan:

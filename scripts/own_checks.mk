@@ -19,7 +19,7 @@ OWN_GRADE_PERIOD_PS = $$(( (1000000 + $(1) / 2) / $(1) ))
 OWN_GRADE_LIST = $$(echo $(1) | sed 's/ / and /g') MHz
 
 .PHONY: own-checks own-cases $(OWN_CHECKS) pointer-idle root-gate-idle scan-shift-slice scan-shift-streamer own-cell-models \
-  tag-proofs slot-timer-proof
+  tag-proofs slot-timer-proof reset-handshake-proof
 
 # Run every check, then a summary
 own-checks:
@@ -214,6 +214,14 @@ slot-timer-proof:
 	@bash tests/formal/slot_timer_proof.sh tests/formal/slot_variants/slot_timer_reset_four.sed \
 	  $(OWN)/formal/slot_timer_reset_four
 
+# Core reset seen by the fabric before any RUN or CLEAR reaches the core, on a copy of the RTL with
+# the reset fix, with fabric resets at any time, late first stages in the synchronizers and a flip
+# and a clear reached after a reset
+RESET_FIX_PATCH ?= eco/rtl.patch
+
+reset-handshake-proof:
+	@bash tests/formal/reset_handshake_proof.sh -patch $(RESET_FIX_PATCH) rtl $(OWN)/formal/reset_handshake
+
 # Bad inputs, each of which its check must refuse for the reason given
 own-cases: $(OWN_CELLS)/cells.f
 	@failed=""; \
@@ -236,6 +244,11 @@ own-cases: $(OWN_CELLS)/cells.f
 	  tests/cases/formal/slot_timer_reload_short.sed $(OWN)/cases/slot_timer_proof; \
 	expect_fail slot_timer_short_reset 'prove, Assert failed' bash tests/formal/slot_timer_proof.sh -prove-only \
 	  -reset-steps 1 tests/formal/slot_variants/slot_timer_reset_four.sed $(OWN)/cases/slot_timer_short_reset; \
+	expect_fail reset_handshake_base 'prove, Assert failed' bash tests/formal/reset_handshake_proof.sh -prove-only \
+	  rtl $(OWN)/cases/reset_handshake_base; \
+	expect_fail reset_handshake_ack_ignored 'prove, Assert failed' bash tests/formal/reset_handshake_proof.sh -prove-only \
+	  -fabric-reset-once -patch $(RESET_FIX_PATCH) -fault tests/cases/formal/reset_ack_ignored.sed rtl \
+	  $(OWN)/cases/reset_handshake_ack_ignored; \
 	expect_fail flat_timing 'setup WNS' env $(OWN_FLAT_ENV) SIGNOFF_MODE=func FLAT_CORNER=ss FLAT_CORE_PERIOD_PS=600 \
 	  sta -no_splash -exit scripts/flat_timing.tcl; \
 	mkdir -p $(OWN)/cases/scan_proof; \

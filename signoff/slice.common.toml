@@ -44,7 +44,9 @@ reason = "scan flops are swapped in and stitched after placement; the RTL ties s
 [power]
 mode = "func"
 
-# The hold padding recovered at the top must not move into the slice four times over
+# The hold padding recovered at the top must not move into the slice four times over. The goal
+# counts the design's own 19,550 cells and the 292 spare cells that the place stage adds
+# (build/flow/slice/spares.txt).
 [[goal]]
 figure = "placed_cells"
-max = 19550
+max = 19842

@@ -1,11 +1,4 @@
-# Coupling streamer top level: files, macros, checks and goals of both speed grades
-design = "designs/streamer.json"
-
-[files]
-synth = "build/flow/streamer/1_synth.v"
-def = "build/flow/streamer/6_final.def"
-gds = "build/flow/streamer/6_final.gds"
-
+# Coupling streamer top level: macros and checks of the base and the ECO at both speed grades
 
 [[macro]]
 name = "fakeram_256x64"
@@ -47,22 +40,7 @@ modes = ["func"]
 reason = "func holds scan_en at 0, so no scan flop captures scan_in, and the constraints declare its setup paths false there; scripts/scan_port_proof.tcl proves on both routed levels, read flat, that each bit reaches only scan inputs whose scan enable is held at 0. In shift the scan inputs are timed at the shift clock."
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb.init", "u_ahb.run", "u_bridge.clear_ack", "u_bridge.clear_req", "u_bridge.snapshot_ack", "u_bridge.snapshot_req", "u_control.busy", "u_control.format_error", "u_control.running", "u_load.error", "u_control.stretch[3]"]
-reason = "levels and four-phase request and acknowledge bits, each into a two-flop synchroniser of the other clock"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_control.flip_count_held", "u_control.load_count_held"]
 to = ["u_ahb.count_data"]
 reason = "counter snapshot held stable by the core while the synchronised acknowledge of the four-phase handshake enables its capture"
-
-# The bench must catch the counter read that a core reset interrupts, once the fix is taken out
-[[fault]]
-patch = "tests/faults/snapshot_in_reset.patch"
-fails = "bench"
-
-# Cells placed after the hold padding at the slice boundary is recovered
-[[goal]]
-figure = "placed_cells"
-max = 9700

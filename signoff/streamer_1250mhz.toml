@@ -1,5 +1,5 @@
 # Coupling streamer top level, 1.25 GHz grade: sign-off configuration
-include = ["signoff/streamer_1250mhz.limits.toml", "signoff/streamer.common.toml"]
+include = ["signoff/streamer_1250mhz.limits.toml", "signoff/streamer.common.toml", "signoff/streamer.base.toml"]
 
 [vars]
 slice_run = "slice_1250mhz"

@@ -147,6 +147,7 @@ if {[info exists ::env(BLOCK_LATENCY_FILES)]} {
     close $in
   }
   set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set fine_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
   set block_offset 0.0
   if {[info exists ::env(BLOCK_CLOCK_OFFSET)] && $::env(BLOCK_CLOCK_OFFSET) ne ""} {
     set block_offset $::env(BLOCK_CLOCK_OFFSET)
@@ -172,15 +173,19 @@ if {[info exists ::env(BLOCK_LATENCY_FILES)]} {
         dict set top_latency $clock [register_latency $clock]
       }
       set target [expr {[dict get $top_latency $clock] - $inside + $block_offset}]
-      for {set added 0} {$added < 6} {incr added} {
+      # Coarse buffers first, then one fast buffer if it brings the pin nearer its target. The
+      # coarse step is about 18 ps, and alone it left the slices 6 to 9 ps early, which cost the
+      # field merge registers 400 hold buffers (runs/spares.rst).
+      set added 0
+      foreach master [list $delay_master $delay_master $delay_master $delay_master $delay_master $delay_master $fine_master] {
         set gap [expr {$target - [pin_latency $pin_name]}]
-        if {$gap < 10.0} {
-          break
+        if {$gap < ($master eq $fine_master ? 3.0 : 10.0)} {
+          continue
         }
         set driver_net [$iterm getNet]
         set delayed [odb::dbNet_create $block "[$inst getName]_${clock}_delay_$added"]
         $delayed setSigType CLOCK
-        set buffer [odb::dbInst_create $block $delay_master "[$inst getName]_${clock}_delay_buffer_$added"]
+        set buffer [odb::dbInst_create $block $master "[$inst getName]_${clock}_delay_buffer_$added"]
         $iterm disconnect
         [$buffer findITerm A] connect $driver_net
         [$buffer findITerm Y] connect $delayed
@@ -188,8 +193,17 @@ if {[info exists ::env(BLOCK_LATENCY_FILES)]} {
         set box [$iterm getBBox]
         $buffer setLocation [$box xMin] [$box yMin]
         $buffer setPlacementStatus PLACED
-        $buffer setDoNotTouch 1
         estimate_parasitics -placement
+        if {$master eq $fine_master && abs($target - [pin_latency $pin_name]) >= abs($gap)} {
+          $iterm disconnect
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $delayed
+          $iterm connect $driver_net
+          estimate_parasitics -placement
+          continue
+        }
+        $buffer setDoNotTouch 1
+        incr added
       }
       puts [format "flow: %s clock pin %s: %d delay buffers, gap to the top's registers %.1f ps at SS" \
         [$inst getName] $clock $added [expr {$target - [pin_latency $pin_name]}]]

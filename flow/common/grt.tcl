@@ -26,9 +26,17 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # Repair only the ends under the margin; padding beyond it would answer the estimates' pessimism
 repair_hold -hold_margin $::env(GRT_HOLD_MARGIN) -hold_missed_only -setup_margin 0
+
 # Repair slew again behind setup repair's inverter trees, keeping 15% of each limit in hand:
-# sign-off's extraction read 0.353 ns on a tree's loads where the router read under 0.32 ns
-repair_design -slew_margin 15
+# sign-off's extraction read 0.353 ns on a tree's loads where the router read under 0.32 ns.
+# The slew repair swaps delay cells on long nets for fast buffers and so undoes hold repair (the
+# write data into bank 4 fell from 39 to 4.5 ps at FF), so hold is repaired again after each
+# round. The second round left no net over the margin.
+foreach round {1 2} {
+  repair_design -slew_margin 15
+  repair_hold -hold_margin $::env(GRT_HOLD_MARGIN) -hold_missed_only -setup_margin 0
+}
+
 detailed_placement
 space_block_buses
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) congestion_repair.rpt]

@@ -10,7 +10,10 @@ run_hook PRE_GLOBAL_PLACE_TCL
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 run_hook POST_GLOBAL_PLACE_TCL
 
-# Stitch the scan chains by location and place the clock gates
+# Add the spare cells, stitch the scan chains by location and place the clock gates
+if {[info exists ::env(SPARE_PITCH)] && $::env(SPARE_PITCH) ne ""} {
+  source flow/common/spares.tcl
+}
 if {[info exists ::env(SCAN_CHAINS)]} {
   source flow/common/scan_stitch.tcl
 }

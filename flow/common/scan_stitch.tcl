@@ -84,6 +84,11 @@ foreach inst [$block getInsts] {
   if {$clock eq ""} {
     error "scan: no clock port found for [$inst getName]"
   }
+  # Spare flops are walked as a strip of their own, so that the chain passes over the die once to
+  # visit them rather than from every band of the other ungated flops
+  if {[string match spare_* [$inst getName]]} {
+    set gate spares
+  }
   set box [$inst getBBox]
   dict lappend by_clock $clock [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $gate]
 }
@@ -166,10 +171,11 @@ dict for {clock ports} $::env(SCAN_CHAINS) {
     set position [lsearch -exact $ports $port]
     set order [lrange $flops [expr {$position * $per_chain}] [expr {($position + 1) * $per_chain - 1}]]
 
-    # Keep a synchroniser's first stage off the end of the chain
+    # Keep a synchroniser's first stage and a spare flop off the end of the chain
     for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
-      if {![string match *first_stage* [[lindex $order $last 0] getName]] &&
-          ![string match *stages\\\[0\\\]* [[lindex $order $last 0] getName]]} {
+      set name [[lindex $order $last 0] getName]
+      if {![string match *first_stage* $name] && ![string match *stages\\\[0\\\]* $name] &&
+          ![string match spare_* $name]} {
         break
       }
     }

@@ -29,7 +29,7 @@ proc scan_reach {net} {
         set master [[$inst getMaster] getName]
         if {[regexp {^(BUF|HB)} $master]} {
           lappend next [list [[$inst findITerm Y] getNet] $inversions]
-        } elseif {[regexp {^INV} $master]} {
+        } elseif {[regexp {^(INV|CKINV)} $master]} {
           lappend next [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
         } elseif {[[$iterm getMTerm] getName] eq "SI"} {
           dict set found "[$inst getName]/SI" $inversions

@@ -35,6 +35,15 @@ export VERILOG_FILES = $(SLICE_RTL)
 # Scan: six core_clk chains on scan_in[5:0] and scan_out[5:0]
 export SCAN_CHAINS = core_clk {0 1 2 3 4 5}
 
+# Spares: a group of gates and two ties in each tile of about 36 um that has free rows, 24 groups,
+# and a scan flop in every sixth group (flow/common/spares.tcl). Flops on the ungated clock spread
+# the root of the tree, and the tree builder then balances the gated branches anew: with a flop in
+# every fourth group global route ended 7.5 ps short with 1,070 hold cells, with one in every sixth
+# at +17.9 ps with 880 (runs/spares.rst).
+export SPARE_PITCH = 36
+export SPARE_FLOPS = 1
+export SPARE_FLOP_EVERY = 6
+
 # Clock tree: the root gate stands right behind core_clk
 export ROOT_CLOCK_GATES = root_gate.gate_cell
 

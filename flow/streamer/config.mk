@@ -32,6 +32,11 @@ BLOCKS = slice
 export SCAN_CHAINS = core_clk {24 25 26} fabric_clk {27}
 export SCAN_EXCLUDE = u_core_reset_sync.stages*
 
+# Spares: as in the slice, with two scan flops a group, in tiles of about 87 um, 19 groups of 14
+# cells. A flop takes fabric_clk where fabric_clk flops lie within a tile's pitch.
+export SPARE_PITCH = 87
+export SPARE_FLOPS = 2
+
 # Clock tree: the datapath gate stands right behind core_clk
 export ROOT_CLOCK_GATES = u_datapath_gate.gate_cell
 # The pointer memories' clock pins take 25 fF each, several times a leaf's load. A copy of their

@@ -1,0 +1,320 @@
+# Spare cells
+
+# The core is cut into tiles of about SPARE_PITCH, and every tile with free rows gets one group
+# at the middle of its free rows. A group holds the gates below, two tie cells and SPARE_FLOPS
+# scan flops. Gate inputs and flop data inputs are tied, outputs stay open. The flops hang on the
+# clock port's own net, ahead of every clock gate, and the chains are stitched afterwards, so that
+# they join the chains of that clock. Note that they spread the root of the clock tree over the
+# whole die, which changes how the tree builder balances the gated branches.
+set block [ord::get_db_block]
+set tech_db [ord::get_db]
+set core [$block getCoreArea]
+set pitch [ord::microns_to_dbu $::env(SPARE_PITCH)]
+set flops_per_group $::env(SPARE_FLOPS)
+set flop_every [expr {[info exists ::env(SPARE_FLOP_EVERY)] && $::env(SPARE_FLOP_EVERY) ne "" ? $::env(SPARE_FLOP_EVERY) : 1}]
+set clocks [dict keys $::env(SCAN_CHAINS)]
+set spare_file [file join $::env(RESULTS_DIR) spares.txt]
+
+# Gates of a group: name, cell and the tie of its inputs
+# NOR and OAI inputs are tied high and the others low, so that both tie cells have loads and
+# neither looks unused to a later sweep.
+set gates {
+  inv_0   INVx2   low
+  inv_1   INVx2   low
+  buf     BUFx2   low
+  nand2_0 NAND2x1 low
+  nand2_1 NAND2x1 low
+  nor2    NOR2x1  high
+  aoi21   AOI21x1 low
+  oai21   OAI21x1 high
+  xor2    XOR2x1  low
+  ao22    AO22x1  low
+}
+set cells [list tielo TIELOx1 tiehi TIEHIx1]
+foreach {name cell tie} $gates {
+  lappend cells $name $cell
+}
+for {set index 0} {$index < $flops_per_group} {incr index} {
+  lappend cells flop_$index SDFHx1
+}
+set masters [dict create]
+foreach {name cell} $cells {
+  set master [$tech_db findMaster ${cell}_ASAP7_75t_R]
+  if {$master eq "NULL"} {
+    error "spares: no cell ${cell}_ASAP7_75t_R"
+  }
+  dict set masters $name $master
+}
+
+# Keep-outs: macros and blocks with their row halo, and hard placement blockages
+set halo_x [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
+set halo_y [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+    set box [$blockage getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Free row segments: each row less the keep-outs that it crosses
+set segments {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set free [list [list [$box xMin] [$box xMax]]]
+  foreach keepout $keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if {$y1 <= [$box yMin] || $y0 >= [$box yMax]} {
+      continue
+    }
+    set cut {}
+    foreach interval $free {
+      lassign $interval left right
+      if {$x0 > $left} {
+        lappend cut [list $left [expr {min($right, $x0)}]]
+      }
+      if {$x1 < $right} {
+        lappend cut [list [expr {max($left, $x1)}] $right]
+      }
+    }
+    set free $cut
+  }
+  foreach interval $free {
+    lassign $interval left right
+    if {$right > $left} {
+      lappend segments [list $left $right [$box yMin] [$box yMax] [$row getOrient] [lindex [$row getOrigin] 0]]
+    }
+  }
+}
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+# Design flops by clock, forward from each clock port through buffers, inverters and clock gates
+set design_flops {}
+foreach clock $clocks {
+  set nets [list [[$block findBTerm $clock] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set next [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set next [[$inst findITerm Y] getNet]
+      } else {
+        if {[string match SDFH* $master]} {
+          set box [$inst getBBox]
+          lappend design_flops [list $clock [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        continue
+      }
+      if {$next ne "NULL"} {
+        lappend nets $next
+      }
+    }
+  }
+}
+
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  error "spares: no scan_en net"
+}
+set group_width 0
+foreach {name cell} $cells {
+  incr group_width [[dict get $masters $name] getWidth]
+}
+set cluster_width [ord::microns_to_dbu 3.0]
+
+set columns [expr {max(1, round(double([$core dx]) / $pitch))}]
+set tile_rows [expr {max(1, round(double([$core dy]) / $pitch))}]
+set tile_width [expr {[$core dx] / $columns}]
+set tile_height [expr {[$core dy] / $tile_rows}]
+
+set out [open $spare_file w]
+puts $out "# generated by flow/common/spares.tcl in the place stage of $::env(DESIGN_NAME); rerun the stage to change it"
+puts $out "# spare cells: name, cell, x and y of the lower left corner as placed before legalisation (um), clock of a flop"
+
+set group 0
+set cell_count 0
+set anchors {}
+set flop_clocks [dict create]
+for {set tile_row 0} {$tile_row < $tile_rows} {incr tile_row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set tile_x0 [expr {[$core xMin] + $column * $tile_width}]
+    set tile_x1 [expr {$column == $columns - 1 ? [$core xMax] : $tile_x0 + $tile_width}]
+    set tile_y0 [expr {[$core yMin] + $tile_row * $tile_height}]
+    set tile_y1 [expr {$tile_row == $tile_rows - 1 ? [$core yMax] : $tile_y0 + $tile_height}]
+
+    # Clip the free rows to the tile, and find the middle of their area
+    set pieces {}
+    set area 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach segment $segments {
+      lassign $segment left right y0 y1 orient origin
+      set middle [expr {($y0 + $y1) / 2}]
+      if {$middle < $tile_y0 || $middle >= $tile_y1} {
+        continue
+      }
+      set left [expr {max($left, $tile_x0)}]
+      set right [expr {min($right, $tile_x1)}]
+      if {$right <= $left} {
+        continue
+      }
+      lappend pieces [list $left $right $y0 $y1 $orient $origin]
+      set piece_area [expr {double($right - $left) * ($y1 - $y0)}]
+      set area [expr {$area + $piece_area}]
+      set sum_x [expr {$sum_x + $piece_area * ($left + $right) / 2.0}]
+      set sum_y [expr {$sum_y + $piece_area * $middle}]
+    }
+
+    # Skip a tile whose free rows could not hold the group ten times: a sliver beside a macro
+    if {$area < 10.0 * $group_width * $row_height} {
+      continue
+    }
+    set centre_x [expr {$sum_x / $area}]
+    set centre_y [expr {$sum_y / $area}]
+
+    # Order the pieces by their distance from the middle, which may lie in a macro
+    set ordered {}
+    foreach piece $pieces {
+      lassign $piece left right y0 y1
+      set dx [expr {$centre_x < $left ? $left - $centre_x : ($centre_x > $right ? $centre_x - $right : 0)}]
+      set dy [expr {abs(($y0 + $y1) / 2.0 - $centre_y)}]
+      lappend ordered [list [expr {$dx + $dy}] {*}$piece]
+    }
+    set ordered [lsort -real -index 0 $ordered]
+    set anchor_x [expr {max([lindex $ordered 0 1], min([lindex $ordered 0 2], $centre_x))}]
+    set anchor_y [expr {([lindex $ordered 0 3] + [lindex $ordered 0 4]) / 2.0}]
+
+    lappend anchors [list $anchor_x $anchor_y]
+
+    # Count the design flops of each clock within a pitch, most first
+    set counts [dict create]
+    foreach flop $design_flops {
+      lassign $flop clock x y
+      if {abs($x - $anchor_x) <= $pitch && abs($y - $anchor_y) <= $pitch} {
+        dict incr counts $clock
+      }
+    }
+    set near {}
+    foreach {clock count} [lsort -integer -decreasing -stride 2 -index 1 $counts] {
+      lappend near $clock
+    }
+    if {![llength $near]} {
+      set near [list [lindex $clocks 0]]
+    }
+
+    # Create the group: ties, gates and flops, each flop on one of the clocks found near it
+    incr group
+    set group_cells {}
+    foreach {name cell} $cells {
+      if {$group % $flop_every == 0 || ![string match flop_* $name]} {
+        lappend group_cells $name $cell
+      }
+    }
+    incr cell_count [expr {[llength $group_cells] / 2}]
+    set created [dict create]
+    foreach {name cell} $group_cells {
+      set inst [odb::dbInst_create $block [dict get $masters $name] "spare_${group}_$name"]
+      dict set created $name $inst
+    }
+    set low [odb::dbNet_create $block "spare_${group}_low"]
+    set high [odb::dbNet_create $block "spare_${group}_high"]
+    [[dict get $created tielo] findITerm L] connect $low
+    [[dict get $created tiehi] findITerm H] connect $high
+    foreach {name cell tie} $gates {
+      foreach iterm [[dict get $created $name] getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect [expr {$tie eq "high" ? $high : $low}]
+        }
+      }
+    }
+    for {set index 0} {$index < $flops_per_group && [dict exists $created flop_$index]} {incr index} {
+      set flop [dict get $created flop_$index]
+      set clock [lindex $near [expr {$index % [llength $near]}]]
+      [$flop findITerm CLK] connect [[$block findBTerm $clock] getNet]
+      [$flop findITerm D] connect $low
+      [$flop findITerm SE] connect $scan_enable
+      dict set flop_clocks [$flop getName] $clock
+    }
+
+    # Place the group in rows of up to 3 um around the anchor, nearest rows first; detailed
+    # placement legalises it with the design's cells
+    set queue $group_cells
+    foreach piece $ordered {
+      lassign $piece distance left right y0 y1 orient origin
+      set width [expr {min($cluster_width, $right - $left)}]
+      set start [expr {max($left, min($right - $width, round($anchor_x - $width / 2.0)))}]
+      set cursor [expr {$origin + (($start - $origin + $site_width - 1) / $site_width) * $site_width}]
+      while {[llength $queue]} {
+        set inst [dict get $created [lindex $queue 0]]
+        set cell_width [[$inst getMaster] getWidth]
+        if {$cursor + $cell_width > $start + $width || $cursor + $cell_width > $right} {
+          break
+        }
+        $inst setOrient $orient
+        $inst setLocation $cursor $y0
+        $inst setPlacementStatus PLACED
+        # Keep the gates and ties from repair. The flops stay free, because the tree builder
+        # cannot hang a dont_touch flop on its tree (ODB-0370).
+        if {![string match flop_* [lindex $queue 0]]} {
+          $inst setDoNotTouch 1
+        }
+        set clock [expr {[dict exists $flop_clocks [$inst getName]] ? [dict get $flop_clocks [$inst getName]] : "-"}]
+        puts $out [format "%s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
+          [ord::dbu_to_microns $cursor] [ord::dbu_to_microns $y0] $clock]
+        incr cursor $cell_width
+        set queue [lrange $queue 2 end]
+      }
+      if {![llength $queue]} {
+        break
+      }
+    }
+    if {[llength $queue]} {
+      error "spares: group $group has no room for [lindex $queue 0]"
+    }
+  }
+}
+close $out
+global_connect
+
+# Farthest point of the free rows from a group, along x plus y, on rows about 5 um apart
+set step [ord::microns_to_dbu 5.0]
+set reach 0
+foreach segment $segments {
+  lassign $segment left right y0 y1
+  if {($y0 - [$core yMin]) % $step >= $row_height} {
+    continue
+  }
+  for {set x $left} {$x <= $right} {incr x $step} {
+    set nearest Inf
+    foreach anchor $anchors {
+      lassign $anchor anchor_x anchor_y
+      set nearest [expr {min($nearest, abs($x - $anchor_x) + abs($y0 - $anchor_y))}]
+    }
+    set reach [expr {max($reach, $nearest)}]
+  }
+}
+
+# Summary
+set per_clock [dict create]
+dict for {name clock} $flop_clocks {
+  dict incr per_clock $clock
+}
+set clock_text [join [lmap {clock count} $per_clock {string cat "$clock $count"}] ", "]
+puts [format "spares: %d groups, %d cells (%d SDFH on %s), every row within %.0f um of a group, list %s" \
+  $group $cell_count [dict size $flop_clocks] $clock_text [ord::dbu_to_microns [expr {round($reach)}]] $spare_file]

@@ -1,0 +1,45 @@
+# Coupling streamer top level after the metal-only ECO for short core resets: design, files,
+# crossings, faults and goals of both speed grades
+design = "build/eco/src/streamer.json"
+
+[files]
+synth = "build/eco/streamer/1_synth.v"
+def = "build/eco/streamer/6_final.def"
+gds = "build/eco/streamer/6_final.gds"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.init", "u_ahb.run", "u_bridge.clear_ack", "u_bridge.clear_req", "u_bridge.snapshot_ack", "u_bridge.snapshot_req", "u_control.busy", "u_control.format_error", "u_control.running", "u_load.error", "SPARE_REQUEST", "SPARE_ACK"]
+reason = "levels and four-phase request and acknowledge bits, each into a two-flop synchroniser of the other clock; the core's reset request and the fabric's acknowledge are spare flops that the ECO took into use (build/eco/streamer/eco_changes.txt)"
+
+# The patched bench must catch a short core reset once the fix is taken out
+[[fault]]
+patch = "tests/faults/short_reset_fix_undone.patch"
+fails = "bench"
+
+# Wires and vias only: the base's cells, fill, pins and outline stay
+[frozen]
+start = "build/flow/streamer/6_final.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = []
+reason = "the ECO rewires spare cells of the base's routed top and routes only the nets whose pins change"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0

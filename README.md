@@ -147,6 +147,28 @@ Limits of this sign-off:
 - The idle-ratio check, the own cases, `make tag-proofs` and `make slot-timer-proof` do not run in
   CI.
 
+## Release 1.5 in progress: spare cells and a metal-only ECO for short core resets
+
+Release 1.4 is the signed-off release (commit d3bb8c6), and the figures above are its own. The
+work tree on main is a release 1.5 base that is not signed off:
+
+- Both levels carry spare cells, placed by `flow/common/spares.tcl` (slice 292 cells with 4 spare
+  flops, top 266 with 38). `runs/spares.rst` records their cost. With them in, the slice's own
+  cells came to 19,610 against its goal of 19,550, and that goal is open in `signoff/pending`.
+  The top holds its goal (8,581 own cells against 9,700, 1,014 hold cells against 1,200).
+- Global route repairs hold again after each slew repair, so that the slew repair no longer undoes
+  it (`runs/slice_hold_margins.rst`: slice sign-off hold at FF +3.0 -> +11.1 ps on layout run 23's
+  tree). The interface now gives the slice's output hold as 35 ps, as the constraints do.
+- The ECO (eco/) is designed but not built. `eco/rtl.patch` adds a reset request and answer
+  between the core and fabric sides of the crossing, and `eco/streamer_tb.patch` sweeps short
+  resets inside the `core_reset_flip` run: it fails on the base RTL and passes with the patch. The
+  formal proof (`make reset-handshake-proof`, `runs/reset_handshake.rst`) still finds a
+  counterexample, in which a fabric reset makes the fabric answer one request twice, so the RTL
+  change must be reworked before `flow/common/eco.tcl` builds it from the spares. The sign-off
+  configurations `streamer_eco` and `streamer_eco_1250mhz` are drafts.
+- Only the slice at 1.25 GHz was signed off on this base (27 checks passed, goals failed on the
+  placed cells). The top and the 1.125 GHz grade were not run.
+
 ## Release 1.2: counter-read ECO
 
 Release 1.2 fixed a counter read that a core reset interrupts, as an ECO on release 1.1's routed
