@@ -173,8 +173,11 @@ plusarg.
      - The top's sign-off (power and ir), whose report notes that each
        slice counts with 36.97 mW. Passed.
 
-Rows R15 to R19 are the findings on release 1.3, answered while the design was closed at the
-1.25 GHz grade. They changed the flow and the constraints, not the RTL or the pipeline.
+Rows R20 to R23 are the findings on release 1.4, rows R24 to R28 those of
+the ECO's review and its proof, and row R29 the plan review of release 1.5.
+Rows R15 to R19 are the findings on release 1.3, answered while the design
+was closed at the 1.25 GHz grade. They changed the flow and the constraints,
+not the RTL or the pipeline.
 
 .. list-table:: Findings of the release 1.3 review
    :header-rows: 1
@@ -240,5 +243,93 @@ Rows R15 to R19 are the findings on release 1.3, answered while the design was c
      - ``make root-gate-idle`` and ``make slot-timer-proof``
        (``runs/mutants.rst``). Both passed, and both fail on their bad
        inputs.
+
+   * - R20
+     - Slice sign-off read +3.0 ps of hold at FF on the write data into
+       bank 4, where global route had repaired to 20 ps: the last slew
+       repair swapped the path's delay cell for a fast buffer.
+     - moderate
+     - Global route repairs hold again after each of two slew repair
+       rounds.
+     - ``runs/slice_hold_margins.rst``: +11.1 ps at sign-off on layout run
+       23's tree (slice timing only). Not yet signed off on the release
+       1.5 base.
+   * - R21
+     - The slice's output hold at FF read -0.9 ps in the flow's final
+       report against the 35 ps budget.
+     - minor
+     - None in the layout. The two timers take different reference
+       registers, the top clocks the slices 31 to 36 ps after its own
+       registers, and the slice budget check gives the top +51 to +58 ps
+       of output hold margin.
+     - ``runs/slice_hold_margins.rst``.
+   * - R22
+     - The interface gave the slice's output hold as 20 ps, the
+       constraints and integration notes 35 ps.
+     - minor
+     - The interface gives 35 ps.
+     - Commit of the interface change.
+   * - R23
+     - The 400 ps slice budget was called 45% of the period, which holds
+       at 889 ps only.
+     - minor
+     - The comment gives 50% of 800 ps and 45% of 889 ps. No other
+       derivation names a share of the core period.
+     - ``constraints/slice.sdc``.
+   * - R24
+     - ECO review: a fix that holds the core in reset until the fabric
+       answers delays ``load_tready`` past edge 10 after short resets, so
+       the interface's reset table and the locked bench would no longer
+       hold.
+     - serious
+     - The core leaves reset on the release 1.4 timing. RUN is armed and
+       a blocked CLEAR released only once the fabric has answered.
+     - The short-reset sweep in ``+test=core_reset_flip`` of the patched
+       bench checks ``load_tready`` by edge 10 at every point (passed).
+   * - R25
+     - ECO review: with back-to-back resets, CORE_RESET fell for about
+       five fabric cycles while the core never left reset.
+     - moderate
+     - A request that stands when a new reset begins covers it. A new
+       request is raised only after the previous answer has dropped.
+     - Random bench of the review with late synchronizers (no RUN or
+       CLEAR from before a reset acted). The formal proof is open (R28).
+   * - R26
+     - ECO review: a fabric reset during a core reset held the core in
+       reset, and CORE_WAS_RESET could read 0 after a reset that the
+       fabric had answered before its own reset.
+     - moderate
+     - The core is no longer held. A fabric reset clears the fabric's
+       view of the request and its answer.
+     - Open: the proof still fails on a fabric reset (R28).
+   * - R27
+     - ECO review: X at power-up in four-state simulation passed through
+       unreset handshake flops, and the answer rose on the same fabric
+       edge that cleared RUN.
+     - moderate
+     - The fabric reset defines the view and the answer. The answer
+       rises one fabric cycle after RUN and the clear request fall.
+     - The locked bench's runs and the patched bench passed on the patch.
+   * - R28
+     - Formal proof with late synchronizer stages: one fabric reset makes
+       the fabric answer one core request twice, and the core takes the
+       second answer for its next reset, after which a CLEAR written
+       before the fabric saw that reset is issued.
+     - serious
+     - Open. The answer must identify the request that it belongs to, and
+       a fabric reset must not make an answer of its own.
+     - ``make reset-handshake-proof`` (fails, ``runs/reset_handshake.rst``).
+       It proves the patch when the fabric reset is released once.
+   * - R29
+     - Release 1.5 plan review S1 to S5: a CLEAR across a short reset, two
+       synchronizers that resolve on different edges, spare flops off the
+       chains, a self-contradicting fallback, and rerouted nets unchecked.
+     - serious to minor
+     - S1 and S2 are in the patched bench and the proof (open with R28).
+       S3: spare flops are SDFH on the ungated clocks inside the chains.
+       S4 and S5 stand in the plan of the ECO's sign-off.
+     - S1: the short-reset sweep (CLEAR offsets). S2: the proof. S3:
+       ``make check-spares-LEVEL`` and the floorplan check. S4, S5: not
+       yet run.
 
 Results are those of the runs of the current layout, listed in the runs table.
