@@ -90,9 +90,9 @@ fi
 
 # Copy the sources and apply the patches; a patch must apply whole, with no fuzz
 apply() {
-  local folder=$1 file=$2 log=$3
+  local folder=$1 file=$2 log=$3 strip=${4:-1}
   echo "bench_check: applying $file"
-  (cd "$folder" && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch) < "$file" > "$log" 2>&1 \
+  (cd "$folder" && patch -p"$strip" --batch --forward --fuzz=0 --no-backup-if-mismatch) < "$file" > "$log" 2>&1 \
     || { cat "$log"; broken "$file does not apply"; }
 }
 echo "bench_check: copying rtl/ and tb/ to $work"
@@ -110,7 +110,9 @@ else
 fi
 if [ -n "$fault" ]; then
   before=$(cd "$work/rtl" && find . -type f -exec md5sum {} + | sort -k2)
-  apply . "$fault" "$work/fault_patch.log"
+  # Applied inside the work folder, since patch follows no symbolic link in a path, and build/
+  # may be one
+  apply "$work" "$fault" "$work/fault_patch.log" $(( $(echo "$work" | tr -cd / | wc -c) + 2 ))
   [ "$before" != "$(cd "$work/rtl" && find . -type f -exec md5sum {} + | sort -k2)" ] || broken "$fault changes nothing under $work/rtl"
 fi
 root=$PWD

@@ -26,28 +26,28 @@
  
    output logic       run,
    output logic       init,
-@@ -40,6 +39,12 @@
+@@ -40,6 +39,11 @@
  
    logic run_synced;
    logic run_armed;
-+  logic reset_request;
++  logic reset_request_n;
 +  logic reset_waiting;
 +  logic reset_ack;
 +  logic reset_ack_synced;
 +  logic reset_seen;
-+  logic reset_request_first_n;
    logic core_reset_synced_n;
  
    // Core side
-@@ -53,12 +58,34 @@
+@@ -53,12 +57,35 @@
      .q   ({init, run_synced})
    );
  
 -  // Keep RUN off after a core reset until the fabric has been seen to drop it,
 +  // Ask the fabric domain to see each core reset, and take no RUN or CLEAR until it has answered.
-+  // A request is raised only once the answer to the previous one has dropped, so that an answer
-+  // always belongs to the request in flight. It is withdrawn once the core is out of reset and
-+  // answered, and a reset while it stands is covered by the same answer.
++  // The request (reset_request_n low) and its answer form a four-phase handshake: a request is
++  // raised only once the answer to the previous one has dropped, so that an answer always belongs
++  // to the request in flight. It is withdrawn once the core is out of reset and answered, and a
++  // reset while it stands is covered by the same request, which the fabric sees throughout.
 +  sync_2ff u_reset_ack_sync (
 +    .clk (core_clk),
 +    .d   (reset_ack),
@@ -57,14 +57,14 @@
 +  always_ff @(posedge core_clk)
 +    if (!core_reset_n)
 +      reset_waiting <= 1'b1;
-+    else if (reset_request && reset_ack_synced)
++    else if (!reset_request_n && reset_ack_synced)
 +      reset_waiting <= 1'b0;
 +
 +  always_ff @(posedge core_clk)
 +    if (reset_ack_synced)
-+      reset_request <= reset_request && !core_reset_n;
++      reset_request_n <= reset_request_n || core_reset_n;
 +    else
-+      reset_request <= reset_request || reset_waiting;
++      reset_request_n <= reset_request_n && !reset_waiting;
 +
 +  // Keep RUN off after a core reset until the fabric has answered and been seen to drop it,
    // because the fabric clears RUN only after it has seen the reset
@@ -86,40 +86,29 @@
      end
  
    assign clear_pending = clear_req_synced && !clear_blocked;
-@@ -105,15 +133,31 @@
+@@ -105,15 +133,24 @@
  
    // Fabric side
  
 -  // See the core reset from the stretch flop, which lasts long enough for a fabric edge to catch it
--  sync_2ff u_core_reset_sync (
--    .clk (fabric_clk),
++  // See the core reset from the core's request, which stands until this domain has answered. The
++  // view and the answer have no fabric reset and follow the request alone, so a fabric reset
++  // neither makes an answer nor repeats one: each request gets one answer.
+   sync_2ff u_core_reset_sync (
+     .clk (fabric_clk),
 -    .d   (stretch_n),
--    .q   (core_reset_synced_n)
--  );
-+  // See the core reset from the core's request, which stays until this domain has answered. A
-+  // fabric reset clears this view with the answer, so that the next answer is to a request seen
-+  // after the fabric reset.
-+  always_ff @(posedge fabric_clk)
-+    if (!fabric_reset_n) begin
-+      reset_request_first_n <= 1'b1;
-+      core_reset_synced_n   <= 1'b1;
-+    end else begin
-+      reset_request_first_n <= !reset_request;
-+      core_reset_synced_n   <= reset_request_first_n;
-+    end
++    .d   (reset_request_n),
+     .q   (core_reset_synced_n)
+   );
  
    assign core_in_reset = !core_reset_synced_n;
  
 +  // Answer a cycle after RUN and the clear handshake have been dropped for the reset, so that the
 +  // core sees them dropped before it sees the answer
-+  always_ff @(posedge fabric_clk)
-+    if (!fabric_reset_n)
-+      reset_seen <= 1'b0;
-+    else
-+      reset_seen <= core_in_reset;
-+
-+  always_ff @(posedge fabric_clk)
-+    reset_ack <= reset_seen;
++  always_ff @(posedge fabric_clk) begin
++    reset_seen <= core_in_reset;
++    reset_ack  <= reset_seen;
++  end
 +
    sync_2ff u_clear_ack_sync (
      .clk (fabric_clk),

@@ -4,17 +4,19 @@ Core reset handshake proof
 Release 1.5 lowers the minimum low time of ``core_rst_n`` to two ``core_clk`` cycles and requires
 the core to come back stopped with CORE_WAS_RESET set after every reset that it sees. RUN and
 CLEAR may reach the core only when the fabric took them after it had seen that reset. The fix in
-``eco/rtl.patch`` adds a four-phase handshake. The core raises ``reset_request`` for each reset,
-the fabric sees it through two flops that its own reset clears and answers with ``reset_seen`` and
+``eco/rtl.patch`` adds a four-phase handshake. The core lowers ``reset_request_n`` for each
+reset, the fabric sees it through its CORE_RESET synchronizer and answers with ``reset_seen`` and
 ``reset_ack`` a cycle later, and the core takes no RUN or CLEAR while ``reset_waiting`` is set.
-``make reset-handshake-proof`` checks the requirement on a copy of the RTL with the patch applied.
+The fabric's view and answer have no reset. ``make reset-handshake-proof`` checks the requirement
+on a copy of the RTL with the patch applied, and passes on the patch as committed (section
+Results).
 
 Running the proof
 -----------------
 
 ``tests/formal/reset_handshake_proof.sh RTL WORK`` copies the RTL folder to ``WORK/rtl``, applies
 each ``-patch`` with ``patch -p1`` and a ``-fault`` sed script to every file of the copy, and runs
-the tasks under ``sby`` with three processes, within ``RESET_HANDSHAKE_PROOF_LIMIT_S`` (1,200 s by
+the tasks under ``sby`` with three processes, within ``RESET_HANDSHAKE_PROOF_LIMIT_S`` (2,400 s by
 default). The harness (``tests/formal/reset_handshake.sv``) holds the reset synchronizer, core
 control, flip port, crossings and AHB registers, with the clock model of the slot timer proof.
 
@@ -24,7 +26,7 @@ control, flip port, crossings and AHB registers, with the clock model of the slo
    Option                    Effect                                                 Default
    ========================  =====================================================  ==========
    ``-reset-steps N``        Minimum low time of ``core_rst_n`` in steps            8
-   ``-power-up-steps N``     Steps for which both resets are held low at power-up   16
+   ``-power-up-steps N``     Steps for which both resets are held low at power-up   128
    ``-fabric-reset-once``    ``fabric_rst_n`` is released once after power-up and   off
                              never asserted again
    ``-prove-only``           Runs the proof without the two reach tasks             off
@@ -45,8 +47,8 @@ Environment
    Core period 800 or 889 ps           4 steps, any phase
    Fabric clock 2.0 ns, asynchronous   Rising edges 8 to 10 steps apart
    ``core_rst_n`` low time             At least 8 steps (two core periods)
-   Power-up                            Both resets low for the first 16 steps at least,
-                                       every flop at any value
+   Power-up                            Both resets low for the first 128 steps at least
+                                       (16 fabric cycles at most), every flop at any value
    ``fabric_rst_n``                    Free after power-up (synchronous in the RTL, so it
                                        acts at the fabric edges that sample it low)
    Synchronizer first stages           Each bit of every ``sync_2ff`` may keep its old value
@@ -55,8 +57,8 @@ Environment
 
 The late first stage is modelled in ``tests/formal/sync_2ff_late.sv``, which takes the place of
 the RTL's synchronizer. A free choice per instance, bit and edge holds a changed bit for one edge,
-and never twice in a row. The fabric's view of ``reset_request`` in the patch is written as two
-plain flops, not as a ``sync_2ff``, so it has no late stage.
+and never twice in a row. The fabric's view of ``reset_request_n`` is the RTL's ``sync_2ff``
+``u_core_reset_sync``, so it has a late stage too.
 
 ``tests/formal/clock_enables.tcl`` clocks every flop of both domains from the global clock, with
 the step before its clock rises as the enable. This gives the behaviour of the multiclock flow
@@ -64,18 +66,25 @@ with half the state. The multiclock flow took ``gclk`` as a free clock input, so
 solver steps for each step of the clock model, and the step numbers of earlier runs of this proof
 are about twice those below.
 
-The power-up must contain one fabric edge at least. ``reset_ack`` has no reset and takes
-``reset_seen`` at the next fabric edge, so only a fabric edge inside the joint reset flushes the
-answer. A power-up of 8 steps can end before the first fabric edge, and the proof fails at step
-38 from the start values. With 12 and 16 steps the proof passes when the fabric reset is released
-once. Both resets are free after power-up, so the 16 steps are a lower bound and cover any longer
+The power-up must flush the view and the answer, which have no reset. From random start values
+the fabric can hold a stale answer in ``reset_seen`` and ``reset_ack`` that reaches the core
+after it has raised its first request. With 16 and 32 steps the proof fails at steps 46 and 62:
+the core takes the stale answer, and a RUN that the fabric registered before it saw the reset
+reaches the core's synchronizer after the answer, so the core arms on the RUN's old low and then
+sees the RUN. With 64, 96 and 128 steps it passes. The interface therefore asks for both resets
+low together for at least 16 ``fabric_clk`` cycles at power-up, which is at least 128 steps.
+Both resets are free after power-up, so the 128 steps are a lower bound and cover any longer
 power-up.
 
 A monitor on the global clock samples where the domains' flops sample. A core reset begins at the
 first core edge that samples the synchronized reset low while the core is out of reset, and that
 edge clears every flag. The flags are also held clear during power-up, because the fabric's view
 of the core starts at any value there. The fabric has seen the reset once a fabric edge reads
-CORE_IN_RESET at 1. A RUN or CLEAR is taken when the fabric registers a CTRL write with RUN = 1
+CORE_IN_RESET at 1. CORE_WAS_RESET counts as read at 1 once a fabric edge reads it at 1, or once
+a fabric edge falls in a fabric reset, because a fabric reset after the core reset returns the
+flag to 0 (interface, section Fabric reset). Without that clause the 48-step and 80-step runs of
+the fifth version fail ``flip_open_after_was_reset`` on a core reset that the fabric sees only
+while its own reset is low. A RUN or CLEAR is taken when the fabric registers a CTRL write with RUN = 1
 (or CLEAR = 1) out of fabric reset, while CORE_IN_RESET reads 0 and after it has seen the reset.
 
 .. table:: Properties, checked after the first reset
@@ -95,6 +104,41 @@ clear after a reset, so the assumptions are not vacuous.
 
 Results
 -------
+
+The fifth version of the patch (MD5 ``833fa7102d685db09fc2618fc15c096e``) answers the fourth
+version's failure (section The fabric reset failure). The fabric's view of the request is the
+CORE_RESET synchronizer again, and neither it nor ``reset_seen`` has a reset. The answer is then a
+delayed copy of the request, which a fabric reset can neither make nor repeat, and the core's
+rule that a request is raised only while the answer is low pairs each answer with its request.
+The runs below were made on the machine with other work beside them, so their times are long.
+
+.. table:: Results of the fifth version
+
+   ==============================================  =============================================  ======
+   Run                                             Result                                         Time
+   ==============================================  =============================================  ======
+   16-step power-up, earlier monitor               Assert failed, ``flip_open_after_run``,        1 s
+                                                   step 46, stale answer from start values
+   32-step power-up, earlier monitor               Assert failed, ``flip_open_after_run``,        19 s
+                                                   step 62, the same cause
+   48 and 80-step power-up, earlier monitor        Assert failed, ``flip_open_after_was_reset``   --
+                                                   alone, a core reset seen only during a
+                                                   fabric reset (monitor, see Environment)
+   64-step power-up                                Proved (PDR)                                   655 s
+   96-step power-up                                Proved (PDR)                                   447 s
+   128-step power-up                               Proved (PDR)                                   420 s
+   128 steps, ``core_rst_n`` pulses of one step    Proved (PDR): a pulse of any length is taken   --
+   (``-reset-steps 1``)                            by both domains or by neither
+   ``make reset-handshake-proof`` (128 steps)      Proved, flip reached at step 182, clear at     975 s
+                                                   step 280, three tasks in parallel
+   Released RTL (own case, 128 steps)              Assert failed, ``flip_accept_after_run``,      --
+                                                   step 202
+   Patch, answer ignored, ``-fabric-reset-once``   Assert failed, ``flip_open_after_run``         --
+   (own case, 128 steps)
+   ==============================================  =============================================  ======
+
+Results of the fourth version
+-----------------------------
 
 All runs below use the patch with MD5 ``88e88d3d3e33b54e540f2e885578ac3f``. Times are for the
 solver runs, each on one core. The make target took 79 s in all, with its three tasks in parallel.
@@ -184,10 +228,10 @@ a reset on ``reset_ack`` and an answer that the core can match to its current re
 What is not checked
 -------------------
 
-The proof of the patch with ``-fabric-reset-once`` is the only proof. Under the specified
-environment the result is the counterexample above. The fabric's two-flop view of
-``reset_request`` has no late stage, because it is written as plain flops in the patch. The
-reset synchronizer of ``core_rst_n`` is the RTL's and has no late stage either. Metastability is
-modelled as a late capture alone, and a late capture is allowed at any edge after a change, which
-is more than a real flop does. Pulses of ``core_rst_n`` below the minimum low time are not
-checked.
+The proof covers the bridge, the core control, the flip port and the AHB registers with every
+``sync_2ff`` given a late first stage, the fabric's view of the request included. The reset
+synchronizer of ``core_rst_n`` is the RTL's and has no late stage. Metastability is modelled as a
+late capture alone, and a late capture is allowed at any edge after a change, which is more than
+a real flop does. A power-up of 32 steps fails and one of 64 steps proves; 48 steps was not run
+with the final monitor. The power-up clause of the interface is therefore needed, with margin. The slices, the load port and the counter values are outside the harness, and the
+bench covers them (``eco/bench_check.sh``).

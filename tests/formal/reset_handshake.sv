@@ -279,7 +279,9 @@ module reset_handshake
     end else if (fabric_edge) begin
       if (core_in_reset)
         fabric_saw_reset <= 1'b1;
-      if (u_ahb.core_was_reset)
+      // A fabric reset returns CORE_WAS_RESET to 0 (interface, section Fabric reset), so one
+      // after the core reset began ends the claim that the flag is read at 1
+      if (u_ahb.core_was_reset || !fabric_rst_n)
         was_reset_read <= 1'b1;
       if (fabric_takes_write && u_ahb.write_ctrl && ahb_hwdata[0])
         run_taken <= 1'b1;

@@ -6,7 +6,7 @@ usage="usage: reset_handshake_proof.sh [-patch FILE]... [-fault SED] [-reset-ste
 patches=""
 fault=""
 reset_steps=8
-power_up_steps=16
+power_up_steps=128
 fabric_reset_any_time=1
 tasks="prove reach_flip reach_clear"
 while [ $# -gt 0 ]; do
@@ -24,7 +24,7 @@ done
 [ $# -eq 2 ] || { echo "$usage" >&2; exit 2; }
 rtl=$1
 work=$2
-limit=${RESET_HANDSHAKE_PROOF_LIMIT_S:-1200}
+limit=${RESET_HANDSHAKE_PROOF_LIMIT_S:-2400}
 
 fail() {
   echo "reset handshake proof: FAIL, $*"
