@@ -174,7 +174,9 @@ plusarg.
        slice counts with 36.97 mW. Passed.
 
 Rows R20 to R23 are the findings on release 1.4, rows R24 to R28 those of
-the ECO's review and its proof, and row R29 the plan review of release 1.5.
+the ECO's first review and its proof, row R29 the plan review of release
+1.5, and rows R30 to R33 the second review of the ECO, made on the fifth
+version of the patch.
 Rows R15 to R19 are the findings on release 1.3, answered while the design
 was closed at the 1.25 GHz grade. They changed the flow and the constraints,
 not the RTL or the pipeline.
@@ -299,37 +301,92 @@ not the RTL or the pipeline.
        reset, and CORE_WAS_RESET could read 0 after a reset that the
        fabric had answered before its own reset.
      - moderate
-     - The core is no longer held. A fabric reset clears the fabric's
-       view of the request and its answer.
-     - Open: the proof still fails on a fabric reset (R28).
+     - The core is no longer held. In the fifth version the fabric's view
+       and answer have no reset, so a fabric reset leaves the handshake
+       alone, and one that ends after the core reset clears CORE_WAS_RESET
+       as the interface's fabric reset section says.
+     - ``make reset-handshake-proof`` with fabric resets at any time
+       (proved, ``runs/reset_handshake.rst``).
    * - R27
      - ECO review: X at power-up in four-state simulation passed through
        unreset handshake flops, and the answer rose on the same fabric
        edge that cleared RUN.
      - moderate
-     - The fabric reset defines the view and the answer. The answer
-       rises one fabric cycle after RUN and the clear request fall.
-     - The locked bench's runs and the patched bench passed on the patch.
+     - The answer rises one fabric cycle after RUN and the clear request
+       fall. In the fifth version the view and answer have no reset again,
+       and the interface asks for both resets low together for 16
+       ``fabric_clk`` cycles at power-up, which flushes them.
+     - The proof from random start values with a 128-step power-up
+       (proved; 32 steps fail). The four-state reset check on the ECO'd
+       top (``make eco-own-checks``).
    * - R28
      - Formal proof with late synchronizer stages: one fabric reset makes
        the fabric answer one core request twice, and the core takes the
        second answer for its next reset, after which a CLEAR written
        before the fabric saw that reset is issued.
      - serious
-     - Open. The answer must identify the request that it belongs to, and
-       a fabric reset must not make an answer of its own.
-     - ``make reset-handshake-proof`` (fails, ``runs/reset_handshake.rst``).
-       It proves the patch when the fabric reset is released once.
+     - Fixed in the fifth version: the fabric's view is the CORE_RESET
+       synchronizer of the request, and neither it nor the answer has a
+       reset, so the answer is a delayed copy of the request that a fabric
+       reset can neither make nor repeat.
+     - ``make reset-handshake-proof`` (proved, flip and clear reached).
+       The released RTL and the answer-ignored fault fail.
    * - R29
      - Release 1.5 plan review S1 to S5: a CLEAR across a short reset, two
        synchronizers that resolve on different edges, spare flops off the
        chains, a self-contradicting fallback, and rerouted nets unchecked.
      - serious to minor
-     - S1 and S2 are in the patched bench and the proof (open with R28).
-       S3: spare flops are SDFH on the ungated clocks inside the chains.
-       S4 and S5 stand in the plan of the ECO's sign-off.
-     - S1: the short-reset sweep (CLEAR offsets). S2: the proof. S3:
-       ``make check-spares-LEVEL`` and the floorplan check. S4, S5: not
-       yet run.
+     - S1 and S2 are in the patched bench and the proof. S3: spare flops
+       are SDFH on the ungated clocks inside the chains, and the ECO's
+       flops stay on them. S4 stands in the plan. S5: the ECO's sign-off
+       bounds the nets rerouted, and the run record names each one beyond
+       those that the ECO reconnects.
+     - S1: the short-reset sweep (CLEAR offsets, passed). S2: the proof
+       (proved). S3: ``make check-spares-LEVEL`` and, on the ECO'd top,
+       ``make eco-floorplan`` (passed). S5: the frozen check of the ECO's
+       sign-off (29 nets rerouted, one beyond the 28 reconnected).
+
+   * - R30
+     - ECO review, second round: the proof's reach task for a clear had no
+       verdict within the script's 1,200 s limit on a loaded machine, so
+       the make target failed.
+     - moderate
+     - The limit is 2,400 s. The make target then proved the requirement
+       and reached a flip at step 182 and a clear at step 280 (975 s).
+     - ``make reset-handshake-proof`` (passed).
+   * - R31
+     - ECO review, second round: the register table called CORE_RESET "not
+       yet answered", but it stays 1 while the core is held in reset after
+       the answer, and between two resets it can read 0 for about five
+       fabric cycles while the core is in reset again, so a counter read
+       issued there ends with ERROR.
+     - moderate
+     - The interface describes CORE_RESET as the synchronized request,
+       gives the gap between two resets and what RUN, CLEAR and a counter
+       read do in it.
+     - Interface, section Core reset. The review's directed simulation of
+       the two cases.
+   * - R32
+     - ECO review, second round: the short-reset sweep wrote RUN and CLEAR
+       only up to four core cycles after the rise, so no write taken after
+       CORE_RESET had fallen again was ever simulated.
+     - moderate
+     - The sweep goes on in steps of a core cycle to 32 core cycles after
+       the fall, and the run fails if any low time has no write taken
+       after CORE_RESET fell.
+     - ``eco/bench_check.sh`` with the patch: 1,496 points, 15 to 17
+       after CORE_RESET fell at each low time, none failed.
+   * - R33
+     - ECO review, second round: the proof holds ``scan_mode`` at 0, has no
+       property for the counter read, runs pulses below the minimum only
+       when asked, and its CLEAR property asks for some CLEAR taken after
+       the reset, not one issue for each.
+     - minor
+     - Listed. Pulses of one step and ``scan_mode`` at 1 were proved in
+       separate runs (the second by the review on a copy of the harness).
+       A counter-read property ran 18 minutes without a verdict and is not
+       part of the harness.
+     - ``runs/reset_handshake.rst``, sections Results and What is not
+       checked.
 
 Results are those of the runs of the current layout, listed in the runs table.

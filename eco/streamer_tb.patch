@@ -26,19 +26,23 @@
        core_rise_ns = $realtime;
        core_clk = 1;
        #(high_ns) core_clk = 0;
-@@ -273,6 +279,110 @@
+@@ -273,6 +279,114 @@
      end
    end
  
 +  // Short core resets (Core reset). core_rst_n is held low from the minimum of two core cycles to
 +  // past three fabric cycles, and a RUN = 1 or a CLEAR is written at offsets from before the fall
-+  // to after the rise, in quarter core cycles. The write is followed at once by a STATUS read, whose
++  // to after the rise in quarter core cycles, then every two core cycles from 16 to 26 core cycles
++  // after the fall, where CORE_RESET falls again. The write is followed at once by a STATUS read, whose
 +  // CORE_WAS_RESET tells whether the fabric had seen the reset at the edge that took the write.
 +  localparam int SHORT_LOW_COUNT = 9;
 +  localparam int SHORT_FINE_HALVES = 5;
 +  localparam int SHORT_EARLY_QUARTERS = 16;
 +  localparam int SHORT_LATE_QUARTERS = 40;
 +  localparam int SHORT_AFTER_RISE_QUARTERS = 16;
++  localparam int SHORT_TAIL_FROM_QUARTERS = 64;
++  localparam int SHORT_TAIL_QUARTERS = 104;
++  localparam int SHORT_TAIL_STEP_QUARTERS = 8;
 +  localparam int SHORT_ROWS = 32;
 +
 +  // The bench's clocks are rationally related, so a fabric edge meets only a few core phases.
@@ -137,7 +141,7 @@
    // Monitor of the core side: handshakes, field stream, resets
  
    typedef struct {
-@@ -515,11 +625,13 @@
+@@ -515,11 +629,13 @@
          first_accept_after_reset = -1;
          first_beat_after_reset = -1;
        end
@@ -153,7 +157,7 @@
          report_error($sformatf("edge %0d after core_rst_n rose: flip_ready %b, load_tready %b", cycle - reset_rise + 1,
                                 flip_ready, load_tready));
        end
-@@ -528,7 +640,7 @@
+@@ -528,7 +644,7 @@
                                 flip_ready, load_tready, field_valid));
        if (load_tready === 1'b1 && first_tready_after_reset < 0)
          first_tready_after_reset = cycle - reset_rise;
@@ -162,7 +166,7 @@
          report_error($sformatf("load_tready is still 0 at edge %0d after core_rst_n rose", RESET_READY_EDGE));
  
        // the two ports change over with an edge at which both readies are 0
-@@ -2157,6 +2269,383 @@
+@@ -2157,6 +2273,392 @@
      check_status("after the counter read sweeps", 0, 0, 1, 0);
    endtask
  
@@ -470,16 +474,19 @@
 +        last = 2 * lows[i] + SHORT_AFTER_RISE_QUARTERS;
 +        if (last < SHORT_LATE_QUARTERS)
 +          last = SHORT_LATE_QUARTERS;
-+        note($sformatf("short_reset: %s, core_rst_n low for %0.1f core cycles (%0.3f ns), written from %0d to %0d quarter cycles after the fall",
++        note($sformatf("short_reset: %s, core_rst_n low for %0.1f core cycles (%0.3f ns), written from %0d to %0d quarter cycles after the fall, and from %0d to %0d in steps of %0d",
 +                       kind ? "CLEAR" : "RUN = 1", lows[i] / 2.0, lows[i] * core_period_ns / 2.0,
-+                       -SHORT_EARLY_QUARTERS, last));
++                       -SHORT_EARLY_QUARTERS, last, SHORT_TAIL_FROM_QUARTERS, SHORT_TAIL_QUARTERS,
++                       SHORT_TAIL_STEP_QUARTERS));
 +        note($sformatf("short_reset: steps of %s core cycle, %0d phases of the write's edge against the core clock",
 +                       lows[i] > SHORT_FINE_HALVES ? "half a" : "a quarter", lows[i] > SHORT_FINE_HALVES ? 1 : SHORT_PHASES));
 +        // Every phase at the shortest lows, one phase in turn at the others
-+        for (int quarters = -SHORT_EARLY_QUARTERS; quarters <= last;
-+             quarters += quarters < 0 || lows[i] > SHORT_FINE_HALVES ? 2 : 1) begin
++        for (int quarters = -SHORT_EARLY_QUARTERS; quarters <= SHORT_TAIL_QUARTERS;
++             quarters += quarters >= last ? (quarters < SHORT_TAIL_FROM_QUARTERS ? SHORT_TAIL_FROM_QUARTERS - quarters
++                                                                           : SHORT_TAIL_STEP_QUARTERS)
++                                          : quarters < 0 || lows[i] > SHORT_FINE_HALVES ? 2 : 1) begin
 +          int phases;
-+          phases = quarters >= 0 && lows[i] <= SHORT_FINE_HALVES ? SHORT_PHASES : 1;
++          phases = quarters >= 0 && quarters <= last && lows[i] <= SHORT_FINE_HALVES ? SHORT_PHASES : 1;
 +          for (int p = 0; p < phases; p++) begin
 +            int view;
 +            bit failed;
@@ -527,7 +534,13 @@
 +      report_error($sformatf("short_reset: %0d failing points in all, the first %0d reported above", short_failures,
 +                             SHORT_REPORTED));
 +
-+    // The sweep must reach the window where the fabric has not yet seen a reset that has ended
++    // The sweep must reach the window where the fabric has not yet seen a reset that has ended, and
++    // at every low time the writes taken after CORE_RESET has fallen again
++    for (int kind = 0; kind < 2; kind++)
++      for (int i = 0; i < SHORT_LOW_COUNT; i++)
++        if (views[kind][i][2] == 0)
++          report_error($sformatf("bench sequence: no %s written after CORE_RESET fell again at a low time of %0.1f core cycles",
++                                 kind ? "CLEAR" : "RUN = 1", lows[i] / 2.0));
 +    for (int kind = 0; kind < 2; kind++)
 +      if (before_after_rise[kind] == 0)
 +        report_error($sformatf("bench sequence: no %s written after the rise of the shortest reset and before the fabric saw it",
@@ -546,7 +559,7 @@
    // Saturation, reserved codes, INIT mode, AHB errors, every load target and wrapping addresses
    task automatic run_limits();
      int start[SLICES];
-@@ -2741,11 +3230,18 @@
+@@ -2741,11 +3243,18 @@
        "clear": run_clear();
        "core_reset_load": run_core_reset_load();
        "fabric_reset": run_fabric_reset();

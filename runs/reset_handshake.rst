@@ -234,4 +234,10 @@ synchronizer of ``core_rst_n`` is the RTL's and has no late stage. Metastability
 late capture alone, and a late capture is allowed at any edge after a change, which is more than
 a real flop does. A power-up of 32 steps fails and one of 64 steps proves; 48 steps was not run
 with the final monitor. The power-up clause of the interface is therefore needed, with margin. The slices, the load port and the counter values are outside the harness, and the
-bench covers them (``eco/bench_check.sh``).
+bench covers them (``eco/bench_check.sh``). The harness holds ``scan_mode`` at 0; a copy with the
+stretch bypassed proved the same properties in the design review (R33). The counter read has no
+property: one written in the review ran 18 minutes without a verdict. The CLEAR property asks
+that a CLEAR was taken after the fabric saw the reset, not that each issue has a CLEAR of its own.
+Pulses below the minimum are proved only with ``-reset-steps 1``, which the make target does not
+run. In the review's run on a loaded machine the clear reach task had no verdict within the
+earlier limit of 1,200 s, which is why the limit is now 2,400 s.
