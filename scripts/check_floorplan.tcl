@@ -874,7 +874,7 @@ proc scan_loads {net} {
       set master [[$inst getMaster] getName]
       if {$pin eq "SI"} {
         lappend flops [plain [$inst getName]]
-      } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {$pin eq "A" && [regexp {^(BUF|INV|CKINV|HB)} $master]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }

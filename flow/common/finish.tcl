@@ -5,6 +5,60 @@ source flow/common/setup.tcl
 load_stage 5_2_route
 set block [ord::get_db_block]
 
+# Give a functional port its buffer where setup repair took out the repair buffer that served as
+# one, and repair slew on the routed wires with the extraction that sign-off reads, where the
+# estimates of the earlier stages fell short. Scan ports reach only scan pins and are left out.
+# Only the nets whose pins or cells change are routed again.
+set net_pins [dict create]
+foreach net [$block getNets] {
+  dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+}
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_design -slew_margin 0 -cap_margin 0
+set port_buffer_skip {scan_in* scan_out*}
+source flow/common/port_buffers.tcl
+unset port_buffer_skip
+detailed_placement
+set repaired [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]} {
+    dict set repaired $name 1
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] || [dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    incr moved
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set repaired [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+puts "flow: routed repair added [expr {[llength [$block getInsts]] - [dict size $places]}] cells, changed or moved $moved, [dict size $repaired] nets to route again"
+if {[dict size $repaired]} {
+  global_route -start_incremental
+  foreach name [dict keys $repaired] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter 64 \
+    -verbose 1
+}
+
 # Fill the rows
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -17,13 +17,22 @@ foreach clock [all_clocks] {
 }
 
 proc is_buffer {inst} {
-  regexp {^BUF} [[$inst getMaster] getName]
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
 
 set added 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$port getName] in $clock_ports} {
+    continue
+  }
+  set skipped 0
+  foreach pattern [expr {[info exists port_buffer_skip] ? $port_buffer_skip : {}}] {
+    if {[string match $pattern [$port getName]]} {
+      set skipped 1
+    }
+  }
+  if {$skipped} {
     continue
   }
   set direction [$port getIoType]
