@@ -423,13 +423,14 @@ include scripts/eco.mk
 include scripts/ci.mk
 include scripts/own_checks.mk
 
-# Full sign-off: both levels to GDS and their views, sign-off of the slice and then the top at
-# each grade, the read-back of the hand-off against the sign-off reports and the project's own
-# checks
+# Full sign-off: both levels to GDS and their views, the metal-only ECO on the routed top and its
+# views, sign-off of the slice, the top and the ECO'd top at each grade, the read-back of both
+# hand-offs against the sign-off reports and the project's own checks on the base and the ECO'd top
 # Every step runs even after a failed one, so that a miss at one grade still shows the other
 # grade's verdicts and figures. The steps that failed are listed in SIGNOFF_MISSES, and the target
 # fails at the end.
-SIGNOFF_CONFIGS := $(foreach grade,$(GRADES),slice$(GRADE_CONFIG_$(grade)) streamer$(GRADE_CONFIG_$(grade)))
+SIGNOFF_CONFIGS := $(foreach grade,$(GRADES),slice$(GRADE_CONFIG_$(grade)) streamer$(GRADE_CONFIG_$(grade)) \
+  streamer_eco$(GRADE_CONFIG_$(grade)))
 SIGNOFF_MISSES := build/signoff/make_signoff_misses.txt
 
 .PHONY: signoff
@@ -437,11 +438,14 @@ signoff:
 	@$(MAKE) --no-print-directory handoff-views THREADS=8
 	@mkdir -p $(dir $(SIGNOFF_MISSES))
 	@rm -f $(SIGNOFF_MISSES)
+	@$(MAKE) --no-print-directory eco THREADS=8 || echo eco >> $(SIGNOFF_MISSES)
 	@for config in $(SIGNOFF_CONFIGS); do \
 	  echo "signoff run signoff/$$config.toml"; \
 	  signoff run signoff/$$config.toml || echo "signoff/$$config.toml" >> $(SIGNOFF_MISSES); \
 	done
 	@$(MAKE) --no-print-directory handoff THREADS=8 || echo handoff >> $(SIGNOFF_MISSES)
+	@$(MAKE) --no-print-directory eco-handoff THREADS=8 || echo eco-handoff >> $(SIGNOFF_MISSES)
 	@$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_MISSES)
+	@$(MAKE) --no-print-directory eco-own-checks || echo eco-own-checks >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "signoff: FAIL:" $$(cat $(SIGNOFF_MISSES)); exit 1; fi
-	@echo "signoff: every sign-off run, the read-back and the own checks passed"
+	@echo "signoff: every sign-off run, both read-backs and the own checks passed"

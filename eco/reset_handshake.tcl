@@ -1,10 +1,11 @@
 # Reset request and answer from spare cells
 
 # The netlist change of eco/rtl.patch in fabric_core_bridge, built from spares of the base's routed
-# top. The core raises reset_request (a spare flop) for each core reset, the fabric sees it through
-# its CORE_RESET synchroniser, which a fabric reset now sets, and answers through reset_seen and
-# reset_ack (two fabric_clk spare flops). The answer comes back through a two-flop synchroniser, and
-# reset_waiting gates the arming of RUN and the release of a blocked CLEAR.
+# top. The core lowers reset_request_n (a spare flop) for each core reset, the fabric sees it through
+# its CORE_RESET synchroniser, whose first stage now takes reset_request_n in place of the stretch
+# flop, and answers through reset_seen and reset_ack (two fabric_clk spare flops without a reset).
+# The answer comes back through a two-flop synchroniser of spare flops, and reset_waiting gates the
+# arming of RUN and the release of a blocked CLEAR.
 # SDFH has only QN, so each flop's stored value is the RTL register's and its output is inverted.
 # A spare gate pin that is not named below stays on its tie: an AO22 with B1 and B2 tied low is an
 # AND2.
@@ -35,94 +36,140 @@ set armed_gate [gate_of $armed OA21x* A2 $run_sync]
 set blocked_gate [gate_of $blocked OAI21x* A2 $clear_sync]
 set core_reset_n [[pin_net $armed_gate B] getName]
 set core_in_reset [[pin_net [$reset_second getName] QN] getName]
-set fabric_reset_n [[[[ord::get_db_block] findBTerm fabric_rst_n] getNet] getName]
 set not_run_synced [[pin_net [$run_sync getName] QN] getName]
 set not_clear_synced [[pin_net [$clear_sync getName] QN] getName]
 puts "eco: core reset $core_reset_n, CORE_RESET $core_in_reset, arming $armed_gate, clear $blocked_gate"
 
-# Fabric side: reset_seen follows CORE_RESET under the fabric reset, and reset_ack follows it a
-# cycle later
+# Fabric side: reset_seen follows CORE_RESET, and reset_ack follows reset_seen a cycle later
 set fabric_near [list [$reset_first getName] [$reset_second getName]]
 set seen [take_spare SDFH* $fabric_near fabric_clk]
 set ack [take_spare SDFH* $fabric_near fabric_clk]
-set seen_and [take_spare AO22x* $fabric_near]
-connect $seen_and A1 $core_in_reset
-connect $seen_and A2 $fabric_reset_n
-connect $seen_and Y eco_reset_seen_d
-connect $seen D eco_reset_seen_d
+connect $seen D $core_in_reset
 set seen_inv [take_spare INVx* $fabric_near]
 connect $seen_inv A [[pin_net $seen QN] getName]
-connect $seen_inv Y eco_reset_ack_d
-connect $ack D eco_reset_ack_d
+connect $seen_inv Y eco_reset_seen
+connect $ack D eco_reset_seen
 
-# Core side: the answer's synchroniser
+# Core side: reset_waiting and reset_request_n, whose outputs are reset_waiting's and
+# reset_request's complements. Their loop runs through four gates, so both flops and their gates
+# come from the one group nearest the arming and clear gates that has two free core_clk flops.
+proc group_with_flops {near clock count} {
+  set xs {}
+  set ys {}
+  foreach name $near {
+    lassign [[cell $name] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x0 [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y0 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set free [dict create]
+  foreach instance [[ord::get_db_block] getInsts] {
+    set name [$instance getName]
+    if {![regexp {^(spare_[0-9]+)_flop_[0-9]+$} $name -> group] || $name in $::taken
+        || ![spare_is_free $instance] || [clock_root [[$instance findITerm CLK] getNet]] ne $clock} {
+      continue
+    }
+    dict lappend free $group $name
+  }
+  set best ""
+  set best_distance 0
+  dict for {group flops} $free {
+    if {[llength $flops] < $count} {
+      continue
+    }
+    lassign [[cell [lindex $flops 0]] getLocation] x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [lindex $flops 0]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no group with $count free spare flops on $clock"
+  }
+  return $best
+}
 set core_near [list [$armed getName] [$blocked getName] [$run_sync getName]]
-set first [take_spare SDFH* $core_near core_clk]
-set second [take_spare SDFH* $core_near core_clk]
-set first_inv [take_spare INVx* $core_near]
+set handshake_group [group_with_flops $core_near core_clk 2]
+set waiting [take_spare SDFH* [list $handshake_group] core_clk]
+set request [take_spare SDFH* [list $handshake_group] core_clk]
+set handshake_near [list $waiting $request]
+set waiting_output [[pin_net $waiting QN] getName]
+set request_true [[pin_net $request QN] getName]
+
+# Core side: the answer's synchroniser, with both stages in the group nearest the handshake's
+# that has two free core_clk flops, so that the wire between the stages stays short
+set sync_group [group_with_flops $handshake_near core_clk 2]
+set first [take_spare SDFH* [list $sync_group] core_clk]
+set second [take_spare SDFH* [list $sync_group] core_clk]
+set sync_near [list $first $second]
+# The answer's inverter sits beside reset_ack and drives the wire to the synchroniser, which the
+# flop's own output would drive too slowly
+set first_inv [take_spare INVx* [list $ack]]
 connect $first_inv A [[pin_net $ack QN] getName]
-connect $first_inv Y eco_reset_ack_first_d
-connect $first D eco_reset_ack_first_d
-set second_inv [take_spare INVx* $core_near]
+connect $first_inv Y eco_reset_ack
+connect $first D eco_reset_ack
+set second_inv [take_spare INVx* $sync_near]
 connect $second_inv A [[pin_net $first QN] getName]
-connect $second_inv Y eco_reset_ack_second_d
-connect $second D eco_reset_ack_second_d
-set not_ack [[pin_net $second QN] getName]
+connect $second_inv Y eco_reset_ack_first
+connect $second D eco_reset_ack_first
+set ack_buffer [take_spare BUFx* $sync_near]
+connect $ack_buffer A [[pin_net $second QN] getName]
+connect $ack_buffer Y eco_reset_not_ack
+set not_ack eco_reset_not_ack
 
-# Core side: reset_waiting and reset_request
-set waiting [take_spare SDFH* $core_near core_clk]
-set request [take_spare SDFH* $core_near core_clk]
-set not_waiting [[pin_net $waiting QN] getName]
-set not_request [[pin_net $request QN] getName]
+# The handshake's gates, beside its two flops
+# A group has two inverters, so a NAND2 with both inputs joined gives the third
+set ack_true [take_spare NAND2x* $handshake_near]
+connect $ack_true A $not_ack
+connect $ack_true B $not_ack
+connect $ack_true Y eco_reset_ack_synced
+set request_inv [take_spare INVx* $handshake_near]
+connect $request_inv A $request_true
+connect $request_inv Y eco_reset_request_n
+set waiting_inv [take_spare INVx* $handshake_near]
+connect $waiting_inv A $waiting_output
+connect $waiting_inv Y eco_reset_waiting
 
-# Answered: reset_request && reset_ack_synced
-set answered [take_spare NOR2x* $core_near]
-connect $answered A $not_request
+# A flop's output is also its scan path, so reset_waiting's complement reaches the gates through
+# a buffer and the scan path keeps a light load
+set waiting_buffer [take_spare BUFx* $handshake_near]
+connect $waiting_buffer A $waiting_output
+connect $waiting_buffer Y eco_reset_not_waiting
+set not_waiting eco_reset_not_waiting
+
+# Answered: !reset_request_n && reset_ack_synced
+set answered [take_spare NOR2x* $handshake_near]
+connect $answered A eco_reset_request_n
 connect $answered B $not_ack
 connect $answered Y eco_reset_answered
 
 # reset_waiting <= !core_reset_n || (reset_waiting && !answered)
-set waiting_gate [take_spare OAI21x* $core_near]
+set waiting_gate [take_spare OAI21x* $handshake_near]
 connect $waiting_gate A1 $not_waiting
 connect $waiting_gate A2 eco_reset_answered
 connect $waiting_gate B $core_reset_n
 connect $waiting_gate Y eco_reset_waiting_d
 connect $waiting D eco_reset_waiting_d
 
-# reset_request <= (answered && !core_reset_n) || (!reset_ack_synced && (reset_request || reset_waiting))
-set not_answered [take_spare INVx* $core_near]
-connect $not_answered A eco_reset_answered
-connect $not_answered Y eco_reset_not_answered
-set raised [take_spare NAND2x* $core_near]
-connect $raised A $not_request
-connect $raised B $not_waiting
-connect $raised Y eco_reset_raised
-set holding [take_spare NAND2x* $core_near]
-connect $holding A $not_ack
-connect $holding B eco_reset_raised
-connect $holding Y eco_reset_not_holding
-set request_gate [take_spare OAI21x* $core_near]
-connect $request_gate A1 eco_reset_not_answered
-connect $request_gate A2 $core_reset_n
-connect $request_gate B eco_reset_not_holding
+# reset_request_n <= (reset_request_n && (reset_ack_synced || !reset_waiting))
+#                    || (reset_ack_synced && core_reset_n)
+set keep_gate [take_spare NAND2x* $handshake_near]
+connect $keep_gate A $not_ack
+connect $keep_gate B eco_reset_waiting
+connect $keep_gate Y eco_reset_request_keep
+set request_gate [take_spare AO22x* $handshake_near]
+connect $request_gate A1 eco_reset_request_n
+connect $request_gate A2 eco_reset_request_keep
+connect $request_gate B1 eco_reset_ack_synced
+connect $request_gate B2 $core_reset_n
 connect $request_gate Y eco_reset_request_d
 connect $request D eco_reset_request_d
 
-# The fabric's view of the request: both stages take the request's complement, and a fabric
-# reset sets them
-set request_true [take_spare INVx* $fabric_near]
-connect $request_true A $not_request
-connect $request_true Y eco_reset_request
-set view_first [take_spare NAND2x* $fabric_near]
-connect $view_first A eco_reset_request
-connect $view_first B $fabric_reset_n
-connect $view_first Y eco_reset_view_first_d
-connect [$reset_first getName] D eco_reset_view_first_d
-set view_second [take_spare NAND2x* $fabric_near]
-connect $view_second A [[pin_net [$reset_first getName] QN] getName]
-connect $view_second B $fabric_reset_n
-connect $view_second Y eco_reset_view_second_d
-connect [$reset_second getName] D eco_reset_view_second_d
+# The fabric's view of the request: the first stage of the CORE_RESET synchroniser takes
+# reset_request_n in place of the stretch flop's output
+connect [$reset_first getName] D eco_reset_request_n
 
 # Arm RUN and release a blocked CLEAR only once the fabric has answered
 set arm_and [take_spare AO22x* $core_near]

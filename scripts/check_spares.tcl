@@ -13,10 +13,13 @@ if {[info exists ::env(CHECK_CHAINS)]} {
     set chain_file [file join $folder scan_chains.txt]
   }
 }
+# Spares that an ECO took into use (its change list) keep their place, cell, clock and chain, but
+# are no longer tied
+set taken_file [expr {[info exists ::env(CHECK_TAKEN)] ? $::env(CHECK_TAKEN) : ""}]
 if {![info exists ::env(CHECK_LEFS)] || $::env(CHECK_LEFS) eq ""} {
   error "spares: CHECK_LEFS is not set"
 }
-foreach file [concat [list $def_file $spare_file $chain_file] $::env(CHECK_LEFS)] {
+foreach file [concat [list $def_file $spare_file $chain_file] $taken_file $::env(CHECK_LEFS)] {
   if {![file readable $file]} {
     error "spares: cannot read $file"
   }
@@ -63,6 +66,25 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 if {![dict size $listed]} {
   error "spares: $spare_file lists no spare cell"
+}
+
+# Read the spares taken
+set taken [dict create]
+if {$taken_file ne ""} {
+  set channel [open $taken_file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^spare\s+(\S+)\s+(\S+)} $line -> name cell]} {
+      if {![dict exists $listed $name]} {
+        error "spares: $taken_file takes $name, which is not listed"
+      }
+      dict set taken $name $cell
+    }
+  }
+  close $channel
+  if {![dict size $taken]} {
+    error "spares: $taken_file takes no spare"
+  }
+  puts "spares: [dict size $taken] spares taken by the ECO ([file tail $taken_file])"
 }
 
 # Read the chains: each flop with its chain, clock and place on it
@@ -134,6 +156,9 @@ if {[llength $problems]} {
 # Inputs tied within the group, outputs open but a flop's scan output
 set problems {}
 dict for {name inst} $spares {
+  if {[dict exists $taken $name]} {
+    continue
+  }
   regexp {^spare_([0-9]+)_} $name -> group
   set is_tie [string match TIE* [[$inst getMaster] getName]]
   set is_flop [string match SDFH* [[$inst getMaster] getName]]
@@ -160,7 +185,7 @@ dict for {name inst} $spares {
 if {[llength $problems]} {
   fail ties "[llength $problems] problems: [some $problems]"
 } else {
-  pass ties "every gate and flop data input tied in its own group, gate outputs open"
+  pass ties "every gate and flop data input tied in its own group, gate outputs open[expr {[dict size $taken] ? ", but the [dict size $taken] spares taken" : ""}]"
 }
 
 # Flops: on the listed clock port through the tree alone, and inside a chain of that clock

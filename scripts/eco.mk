@@ -8,7 +8,7 @@ ECO_PLAN := eco/reset_handshake.tcl
 export ECO_PLAN
 ECO_STREAMER_RTL := $(addprefix $(ECO_SRC)/,$(STREAMER_RTL))
 
-.PHONY: eco-sources eco-layout eco eco-handoff eco-own-checks
+.PHONY: eco-sources eco-layout eco eco-handoff eco-own-checks eco-floorplan
 
 $(ECO_SRC)/sources.stamp: $(ECO_PATCHES) $(STREAMER_RTL) $(wildcard tb/*.sv tb/*.f tb/models/*.sv) designs/streamer.json
 	@rm -rf $(ECO_SRC)
@@ -59,3 +59,10 @@ eco-own-checks: eco
 	  ln -sf $(CURDIR)/$$file $(ECO_FLOW)/streamer/; done
 	@$(MAKE) --no-print-directory own-checks OWN=$(ECO_BUILD)/own OWN_FLOW=$(ECO_FLOW) \
 	  XCHECK_DESIGN=$(ECO_SRC)/streamer.json OWN_CHECKS="$(ECO_OWN_CHECKS)"
+
+# Floorplan and scan checks and the spare check on the ECO'd top; the spares that the ECO took keep
+# their cells, places, clocks and chains
+eco-floorplan:
+	@$(MAKE) --no-print-directory check-floorplan-streamer DEF=$(ECO_BUILD)/streamer/6_final.def
+	@CHECK_TAKEN=$(ECO_BUILD)/streamer/eco_changes.txt CHECK_SPARES=$(BUILD)/streamer/spares.txt \
+	  $(MAKE) --no-print-directory check-spares-streamer DEF=$(ECO_BUILD)/streamer/6_final.def

@@ -30,7 +30,7 @@ reason = "scan flops are swapped in and stitched after placement; the RTL ties s
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "core_rst_n is asynchronous; both edges are synchronised to core_clk by two flops, and the fabric side sees it through its own synchroniser"
+reason = "core_rst_n is asynchronous; both edges are synchronised to core_clk by two flops, and the fabric domain learns of a core reset from a core register through a two-flop synchroniser of its own clock"
 
 [[crossing]]
 scheme = "other"

@@ -9,8 +9,8 @@ gds = "build/eco/streamer/6_final.gds"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.init", "u_ahb.run", "u_bridge.clear_ack", "u_bridge.clear_req", "u_bridge.snapshot_ack", "u_bridge.snapshot_req", "u_control.busy", "u_control.format_error", "u_control.running", "u_load.error", "SPARE_REQUEST", "SPARE_ACK"]
-reason = "levels and four-phase request and acknowledge bits, each into a two-flop synchroniser of the other clock; the core's reset request and the fabric's acknowledge are spare flops that the ECO took into use (build/eco/streamer/eco_changes.txt)"
+from = ["u_ahb.init", "u_ahb.run", "u_bridge.clear_ack", "u_bridge.clear_req", "u_bridge.snapshot_ack", "u_bridge.snapshot_req", "u_control.busy", "u_control.format_error", "u_control.running", "u_load.error", "spare_16_flop_1", "spare_10_flop_1"]
+reason = "levels and four-phase request and acknowledge bits, each into a two-flop synchroniser of the other clock; spare_16_flop_1 is the core's reset request (reset_request_n) and spare_10_flop_1 the fabric's answer (reset_ack), spare flops that the ECO took into use (build/eco/streamer/eco_changes.txt)"
 
 # The patched bench must catch a short core reset once the fix is taken out
 [[fault]]
@@ -21,7 +21,7 @@ fails = "bench"
 [frozen]
 start = "build/flow/streamer/6_final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = []
+layers = ["V7", "M8", "V8", "M9"]
 reason = "the ECO rewires spare cells of the base's routed top and routes only the nets whose pins change"
 
 [[goal]]
@@ -40,6 +40,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The 30 nets that the ECO reconnects (the routed lines of build/eco/streamer/eco_changes.txt), and
+# an allowance of 2 for neighbours whose pin access the detailed router moves beside a rewired pin
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 32
