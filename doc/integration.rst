@@ -28,8 +28,12 @@ Clocks and resets
        100 MHz in ``shift``. It clocks the AHB-Lite port only.
    * - ``core_rst_n``
      - Active low and asynchronous. Both edges are synchronized inside.
-       Hold it low for at least three ``fabric_clk`` cycles (6 ns), so that
-       the fabric domain sees each core reset and stops the core.
+       Hold it low for at least two ``core_clk`` cycles of the grade
+       (1.6 ns at 1.25 GHz, 1.78 ns at 1.125 GHz). The core then asks the
+       fabric domain to see the reset and waits for its answer, so the
+       fabric domain sees each core reset and the core comes back stopped.
+       At power-up, hold it and ``fabric_rst_n`` low together for at least
+       16 ``fabric_clk`` cycles.
    * - ``fabric_rst_n``
      - The AHB reset, active low. Assert it asynchronously and release it
        on ``fabric_clk``. The block uses it directly as a synchronous reset
@@ -37,7 +41,7 @@ Clocks and resets
 
 Keep both clocks running while either reset is asserted, because all resets
 act on clock edges and the fabric domain sees a core reset only through
-its synchronizer. You do not need to stop a clock to save power when the
+the core's request and its synchronizer. You do not need to stop a clock to save power when the
 streamer is idle, since the block gates its clocks internally.
 
 The two resets are independent, and either may be asserted alone.
@@ -66,20 +70,20 @@ The block's clocks are propagated, and a port budget is measured from the
 mean arrival of the clock at the registers, so you only need to know the
 insertion delay if you balance the block against your own registers. The
 figures below are from the flat timing run of the project's own checks on
-layout run 23, in ``func``, with both netlists and the extracted parasitics
+layout run 26, in ``func``, with both netlists and the extracted parasitics
 of both levels, each register's arrival taken midway between early and
 late. They do not depend on the grade.
 
-.. table:: Clock insertion at the registers, ``core_clk``, layout run 23
+.. table:: Clock insertion at the registers, ``core_clk``, layout run 26
 
    ==============  =====================  =====================
    Registers       SS, mean (min-max)     FF, mean (min-max)
    ==============  =====================  =====================
-   Top             426.6 (393.3-450.9)    253.1 (222.7-273.6)
-   Slice 0         486.8 (482.7-499.0)    291.9 (287.4-305.5)
-   Slice 1         484.2 (480.1-496.4)    289.9 (285.4-303.4)
-   Slice 2         480.1 (476.0-492.4)    284.1 (279.6-297.7)
-   Slice 3         480.9 (476.8-493.2)    285.0 (280.5-298.6)
+   Top             422.0 (391.0-452.9)    249.5 (230.7-277.4)
+   Slice 0         481.7 (477.2-493.8)    292.5 (288.1-314.6)
+   Slice 1         496.8 (492.3-509.0)    302.1 (297.8-324.3)
+   Slice 2         481.6 (477.2-493.8)    286.4 (282.1-308.6)
+   Slice 3         484.1 (479.7-496.3)    286.0 (281.6-308.1)
    ==============  =====================  =====================
 
 The top's tree is two trees in series. ``core_clk`` enters at the south
@@ -88,8 +92,8 @@ datapath gate, the load port's gate, the 141 ungated flops of the flip port,
 core control and the crossings, and the four slices' clock pins. Behind the
 datapath gate a second tree of eight levels reaches its 1,547 registers and
 the two pointer memories. The tree builder balances the gated branch against
-the ungated flops, so these sit twelve levels deep as well. That gives 427 ps at SS with 58 ps of skew, against
-445 ps in release 1.3. Each slice adds its own tree of about 277 ps behind
+the ungated flops, so these sit twelve levels deep as well. That gives 422 ps at SS with 62 ps of skew in layout
+run 26, against 445 ps in release 1.3. Each slice adds its own tree of about 277 ps behind
 its pin. The 5% derate acts on every part of a clock path that two
 registers do not share, which at a slice boundary is all but the first
 level or two, so the top and slice insertion costs about 10% of itself on
@@ -101,23 +105,24 @@ for a later release.
 
 The slices are clocked after the top's registers by design. The top's clock
 tree puts four delay buffers ahead of each slice's clock pin, so that the
-slice's registers arrive 45 ps after the top's mean at SS (53 to 60 ps in
-layout run 23). At each slice boundary the slice's port registers are then
-clocked 51.1 to 57.0 ps later on average than the top registers that
-launch into the slice or capture from it at SS, and 30.8 to 35.8 ps at
-FF. The offset was derived again at 0.800 ns. It lets the field merge
+slice's registers arrive 45 ps after the top's mean at SS (60 to 75 ps in
+layout run 26, where the fine delay buffer of each pin aims at the top's
+mean as the tree stage estimates it). At each slice boundary the slice's
+port registers are then clocked 56.6 to 72.7 ps later on average than the
+top registers that launch into the slice or capture from it at SS, and
+35.7 to 53.3 ps at FF. The offset was derived again at 0.800 ns. It lets the field merge
 registers above the ``out_*`` pins capture the slices' outputs without hold
 delay, and it costs each slice output its own size in setup. At 0.800 ns
-the worst output setup margin of any placement is +73.9 ps (``out_valid``
-of slice 0) and that of the field data is at least +120 ps (section Slice
-budgets), so the offset stays at 45 ps.
+the worst output setup margin of any placement is +92.4 ps (``out_valid``
+of slice 0, layout run 26, section Slice budgets), so the offset stays at
+45 ps.
 
 The load port's beat registers are clocked ahead of the mean instead, by
 39.5 ps at SS in layout run 23 against the 30 ps asked for
 (``EARLY_CLOCK_LEAD``), because ``load_tdata`` may change at the mean
 arrival. The lead costs the load port's inputs setup: at 0.800 ns the
 worst path of the top at sign-off is ``load_tvalid`` into the beat gate's
-enable, with +15.9 ps, so the lead was not raised. ``fabric_clk`` reaches
+enable, with +20.0 ps in layout run 26, so the lead was not raised. ``fabric_clk`` reaches
 its 60 registers with about 84 ps of insertion at SS.
 
 
@@ -216,8 +221,9 @@ own sign-off meets all of them at both. The slice's layout flow repairs hold
 with a margin of 15 ps at the tree stage and 20 ps at global route on its
 internal paths, but not on its output ports, whose hold budget is already
 the interface's figure. The slice's sign-off checks that budget with no
-margin. Its worst hold on layout run 23 is +3.0 ps at FF, on the write data
-into a bank.
+margin. Its worst hold in sign-off is +3.0 ps at FF on layout run 23, on the
+write data into a bank, and +9.4 ps on layout run 26, whose global route
+repairs hold again after each slew repair (``runs/slice_hold_margins.rst``).
 
 The top's side of each port path is held to these budgets in two ways. The
 top's layout stages time each slice through a budget view, a copy of the
@@ -230,25 +236,28 @@ extracted parasitics of both levels, at each grade: in each mode, at SS for
 the latest arrival and at SS and FF for the earliest. An input's latest
 arrival and an output's hold requirement are taken from the slice's mean
 late clock arrival, an input's earliest arrival and an output's setup
-requirement from the mean early one, as the slice's sign-off takes each
-budget from its reference register. Since the budgets are absolute, the
-margins are the same at both grades.
+requirement from the mean early one. The slice's sign-off times each
+budget from one reference register instead: an input's earliest arrival and
+an output's hold requirement from that register's early clock, and an
+output's setup requirement from its late one (``runs/slice_hold_margins.rst``,
+section Output hold). Since the budgets are absolute, the margins are the
+same at both grades.
 
-.. table:: Worst budget margin of each placement, layout run 23, both grades
+.. table:: Worst budget margin of each placement, layout run 26, both grades
 
    =====  ===============  ===============  ===============  ===============
    Slice  Input setup,     Output setup,    Input hold,      Output hold,
           ``func`` SS      ``func`` SS      ``func`` FF      ``func`` FF
    =====  ===============  ===============  ===============  ===============
-   0      +104.2 ps        +73.9 ps         +50.8 ps         +58.8 ps
-   1      +121.0 ps        +138.4 ps        +41.0 ps         +57.6 ps
-   2      +123.4 ps        +142.4 ps        +50.5 ps         +54.3 ps
-   3      +92.2 ps         +120.0 ps        +58.8 ps         +52.0 ps
+   0      +102.2 ps        +92.4 ps         +42.1 ps         +69.1 ps
+   1      +110.3 ps        +122.3 ps        +31.5 ps         +82.1 ps
+   2      +109.0 ps        +136.4 ps        +34.0 ps         +62.5 ps
+   3      +113.9 ps        +111.2 ps        +50.5 ps         +60.4 ps
    =====  ===============  ===============  ===============  ===============
 
 The worst output setup margin is on ``out_valid`` of slice 0 against its
-600 ps budget. In ``shift`` the worst input setup margin is +641.9 ps
-(slice 3, ``core_rst_n``) and the hold margins are those of ``func``. The
+600 ps budget. In ``shift`` the worst input setup margin is +668.4 ps
+(slice 0, ``core_rst_n``) and the hold margins are those of ``func``. The
 output hold margins are against the 35 ps budget. The derivations of the
 ``out_valid`` and feed-through budgets, and the earlier misses that they
 answer, are recorded in ``runs/slice_budgets.rst``.
@@ -330,9 +339,9 @@ are the only flops outside the chains.
    ==============  ======  ==================================
    Chains          Clock   Flops
    ==============  ======  ==================================
-   Each slice, 6   core    852, 852, 852, 852, 852 and 849
-   Top [26:24]     core    606, 606 and 605
-   Top [27]        fabric  60
+   Each slice, 6   core    853, 853, 853, 853, 853 and 848
+   Top [26:24]     core    618, 618 and 616
+   Top [27]        fabric  63
    ==============  ======  ==================================
 
 ``LEVEL_scan_chains.txt`` lists the flops of each chain in shift order, with
@@ -341,6 +350,48 @@ output. The ``shift`` SDCs of your grade (``LEVEL_GRADEmhz_shift_ss.sdc`` and
 ``LEVEL_GRADEmhz_shift_ff.sdc``) constrain shift mode on their own. The project's
 scan check shifts a pattern through every chain of both routed netlists in
 simulation. No test patterns come with the block.
+
+
+Spare cells and the ECO
+=======================
+
+Both levels carry spare cells for a fix in the metal layers alone. The
+plan gives their mix and the derivation of their pitch (specification,
+section Spare cells). Every spare is named ``spare_G_CELL`` for its group
+``G`` and its place in the group (``inv_0``, ``nand2_1``, ``ao22``,
+``flop_0`` and so on), so a query on ``spare_*`` finds them all, and
+``build/flow/LEVEL/spares.txt`` lists each with its cell, place and, for a
+flop, its clock.
+
+.. table:: Spares in the base layout (layout run 26)
+
+   ======  ======  =====  ======================================  ===================
+   Level   Groups  Cells  Flops                                   Used by the ECO
+   ======  ======  =====  ======================================  ===================
+   slice   24      292    4, on ``core_clk``                      none
+   top     19      266    38: 35 on ``core_clk``, 3 ``fabric_clk``  18: 6 flops, 12 gates
+   ======  ======  =====  ======================================  ===================
+
+A spare gate's inputs are tied to the low or high tie cell of its group,
+and its output is open. A spare flop's data input is tied low. Its clock is
+the ungated ``core_clk`` or ``fabric_clk``, and its scan input and output
+sit inside a chain of that clock, so a flop taken into use keeps its clock
+and its place in shift order. Sign-off's structure check, which reads the
+final netlist, passes on both levels of layout run 26 with no spare listed,
+so the spares need no listing there. The idle ratio, IR drop and SLVT share
+count the spares with the design's cells.
+
+The block is delivered with one metal-only ECO on the base's routed top,
+the core reset fix of release 1.5 (interface, section Core reset). The ECO
+rewires 18 spares of the top and reroutes the 28 nets whose pins change. It
+adds, removes, resizes and moves no cell and leaves the fill alone, and it
+changes metal 1 to 7 and via 1 to 6, while via 7, metal 8, via 8 and metal 9
+are untouched. The slice is not changed. ``make eco`` builds the ECO'd top
+from the base and writes its views into ``build/eco/handoff/streamer/``,
+with the same files as the base's, beside the base slice's views in
+``build/eco/handoff/slice``. Use these views for the release 1.5 top.
+``build/eco/streamer/eco_changes.txt`` lists the spares taken, each pin
+rewired with its old and new net, and the nets routed again.
 
 
 Power and IR drop

@@ -59,8 +59,8 @@ of the 10 ns period.
    ``scan_out``       out  28     by chain        310 ps      Chain outputs
    =================  ===  =====  ==============  ==========  ==========================================
 
-``core_rst_n`` goes only to the reset synchronizer and the fabric domain's
-synchronizer. The scan chains and test modes are described in the
+``core_rst_n`` goes only to the reset synchronizer. The fabric domain learns
+of each core reset from the core (section Core reset). The scan chains and test modes are described in the
 integration notes.
 
 Slice
@@ -201,7 +201,8 @@ ignore writes.
                                 the handshake that carries the clear is idle again, a
                                 few cycles after the clear has entered the pipeline.
                                 Writing 0 has no effect.
-   STATUS[0]    CORE_RESET      The core is in reset (``core_rst_n`` low, synchronized).
+   STATUS[0]    CORE_RESET      The core's reset request, synchronized: 1 while the core
+                                asks the fabric domain to see a reset (section Core reset).
    STATUS[1]    CORE_WAS_RESET  Sticky. Set while CORE_RESET is 1, cleared by writing 1.
                                 A set in the same cycle wins.
    STATUS[2]    RUNNING         The flip port is open or a flip is in flight.
@@ -351,8 +352,35 @@ edge one cycle late.
    ``load_tready`` is 1 at the latest (RUN = 0)                10
    ==========================================================  ===============
 
-Hold ``core_rst_n`` low for at least three ``fabric_clk`` cycles, so that
-the fabric domain sees each core reset.
+Hold ``core_rst_n`` low for at least two ``core_clk`` cycles. A shorter pulse
+is taken as a reset by both domains or by neither: either the synchronizer
+samples it low, and the fabric domain then sees the reset as below, or it
+does not, and neither domain resets.
+
+The core tells the fabric domain of each reset. Once its internal reset
+acts, the core asks the fabric domain to see the reset, and it keeps asking
+until it is out of its held reset and has the fabric domain's answer.
+CORE_RESET reads 1 from two or three ``fabric_clk`` edges after the request
+is raised until two or three edges after it is dropped, so it reads 1 for at
+least three ``fabric_clk`` cycles after each core reset, however short, and
+for as long as the core is held in reset. The
+fabric domain answers one ``fabric_clk`` cycle after it has held RUN at 0
+and dropped any CLEAR for the reset. Until the core has the answer, it takes
+no RUN and issues no clear. The flip port therefore opens only on a RUN = 1
+written while CORE_RESET reads 0 after the reset, and a CLEAR written before
+CORE_RESET read 1 never runs after the reset. A reset that falls while an
+earlier request still stands is covered by that request, since CORE_RESET
+stays 1 throughout. A reset that falls after the core has dropped its
+request gets a request of its own once the fabric domain's answer has
+fallen, so CORE_RESET can read 0 for up to about five ``fabric_clk`` cycles
+between two such resets although the core is in reset again. RUN and CLEAR
+written in that gap are dropped when CORE_RESET rises, and a counter read
+issued there ends with ERROR. A fabric reset neither answers a request nor repeats an
+answer, and the fabric domain answers during its own reset too.
+
+At power-up, hold both resets low together for at least 16 ``fabric_clk``
+cycles with both clocks running. The request and answer pass through flops
+without a reset, and this time clears them.
 
 A core reset zeroes the fields and clears the counters, the sticky errors,
 the pipeline and the load parser. The banks and the pointer table keep their
@@ -383,7 +411,9 @@ the reset can never restart it.
        reset updates zeroed fields.
    * - During a CLEAR
      - A pending or running clear is dropped, and CTRL.CLEAR reads 0 once
-       CORE_RESET reads 1. The fields are zero after the reset anyway.
+       CORE_RESET reads 1. A CLEAR written before CORE_RESET reads 1 is
+       never issued after the reset, however short the reset. The fields
+       are zero after the reset anyway.
    * - During a counter read
      - The transfer ends with ERROR if CORE_RESET becomes 1 before the
        acknowledge. Otherwise it ends with OKAY and the snapshot, which
@@ -392,10 +422,11 @@ the reset can never restart it.
      - Counter accesses get ERROR. CTRL and STATUS are served as usual.
        Writing RUN or CLEAR has no effect, and INIT can be written.
    * - First accesses after the reset
-     - ``load_tready`` rises as in the table above. A counter read issued
-       after CORE_RESET falls waits until the core is out of its held
-       reset, then returns 0. After you write RUN = 1, the flip port opens
-       and the first flip is accepted at its first ``flip_ready``.
+     - ``load_tready`` rises as in the table above. CORE_RESET falls only
+       once the core is out of its held reset, so a counter read issued
+       after it falls returns 0, unless a new core reset ends it with
+       ERROR. After you write RUN = 1, the flip port opens and the first
+       flip is accepted at its first ``flip_ready``.
 
 
 Fabric reset

@@ -402,8 +402,15 @@ domains passes through ``fabric_core_bridge``:
   handshakes.
 * The counter values cross as a held snapshot, which is stable while the
   acknowledge crosses.
-* The running, busy and sticky error levels, and ``core_rst_n`` itself,
-  cross from the core to the fabric through two-flop synchronizers.
+* The running, busy and sticky error levels cross from the core to the
+  fabric through two-flop synchronizers.
+* Each core reset crosses as a four-phase request and answer: the core
+  raises the request once its internal reset acts, the fabric sees it
+  through a two-flop synchronizer as CORE_RESET and answers a cycle after
+  it has cleared RUN and any CLEAR, and the answer returns through a
+  two-flop synchronizer. The core takes no RUN and issues no clear until it
+  has the answer. Neither side of the fabric's view and answer has a reset,
+  so a fabric reset neither answers a request nor repeats an answer.
 
 The crossing paths are bounded at one core period of the grade (0.800 ns or
 0.889 ns) with a maximum delay constraint, and the sign-off crossings check
@@ -468,9 +475,12 @@ any command or write can reach it.
 ``fabric_rst_n`` is the AHB reset. It is asserted asynchronously and
 released synchronously to ``fabric_clk``, as AHB-Lite requires, so the
 fabric domain uses it directly as its synchronous reset and can serve a
-transfer in the first cycle after release. The fabric domain also sees
-``core_rst_n`` through a two-flop synchronizer, which drives the status of
-the core reset and stops the core by clearing RUN.
+transfer in the first cycle after release. The fabric domain learns of
+each core reset from the core's reset request (section Clocks and modes), which
+drives the status of the core reset and stops the core by clearing RUN. The
+request stands until the core is out of its held reset and has the fabric's
+answer, so a reset of two ``core_clk`` cycles, the minimum, is seen by both
+domains. The interface document (section Core reset) gives the timing.
 
 Each reset clears only its own domain. The interface document gives what
 each reset does at the ports and registers.
@@ -524,6 +534,76 @@ on both routed levels that each ``scan_in`` bit reaches only scan inputs
 whose scan enable the mode holds at 0. ``scan_out`` keeps its budget in
 both modes.
 
+
+
+Spare cells
+===========
+
+Both levels carry spare cells, so that a late fix can be made in the metal
+layers alone. A fix in this design is most likely in the control logic and
+the handshakes: core control, the flip port, the AHB registers, the
+crossings in ``fabric_core_bridge`` and the port logic of the load and flip
+ports at the top, and the command, write and output registers of a slice.
+Such a fix is small and sequential: a few flops and ten to twenty gates, as
+in the core reset fix of release 1.5, which took six flops and twelve gates.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+   :widths: 18 14 14 18 36
+
+   * - Level
+     - Pitch
+     - Groups
+     - Flops
+     - Cells
+   * - each slice
+     - 36 um
+     - 24
+     - 4, one in every sixth group
+     - 292, 1.5% of the slice's own cells
+   * - top
+     - 87 um
+     - 19
+     - 38: 35 on ``core_clk``, 3 on ``fabric_clk``
+     - 266, 3.1% of the top's own cells
+
+A group holds two inverters, a buffer, two 2-input NANDs, a 2-input NOR, an
+AOI21, an OAI21, an XOR2, an AO22 (an AND2 or a 2-input mux with an
+inverter), a low and a high tie cell, and the flops. All are RVT cells of
+drive 1 or 2. The place stage cuts the core into tiles of the pitch and puts
+one group at the middle of the free rows of each tile, so the groups cover
+every standard-cell region of both levels, the centre column and the south
+strip of the top included. A spare's inputs are tied and its output is
+open; its name starts with ``spare_``. Spare gates are kept out of
+synthesis, repair and buffer removal.
+
+The pitch follows from the wire that a fix can add within one core period.
+Any point of the core lies within 0.71 pitches of a group centre: 62 um at
+the top and 26 um in a slice. A fix that takes spares from two or three
+groups around the logic it changes adds 50 to 150 um of wire to each net,
+and an RVT spare of drive 1 spends 100 to 200 ps driving such a wire at SS.
+On the routed top of layout run 25, the core reset fix's loop from a spare
+flop through an inverter, a NAND2 and an AO22 and back took 663 ps of the
+800 ps period with its cells spread over three groups 42 to 85 um apart
+(+27.6 ps of setup slack), and -19.4 ps with its flops in two groups. With
+both flops and their gates in one group, the worst path through the fix
+has +272 ps on layout run 26 (ECO run E3). A sequential fix must therefore keep each loop in
+one group and cross between groups only once per path. The ECO script picks
+its spares by query in that way.
+
+Spare flops are the design's scan flop, since the design has no
+asynchronous reset. Each is clocked from the ungated clock of the logic
+around it, ``core_clk`` or ``fabric_clk``, and is stitched on a chain of
+that clock, never at a chain's end, so that a flop taken into use keeps its
+clock and its place on the chain. The slice has one flop in every sixth
+group only: spare flops on the ungated clock spread the root of the clock
+tree, and more of them cost the slice hold cells and setup margin. The top
+has two flops a group. They take the clocks of the design's flops within a
+pitch of the group, the most common first, so the three groups beside the
+fabric domain's logic have one flop on each clock and the others two on
+``core_clk``. The core reset fix took two of the three ``fabric_clk``
+flops, so a later fix in the fabric domain has one left, and the fabric
+domain's share is the first thing to raise in a new base.
 
 Floorplan
 =========
@@ -638,7 +718,7 @@ Budgets
 =======
 
 The plan column gives the target, and the measured column the figure of
-layout run 23, built at 0.800 ns, which sign-off judged at both grades. The
+layout run 26, built at 0.800 ns, which sign-off judged at both grades. The
 runs table in ``runs/`` lists that run.
 
 .. list-table:: Budgets
@@ -647,21 +727,22 @@ runs table in ``runs/`` lists that run.
 
    * - Item
      - Plan
-     - Measured, layout run 23
+     - Measured, layout run 26
    * - Cells, slice
      - About 17,000 synthesized and 20,000 routed, with 2,560 field flops
        and about 900 hold buffers. The ceiling in the limits is 50,000,
        and the slice's goal since release 1.3 is 19,550 placed cells.
-     - 16,146 synthesized (5,109 flops, all RVT), 19,525 routed with 856
-       hold cells (734 of them delay cells)
+     - 16,146 synthesized (5,109 flops, all RVT), 19,902 routed, of
+       which 292 spares and 880 hold cells; the design's own 19,610 are 60
+       over the goal
    * - Cells, top level without slices
      - About 4,400 synthesized and 9,700 routed, of which about 1,200 hold
        buffers. The ceiling in the limits is 28,000.
-     - 4,375 synthesized (1,879 flops), 8,526 routed with 983 hold
-       cells (946 of them delay cells)
+     - 4,375 synthesized (1,879 flops), 8,849 routed, of which 266
+       spares and 1,014 hold cells
    * - Cells and SRAMs as placed
      - About 87,000 cells and 34 SRAMs
-     - 86,626 cells (four slices of 19,525 and the top's 8,526), 32 banks
+     - 88,457 cells (four slices of 19,902 and the top's 8,849), 32 banks
        and 2 pointer memories
    * - Slice area
      - 11,236 um2 of banks and about 3,500 um2 of cells, in an outline of

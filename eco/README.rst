@@ -36,7 +36,8 @@ Parameter                        Values
 Low time                         2, 2.5, 3, 3.5, 4, 5, 6, 7 and 8 core cycles (6.4 ns at 800 ps,
                                  7.1 ns at 889 ps, past three fabric cycles)
 Write offset from the fall       4 core cycles before it to 10 cycles after it, or to 4 cycles after
-                                 the rise where that is later
+                                 the rise where that is later, then 16 to 26 cycles after it in steps
+                                 of 2, where CORE_RESET falls again
 Step of the offset               half a core cycle before the fall and at low times of 3 cycles and
                                  more, a quarter cycle from the fall at 2 and 2.5 cycles
 Phase of the write's edge        four phases against the core clock at 2 and 2.5 cycles, one in
@@ -76,7 +77,8 @@ that does not open ends the run at once. A pulse below the minimum must close th
 The first eight failing points are errors, and the rest are listed as ``short_reset FAIL`` lines, so
 that the sweep runs to its end. The run closes with a summary for each write and low time and the
 failures by kind. It also fails when no write of the shortest reset falls after the rise and before
-the fabric saw the reset, or when the pulses below the minimum are all taken or all missed.
+the fabric saw the reset, when a low time has no write taken after CORE_RESET fell again, or when
+the pulses below the minimum are all taken or all missed.
 
 The patch also changes two things that every run shares. The core clock takes the slide described
 above, which is 0 outside this run. The monitor's check that the handshakes stay closed after the
@@ -96,8 +98,9 @@ From the repository root::
       -fault tests/faults/short_reset_fix_undone.patch
 
 ``-period`` sets the core period in ns (default: the design's first clock, 0.889). ``-fault``
-applies a fault patch from the repository root after the fix, so its paths must lie in the work
-folder. ``-jobs`` runs that many simulations at once (default 1). The script prints the sweep's
+applies a fault patch after the fix. Its paths name files from the repository root, so they must
+lie in the work folder, and it is applied inside that folder, since ``patch`` follows no symbolic
+link in a path and ``build/`` may be one. ``-jobs`` runs that many simulations at once (default 1). The script prints the sweep's
 summary, then each run's verdict with its errors and times, and exits with:
 
 * 0 when every run passes;
@@ -108,40 +111,23 @@ summary, then each run's verdict with its errors and times, and exits with:
 Results
 ~~~~~~~
 
-The sweep has 1,106 points and 56 pulses below the minimum. It takes 100 us of simulated time at
-800 ps and 107 us at 889 ps, about 1 s through the simulator.
+The sweep has 1,214 points and 56 pulses below the minimum, and it takes 118 us of simulated time
+at 889 ps, about 1 s through the simulator. Inside ``core_reset_flip`` the run ends at 133 us,
+within the bench's watchdog of 150 us. The figures below are for the fifth version of
+``eco/rtl.patch`` at 889 ps; the sweep was not run again at 800 ps with it.
 
-==================================  ==================  ==================
-``short_reset``                     800 ps              889 ps
-==================================  ==================  ==================
-Work tree's RTL                     FAIL, 48 points     FAIL, 24 points
-With ``rtl.patch``                  PASS                PASS
-With the fix and the fault          FAIL, 118 points    FAIL, 84 points
-==================================  ==================  ==================
-
-On the work tree's RTL every failing point has a reset of 2 or 2.5 core cycles. Half of them come
-back running and half run a clear after the reset. With the fault, resets of 3 and 3.5 cycles fail
-as well. No point of any run opens the load port late or is taken by one domain alone::
-
-   ERROR 10539.370 ns (core cycle 11788): reset of 2.00 core cycles (1.778 ns), RUN = 1 written
-   +5.556 ns from the fall, before the fabric saw the reset: the core does not come back stopped,
-   flip_ready is 1 from edge 10 after core_rst_n rose for 1 cycles and takes 1 flips
-   short_reset FAIL 55025.370 ns: reset of 2.00 core cycles (1.600 ns), CLEAR written +3.000 ns
-   from the fall, before the fabric saw the reset: the clear runs after the reset, 8 groups
-   (8 zeroed) leave at edges 19 to 26 after core_rst_n rose
+==================================  ==================================================
+Run at 889 ps                       Result
+==================================  ==================================================
+Work tree's RTL, ``short_reset``    FAIL, 24 points: 12 come back running, 12 run a
+                                    clear after the reset
+With ``rtl.patch``, all 13 runs     PASS; 5 or 6 points of each low time and write
+                                    taken after CORE_RESET fell again
+With the fix and the fault          FAIL, 81 points: 41 come back running, 40 run a
+                                    clear after the reset
+==================================  ==================================================
 
 ``tests/faults/short_reset_fix_undone.patch`` lets the core arm RUN and release CLEAR without
-waiting for the fabric's answer. With ``-all`` and the fix, all thirteen runs pass at 889 ps. At
-800 ps ``run_phase`` and ``core_reset_flip`` fail on coverage checks of their own sequences
-(``RUN = 1 never written at beat 0 of a packet``, ``sweep LOAD_COUNT has no read that ends before
-core_rst_n falls``), as they do with the locked bench on the work tree's RTL.
-
-The table comes from the simulator through ``bench_check.sh``. The patched bench was also built in
-Verilator (``--binary --timing``). On the work tree's RTL and with the fix it gives the same
-verdicts and failure counts at both grades, in 0.7 to 1.1 s a run. The fault was not run there. With the fix there, ``short_reset`` also passes from a random start
-(``+verilator+rand+reset+2``, seeds 3 and 11), and the twelve runs of ``designs/streamer.json`` pass
-at 889 ps. Sign-off on the patched RTL, with its gate-level runs and mutants, has not been run.
-
-Sign-off allows twelve bench runs, and ``designs/streamer.json`` already lists twelve, so
-``short_reset`` is not in that list. It must replace a run or be folded into one before sign-off can
-run it.
+waiting for the fabric's answer. Sign-off runs the sweep inside ``core_reset_flip`` on the ECO'd
+top, with its gate-level runs and mutants (``runs/reset_eco.rst``), since sign-off allows twelve
+bench runs and ``designs/streamer.json`` already lists twelve.

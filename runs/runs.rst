@@ -59,6 +59,10 @@ give the paths and the reasoning.
    slice     22   6_final   +15.0                      0        26.5/-0.9 †    n/r       0    19,525, 54.0%       grade_1250.rst
    streamer  22   6_final   +13.5                      0        29.1/12.5      9,580     0    8,559, 78.2%        grade_1250.rst
    streamer  23   6_final   +14.4                      0        23.7/9.7       13        0    8,526, 78.2%        grade_1250.rst
+   slice     25   6_final   +20.7                      0        27.2/-0.6 †    n/r       0    19,902, 54.1%       spares.rst
+   streamer  25   6_final   +16.1                      0        38.7/5.8       n/r       0    8,847, 78.3%        spares.rst
+   streamer  26   6_final   +16.1                      0        38.7/5.8       n/r       0    8,849, 78.3%        spares.rst
+   streamer  E3   6_final   +16.2                      0        38.8/5.8       n/r       0    8,849, 78.3%        reset_eco.rst
    ========  ===  ========  =========================  =======  =============  ========  ===  ==================  =============================
 
 Figures marked * were timed without wire parasitics (the SPEF was not read back), except for
@@ -111,3 +115,9 @@ Run 7 of both levels differs from run 6 by the scan stitch that removes the tie 
 output, the reset bypass built around a library AND cell, and the top's constraints on
 core_rst_n. The slice of run 7 has 879 hold buffers, the top 1,168. Its figures at sign-off are
 in the record of each sign-off run.
+
+Runs 25 and 26 are the release 1.5 base, with spare cells at both levels (``runs/spares.rst``).
+Their cell counts include the spares (slice 292, top 266). Run 26 keeps run 25's slice byte for
+byte and run 25's top up to the routed database, and its final stage buffers two top ports
+again. E3 is the metal-only ECO for short core resets on the routed top of run 26
+(``runs/reset_eco.rst``).

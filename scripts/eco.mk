@@ -58,7 +58,7 @@ eco-own-checks: eco
 	    $(ECO_BUILD)/streamer/streamer_*.lib $(ECO_BUILD)/streamer/streamer.lef; do \
 	  ln -sf $(CURDIR)/$$file $(ECO_FLOW)/streamer/; done
 	@$(MAKE) --no-print-directory own-checks OWN=$(ECO_BUILD)/own OWN_FLOW=$(ECO_FLOW) \
-	  XCHECK_DESIGN=$(ECO_SRC)/streamer.json OWN_CHECKS="$(ECO_OWN_CHECKS)"
+	  XCHECK_DESIGN=$(ECO_SRC)/streamer.json OWN_IR_TOP=streamer_eco OWN_CHECKS="$(ECO_OWN_CHECKS)"
 
 # Floorplan and scan checks and the spare check on the ECO'd top; the spares that the ECO took keep
 # their cells, places, clocks and chains

@@ -194,7 +194,8 @@ scan-port-proof:
 
 # Static IR drop of both levels added up per rail, from the sign-off reports of each grade
 # The slice's drop adds to the top's at the slice pins, so the sum is held to the block's limit.
-OWN_IR_REPORT = build/signoff/$(1)$(GRADE_CONFIG_$(2))/report.json
+OWN_IR_TOP ?= streamer
+OWN_IR_REPORT = build/signoff/$(if $(filter streamer,$(1)),$(OWN_IR_TOP),$(1))$(GRADE_CONFIG_$(2))/report.json
 
 ir-drop:
 	@python3 scripts/ir_drop.py -limit 3 -slices 4 \
