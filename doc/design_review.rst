@@ -254,8 +254,8 @@ not the RTL or the pipeline.
      - Global route repairs hold again after each of two slew repair
        rounds.
      - ``runs/slice_hold_margins.rst``: +11.1 ps at sign-off on layout run
-       23's tree (slice timing only). Not yet signed off on the release
-       1.5 base.
+       23's tree (slice timing only). Slice sign-off of the release 1.5
+       base (layout run 26): +9.4 ps at both grades.
    * - R21
      - The slice's output hold at FF read -0.9 ps in the flow's final
        report against the 35 ps budget.
@@ -344,7 +344,7 @@ not the RTL or the pipeline.
      - S1: the short-reset sweep (CLEAR offsets, passed). S2: the proof
        (proved). S3: ``make check-spares-LEVEL`` and, on the ECO'd top,
        ``make eco-floorplan`` (passed). S5: the frozen check of the ECO's
-       sign-off (29 nets rerouted, one beyond the 28 reconnected).
+       sign-off (31 nets rerouted, one beyond the 30 reconnected).
 
    * - R30
      - ECO review, second round: the proof's reach task for a clear had no

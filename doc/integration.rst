@@ -413,7 +413,7 @@ from the activity of the bench's sustained workload run
 
 The top's sign-off counts each slice as a macro that draws the power of the
 slice's own sign-off run of the same grade at TT, which includes its banks:
-40.89 mW at 1.25 GHz and 36.87 mW at 1.125 GHz on layout run 23. The
+40.93 mW at 1.25 GHz and 36.90 mW at 1.125 GHz on layout run 26. The
 drops add up per rail. ``make ir-drop`` adds the slice's drop to the top's
 for each rail at each grade, from the two sign-off reports of that grade,
 and fails above 3% or where a report or a rail's figure is missing. It also
@@ -422,15 +422,15 @@ The top's run takes the slice's power only from a run of the slice that read
 the slice's GDS, so after a partial run of the slice the slices draw no
 current at the top and its drop is too low.
 
-.. table:: Static IR drop, layout run 23
+.. table:: Static IR drop, layout run 26 (the ECO'd top gives the same figures at 1.25 GHz)
 
    =========  ======  ===========  ===========  ==============  =======
    Grade      Rail    Slice        Top          Added up        Limit
    =========  ======  ===========  ===========  ==============  =======
-   1.25 GHz   VDD     0.21%        1.34%        1.55%           3.0%
-   1.25 GHz   VSS     0.24%        1.12%        1.36%           3.0%
-   1.125 GHz  VDD     0.19%        1.21%        1.40%           3.0%
-   1.125 GHz  VSS     0.21%        1.01%        1.23%           3.0%
+   1.25 GHz   VDD     0.15%        1.34%        1.49%           3.0%
+   1.25 GHz   VSS     0.15%        1.12%        1.27%           3.0%
+   1.125 GHz  VDD     0.14%        1.21%        1.34%           3.0%
+   1.125 GHz  VSS     0.13%        1.01%        1.14%           3.0%
    =========  ======  ===========  ===========  ==============  =======
 
 
@@ -576,7 +576,9 @@ What sign-off did not judge
 * The DRC deck runs on a fifth of each die's windows, drawn by the sign-off
   command. Both levels of layout run 23 were each checked under three draws
   (slice 100 of 308 windows, top 629 of 1,525; ``runs/release.rst``,
-  Release 1.4); the rest of each die was not checked.
+  Release 1.4); the rest of each die was not checked. Layout run 26 and
+  the ECO'd top were checked under sign-off's default draw only (slice 62
+  of 308 windows, top 305 of 1,525).
 * The flat timing reads the top's SRAM derate on the pointer memories but
   none on the slices' banks, as the top's constraints give them.
 * The banks and the pointer memories are black boxes in DRC and LVS, and
@@ -594,7 +596,9 @@ What sign-off did not judge
 Status
 ======
 
-The README gives the targets against the measured results of layout run 23,
-the layout of release 1.4, at both grades, with the run behind each figure
-and release 1.3's figures beside them. The runs table lists every layout
+The README gives the targets against the measured results of layout run 26
+and ECO run E3, the layout of release 1.5, at both grades, with the run
+behind each figure and release 1.4's figures beside them. Release 1.5 is not
+signed off: the slice's placed cells are 60 over their goal, so every
+sign-off run of release 1.5 ends OPEN. The runs table lists every layout
 run.
