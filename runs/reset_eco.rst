@@ -90,3 +90,41 @@ rerouted at most 31 (the 29 that the plan reconnects and an allowance of 2). Its
 starts from the base's routed DEF and keeps ports, placement, base layers, pins, pin order and
 outline, and names V7, M8, V8 and M9 as untouched. Equivalence (``equiv`` and ``rtl``) is judged
 against the patched RTL, and the crossings list names the two spare flops that now cross.
+
+The spare check, given the change list, passes on the ECO'd top: 266 spares as placed, the 246
+untaken ones tied, and all 38 spare flops, the 6 taken among them, on chains of their own clock
+and at no chain's end. Without the change list it fails on the 20 taken spares (44 pins not tied
+or driving a load), and a change list that names a spare which is not listed stops it.
+
+Sign-off of the ECO'd top
+-------------------------
+
+.. table:: Sign-off of ECO run E3 (``signoff run ... --record``)
+
+   ======================  ========================  ========================
+   Figure                  ``streamer_eco_1250mhz``  ``streamer_eco``
+   ======================  ========================  ========================
+   Verdict                 OPEN, 30 checks passed    OPEN, 30 checks passed
+   Setup slack             +19.5 ps                  +108.5 ps
+   Hold slack              +13.5 ps                  +13.5 ps
+   Power, TT, sustained    181.1 mW                  163.2 mW
+   Static IR drop, top     VDD 1.34%, VSS 1.12%      VDD 1.21%, VSS 1.01%
+   Cells added, removed,   0, 0, 0, 0                0, 0, 0, 0
+   moved, resized
+   Nets rerouted           31 (at most 32)           31 (at most 32)
+   ======================  ========================  ========================
+
+The only open item of each run is the level check, which reads the slice's verdict: the slice's
+placed-cell goal is open in ``signoff/pending``. Equivalence against the patched RTL (``equiv``
+and ``rtl``), the crossings with the two spare flops listed, the frozen table (ports, placement,
+base layers, pins, pin order, outline, and layers V7, M8, V8 and M9), the bench with the
+short-reset sweep inside ``core_reset_flip``, gate-level simulation, mutants and the fault
+(``tests/faults/short_reset_fix_undone.patch``, which the bench catches) all passed. The net
+rerouted beyond the 30 that the plan reconnects is ``_04372_``: the detailed router moved one
+M2 segment of it by 36 nm at (315.4, 81.1) um, beside the A2 pins of the clear gate ``_06931_`` and
+the arming gate ``_06944_``, which the ECO reconnected.
+
+The own checks on the ECO'd top (``make eco-own-checks``, run before the 1.125 GHz sign-off existed, so its IR drop check was run again by itself afterwards) passed at both grades: SLVT share,
+idle ratio (3.27% at 1.25 GHz), the four-state reset check on the patched RTL, scan shift through the
+slice's 6 chains and the top's 28, flat timing (+20.0 ps setup at SS, +13.5 ps hold at FF, at 1.25 GHz), the slice
+budgets, the floorplan and scan checks and the spare check. The IR drop of both levels added up (``make ir-drop`` with the ECO'd top's reports) is 1.49% on VDD and 1.27% on VSS at 1.25 GHz, and 1.34% and 1.14% at 1.125 GHz. The ECO'd top's hand-off views read back within 1 ps of both ECO sign-off runs (``make eco-handoff``: 8 of 8 figures at each grade).

@@ -7,29 +7,52 @@ each coupling to every field, at one flip every 8 cycles of the core clock. The 
 control registers and the field stream output. It places one hardened partition, `slice`, four
 times; each slice owns 128 fields and its share of the couplings in eight SRAM banks. The design
 is implemented on ASAP7 in two speed grades of one layout: 1.25 GHz (800 ps) and 1.125 GHz
-(889 ps).
+(889 ps). Both levels carry spare cells, and the top of release 1.5 is a metal-only ECO on the
+routed base.
 
 ![The routed top level with its four slices](doc/images/streamer_route.png)
 
-The routed top of layout run 23, as `make streamer-image` draws it (`flow/common/image.tcl`),
-reduced to 1,200 pixels and 256 colours with ImageMagick
+The routed top after the ECO (ECO run E3 on layout run 26), as `make streamer-image ECO=1` draws it
+(`flow/common/image.tcl`), reduced to 1,200 pixels and 256 colours with ImageMagick
 (`convert IN -resize 1200x -colors 256 PNG8:OUT`); `doc/images/slice_route.png` is its slice,
 reduced to 480 pixels.
 
+**Release 1.5** (in progress, not signed off) answers a chip integration report: a watchdog
+pulse of four core cycles on `core_rst_n` could leave the core running a RUN written before the
+fabric domain saw the reset. The minimum low time of `core_rst_n` is now two `core_clk` cycles,
+and the core always comes back stopped (interface, section Core reset). The base layers of
+release 1.4's design are taken as taped out, so the fix is a metal-only ECO:
+
+- The base, layout runs 25 and 26, is release 1.4's RTL laid out again with spare cells at both
+  levels: slice 292 cells in 24 groups with 4 scan flops, top 266 in 19 groups with 38 scan flops
+  on the ungated clocks inside the chains (`flow/common/spares.tcl`; plan in the specification,
+  section Spare cells; `runs/spares.rst`). Global route repairs hold after each slew repair
+  (finding a of the release 1.4 review), and the final stage gives a port its buffer again where
+  setup repair removed it.
+- The fix (`eco/rtl.patch`, fifth version) is a four-phase reset request and answer across the
+  crossing. `make reset-handshake-proof` proves the requirement with fabric resets at any time and
+  late first stages in every synchronizer (`runs/reset_handshake.rst`), and the patched bench's
+  short-reset sweep passes (`eco/streamer_tb.patch`; the base RTL and the fault fail it).
+- The ECO (`flow/common/eco.tcl`, plan `eco/reset_handshake.tcl`) takes 20 of the top's 266
+  spares (6 flops, 14 gates), reroutes the 30 nets whose pins change and one neighbour, and
+  changes metal 1 to 7 and via 1 to 6; via 7, metal 8, via 8 and metal 9 and every base layer are
+  untouched (`runs/reset_eco.rst`). No cell is added, removed, resized or moved.
+
+The slice's own placed cells are 19,610 against the goal of 19,550 (60 over), an open row in
+`signoff/pending`, so every configuration ends OPEN rather than PASS: the slice's goals, and the
+top's level check that reads the slice's verdict. Everything else passed in all six sign-off runs
+(section Targets and results). Release 1.5 has no fresh-clone build and no `--release` run yet.
+Release 1.4 (commit d3bb8c6) remains the signed-off release, and it is rebuilt from its commit:
+`git checkout d3bb8c6`, then `make signoff` with `build/` empty and the lock beside it.
+
 **Release 1.4** closes the same design at 800 ps, and signs the one layout off at both grades.
 The layout is built for the 1.25 GHz grade (`GRADE=1250`, the default), and the constraints
-take the core period from the grade. Every other figure stays: uncertainty, derates, margins,
-outline, port budgets, latency and throughput. No RTL changed. The layout flow changed in
-seven attempts, recorded in `runs/grade_1250.rst` (layout runs 17 to 23): the layout stages time
-both modes at both corners, the scan inputs have no setup path in `func` (proved), the pointer
-memories' clock buffer is sized for their pin, the buses into the slices are spaced on M4 to M7,
-the slice's flops stay RVT and its hold repair takes delay cells, and the `scan_en` tree is
-repaired for slew. Release 1.4 is commit d3bb8c6, layout run 23, rebuilt byte for byte as layout run 24. Sign-off
-passed at both grades and both levels on run 23 (`signoff run signoff/LEVEL_1250mhz.toml
---record` and `signoff run signoff/LEVEL.toml --record`). The release build, `make signoff` in a
-fresh clone of d3bb8c6, passed end to end, and `signoff run signoff/CONFIG.toml --release`
-passed there on all four configurations with the testbench lock judged, so release 1.4 is
-signed off (`runs/release.rst`, section Release 1.4).
+take the core period from the grade. No RTL changed. The layout flow changed in seven attempts,
+recorded in `runs/grade_1250.rst` (layout runs 17 to 23). Release 1.4 is commit d3bb8c6, layout
+run 23, rebuilt byte for byte as layout run 24. The release build, `make signoff` in a fresh
+clone of d3bb8c6, passed end to end, and `signoff run signoff/CONFIG.toml --release` passed there
+on all four configurations with the testbench lock judged (`runs/release.rst`, section Release
+1.4).
 
 | Release | Commit | What changed | Signed off |
 | --- | --- | --- | --- |
@@ -39,6 +62,7 @@ signed off (`runs/release.rst`, section Release 1.4).
 | 1.3 | 966b220 | Counter-read fix folded into the RTL, hold padding recovered | yes, layout run 16 |
 | (1.3 candidate) | 34c70f9 | The same, with the first three changes at the padding | no: top placed cells 9,963 against the goal of 9,700, layout run 14 |
 | 1.4 | d3bb8c6 | 1.25 GHz grade on the same design, one layout signed off at both grades | yes, layout run 24 at both grades |
+| 1.5 (in progress) | main | Spare cells, findings a to c, metal-only ECO for short core resets | no: the slice's placed-cell goal is open, no release build yet |
 
 Release 1.3 is rebuilt from its own commit: `git checkout 966b220`, then `make signoff` with
 `build/` empty and the lock beside it. That commit knows one grade only, 1.125 GHz, and builds
@@ -53,70 +77,89 @@ takes it out again, is a `[[fault]]` of the top's sign-off and the bench catches
 
 ## Targets and results
 
-"Sign-off" is `signoff run` on layout run 23 with the configuration of the grade, whose figures
-are in `runs/signoff.csv`; "own checks" are the project's checks on the same layout at each grade
-(`make own-checks`). Release 1.3's figures are those of layout run 15 at 1.125 GHz. The runs table
-is `runs/runs.rst`.
+"Sign-off" is `signoff run` with the configuration of the grade, whose figures are in
+`runs/signoff.csv`: release 1.4's on layout run 23, release 1.5's on the slice of layout run 26
+(`slice`, `slice_1250mhz`), the base top of run 26 (`streamer`, `streamer_1250mhz`) and the
+ECO'd top, ECO run E3 (`streamer_eco`, `streamer_eco_1250mhz`). "Own checks" are the project's
+checks at each grade: `make own-checks` on the base and `make eco-own-checks` on the ECO'd top.
+Where the base and the ECO'd top differ, both are given as base / ECO. The runs table is
+`runs/runs.rst`.
 
-| Target | Limit | Release 1.3, 1.125 GHz | Release 1.4, 1.25 GHz | Release 1.4, 1.125 GHz | Run |
+| Target | Limit | Release 1.4, 1.25 GHz | Release 1.5, 1.25 GHz | Release 1.5, 1.125 GHz | Run |
 | --- | --- | --- | --- | --- | --- |
-| Core period | grade | 889 ps | 800 ps | 889 ps | constraints |
+| Core period | grade | 800 ps | 800 ps | 889 ps | constraints |
+| Minimum low time of `core_rst_n` | interface | three `fabric_clk` cycles | two `core_clk` cycles (ECO'd top) | the same | proof, patched bench |
 | Flip interval, sustained workload | 8 cycles | 8 | 8 | 8 | bench `+test=workload`, top sign-off |
 | Flip latency, accept to first fields | at most 11 cycles | 9 | 9 | 9 | bench, largest over all runs |
 | Latency spread between slices | 0 | 0 | 0 | 0 | bench, top sign-off |
-| Slice setup slack at SS, extracted, 5% OCV | at least 0 | +38.5 ps | +20.1 ps | +109.1 ps | slice sign-off |
-| Slice hold slack, all corners | at least 0 | +15.9 ps | +3.0 ps | +3.0 ps | slice sign-off |
-| Top setup slack (slices by their views) | at least 0 | +17.5 ps | +15.9 ps | +104.9 ps | top sign-off |
-| Top hold slack, all modes and corners | at least 0 | +1.2 ps | +15.9 ps | +15.9 ps | top sign-off |
-| Flat setup, func, SS | at least 0 | +17.5 ps | +15.9 ps | +104.9 ps | own checks, flat timing |
-| Flat hold, func, SS and FF | at least 0 | +42.6 / +16.2 ps | +24.3 / +3.0 ps | +24.3 / +3.0 ps | own checks, flat timing |
-| Flat shift, setup SS, hold SS and FF | at least 0 | +623.6 / +21.8 / +1.2 ps | +517.9 / +24.3 / +3.0 ps | +606.9 / +24.3 / +3.0 ps | own checks, flat timing |
-| Slice port budgets, four placements, func and shift | one set, `doc/integration.rst` | met | met; worst margins +92.2 ps input setup, +73.9 ps output setup, +41.0 ps input hold, +52.0 ps output hold, the same at both grades | met, as at 1.25 GHz | own checks, slice budget check |
+| Slice setup slack at SS, extracted, 5% OCV | at least 0 | +20.1 ps | +32.8 ps | +121.8 ps | slice sign-off |
+| Slice hold slack, all corners | at least 0 | +3.0 ps | +9.4 ps | +9.4 ps | slice sign-off |
+| Top setup slack (slices by their views) | at least 0 | +15.9 ps | +20.0 / +19.5 ps | +109.0 / +108.5 ps | top sign-off |
+| Top hold slack, all modes and corners | at least 0 | +15.9 ps | +13.4 / +13.5 ps | +13.4 / +13.5 ps | top sign-off |
+| Flat setup, func, SS | at least 0 | +15.9 ps | +20.0 / +20.0 ps | +109.0 / +109.0 ps | own checks, flat timing |
+| Flat hold, func, SS and FF | at least 0 | +24.3 / +3.0 ps | +36.7 / +13.4 ps (ECO +13.5 at FF) | the same | own checks, flat timing |
+| Flat shift, setup SS | at least 0 | +517.9 ps | +532.9 ps | +621.9 ps | own checks, flat timing |
+| Slice port budgets, four placements, func and shift | one set, `doc/integration.rst` | met | met; worst margins +102.2 ps input setup, +92.4 ps output setup, +31.5 ps input hold, +60.4 ps output hold | met | own checks, slice budget check |
 | Top port budgets | the interface's | met | met | met | top sign-off |
-| Clock insertion at the registers, SS, func | report | top 445.3 ps, slices 497.5 to 501.9 ps | top 426.6 ps (skew 57.6 ps), slices 480.1 to 486.8 ps, both grades | as at 1.25 GHz | own checks, flat timing |
-| Top hold cells | at most 1,200 | 983 | 983, of which 946 delay cells | the same layout | flow report |
-| Top placed cells | at most 9,700 | 8,337 | 8,526 | the same layout | top sign-off, goals |
-| Slice placed cells | at most 19,550 | 19,334 | 19,525 (856 hold cells, 734 of them delay cells) | the same layout | slice sign-off, goals |
-| Power of the top with its slices, TT, sustained | report | 162.5 mW | 180.4 mW | 162.6 mW | top sign-off |
-| Top's own standard-cell power, TT, sustained | report | 5.84 mW | 6.54 mW | 5.90 mW | top sign-off, less its macros |
-| Slice power, TT, sustained | report | 36.86 mW | 40.89 mW | 36.87 mW | slice sign-off |
-| Slice static IR drop | 1.0% | VDD 0.13%, VSS 0.12% | VDD 0.21%, VSS 0.24% | VDD 0.19%, VSS 0.21% | slice sign-off |
-| Top static IR drop, slices at their own power | 2.0% | VDD 1.20%, VSS 1.01% | VDD 1.34%, VSS 1.12% | VDD 1.21%, VSS 1.01% | top sign-off |
-| IR drop of both levels added up, per rail | 3.0% | VDD 1.33%, VSS 1.14% | VDD 1.55%, VSS 1.36% | VDD 1.40%, VSS 1.23% | own checks, IR drop |
-| Idle standard-cell power against sustained | at most 15% | 2.14% | 2.10% (1.268 mW idle, 60.27 mW sustained) | 2.13% (1.156 mW idle, 54.25 mW sustained) | own checks, idle ratio |
-| SLVT share of cells | at most 25% | slice 3.41%, top 10.12% | slice 2.54%, top 13.52% | the same layout | flow report |
-| Slice cells, synthesized / routed | about 17,000 / 20,000 | 16,058 / 19,334 | 16,146 / 19,525 | the same layout | slice sign-off |
-| Top cells, synthesized / routed | about 4,400 / 10,000 | 4,390 / 8,337 | 4,375 / 8,526 | the same layout | top sign-off |
-| Cells and SRAMs as placed | about 90,000 and 34 | 85,673 | 86,626 cells, 32 banks and 2 pointer memories | the same layout | flow reports |
-| Slice die, from 52% utilization | at most 28,030 um2 | 28,026 um2 | 130.896 x 214.110 um = 28,026 um2 | the same layout | slice sign-off |
-| Top die | at most 148,890 um2, aspect about 2.5:1 | 148,885 um2 | 609.984 x 244.080 um = 148,885 um2, 2.499:1 | the same layout | top sign-off |
-| Channels between slices | at most 12 um | 11.664 um | 11.664 um | the same layout | flow report of the floorplan |
-| Scan chains, flushed in simulation | at most 1,000 flops a chain | slice 6, top 28 | slice 6 of at most 852, top 28 | the same layout | own checks, scan shift |
-| Scan inputs in func, proved uncaptured | all bits | not checked | 28 of 28 | the same layout | own checks, scan port proof |
-| Control outputs unknown after reset, four-state | 0 | 0 | 0 | the same RTL | own checks, reset check |
-| Hand-off read-back against sign-off | within 1 ps | 16 of 16 | 16 of 16 figures equal (8 a level) | 16 of 16 figures equal | `make handoff` |
-| Mutants caught, default draws | sign-off's bars | slice and top 30 of 30, 19 of 20 | the same RTL and bench: not drawn again; top 111 now proved equivalent and slice 94 caught by an own check | the same | slice and top sign-off, `runs/mutants.rst` |
-| DRC on drawn windows | 0 markers | 0 (slice 102 of 308, top 650 of 1,525) | 0 in slice 100 of 308 and top 629 of 1,525 windows (3 draws each) | the same GDS | sign-off and `--only drc --seed` runs |
+| Clock insertion at the registers, SS, func | report | top 426.6 ps, slices 480.1 to 486.8 ps | top 422.0 ps (skew 61.9 ps), slices 481.6 to 496.8 ps | the same layout | own checks, flat timing |
+| Top hold cells | plan: about 1,200 | 983 | 1,014 | the same layout | flow report |
+| Top placed cells | at most 9,700 own, 9,966 with spares | 8,526 | 8,849 (8,583 own and 266 spares) | the same layout | top sign-off, goals |
+| Slice placed cells | at most 19,550 own, 19,842 with spares | 19,525 | 19,902 (19,610 own and 292 spares), **open** | the same layout | slice sign-off, goals |
+| ECO: cells added, removed, moved, resized | 0 | - | 0, 0, 0, 0 | 0, 0, 0, 0 | ECO sign-off, frozen |
+| ECO: nets rerouted | the 30 reconnected and 2 | - | 31 | 31 | ECO sign-off, frozen |
+| ECO: layers untouched | V7, M8, V8, M9 | - | untouched | untouched | ECO sign-off, frozen |
+| Spares used against placed | report | - | top 20 of 266 (6 of 38 flops), slice 0 of 292 | the same | `build/eco/streamer/eco_changes.txt` |
+| Power of the top with its slices, TT, sustained | report | 180.4 mW | 181.1 / 181.1 mW | 163.2 / 163.2 mW | top sign-off |
+| Slice power, TT, sustained | report | 40.89 mW | 40.93 mW | 36.90 mW | slice sign-off |
+| Slice static IR drop | 1.0% | VDD 0.21%, VSS 0.24% | VDD 0.15%, VSS 0.15% | VDD 0.14%, VSS 0.13% | slice sign-off |
+| Top static IR drop, slices at their own power | 2.0% | VDD 1.34%, VSS 1.12% | VDD 1.34%, VSS 1.12% (base and ECO) | VDD 1.21%, VSS 1.01% (base and ECO) | top sign-off |
+| IR drop of both levels added up, per rail | 3.0% | VDD 1.55%, VSS 1.36% | VDD 1.49%, VSS 1.27% (base and ECO) | VDD 1.34%, VSS 1.14% (base and ECO) | own checks, IR drop |
+| Idle standard-cell power against sustained | at most 15% | 2.10% | 3.27% (1.993 mW idle, 60.97 mW sustained; the same on the ECO'd top) | 3.30% (1.810 mW idle, 54.88 mW sustained) | own checks, idle ratio |
+| SLVT share of cells | at most 25% | slice 2.54%, top 13.52% | slice 3.37%, top 11.40% (own check, spares counted) | the same layout | own checks, SLVT share |
+| Slice cells, synthesized / routed | about 17,000 / 20,000 | 16,146 / 19,525 | 16,146 / 19,902 | the same layout | slice sign-off |
+| Top cells, synthesized / routed | about 4,400 / 10,000 | 4,375 / 8,526 | 4,375 / 8,849 (ECO synthesis of the patched RTL 4,386) | the same layout | top sign-off |
+| Cells and SRAMs as placed | about 90,000 and 34 | 86,626 | 88,457 cells, 32 banks and 2 pointer memories | the same layout | flow reports |
+| Slice die, from 52% utilization | at most 28,030 um2 | 28,026 um2 | 28,026 um2 | the same layout | slice sign-off |
+| Top die | at most 148,890 um2, aspect about 2.5:1 | 148,885 um2 | 148,885 um2, 2.499:1 | the same layout | top sign-off |
+| Scan chains, flushed in simulation | at most 1,000 flops a chain | slice 6, top 28 | slice 6 of at most 853, top 28 (base and ECO) | the same layout | own checks, scan shift |
+| Spare flops on their chains, none at an end | all | - | 38 of 38 top (20 spares taken), 4 of 4 slice | the same layout | `make check-spares-LEVEL`, `make eco-floorplan` |
+| Control outputs unknown after reset, four-state | 0 | 0 | 0 (base RTL and patched RTL) | the same | own checks, reset check |
+| Hand-off read-back against sign-off | within 1 ps | 16 of 16 | base 16 of 16, ECO'd top 8 of 8 | base 16 of 16, ECO'd top 8 of 8 | `make handoff`, `make eco-handoff` |
+| DRC on drawn windows | 0 markers | 0 | 0 in slice 62 of 308 and top 305 of 1,525 windows (default draw) | the same GDS | sign-off |
 
 ### Open items and limits of this sign-off
 
-`signoff/pending` is empty. Every target of both grades is met on layout run 23, and the placed-cell
-goals of release 1.3 stand: the slice reached 19,525 against 19,550 once its flops were held at
-RVT and its hold repair took delay cells, and the top 8,526 against 9,700.
+`signoff/pending` holds one item, at both grades: the slice's placed cells, 19,902 against 19,842
+(its 19,550 own cells and the 292 spares). The spares move the slice's placement and the spare
+flops on the ungated clock move the root of its tree, which cost 24 more hold cells and 61 more
+repair and clock cells than release 1.4. Six placements of the spare flops and an incremental
+placement around the spares were tried (`runs/spares.rst`); the count moves with the thread count
+alone by more than the miss. Every other target of both grades is met on layout run 26 and ECO
+run E3.
+
+Open for release 1.5: `make signoff` in a fresh clone of the final commit, which builds the base,
+applies the ECO and signs off all six configurations, and `--release` on all six. With the slice's
+goal open, `--release` cannot pass.
 
 These weaknesses stay listed:
 
-- The slice's hold slack is +3.0 ps at FF, on the write data into a bank, whose timing view is
-  typical-only and derated by 10%. It is a repaired margin, but a thin one.
+- The slice's hold slack is +9.4 ps at FF in sign-off, up from +3.0 ps in release 1.4, on paths
+  into the banks, whose timing view is typical-only and derated by 10%.
 - The top's clock tree is two trees in series, the datapath gate at the third level, so the
-  top's registers see 427 ps of insertion at SS and the slices about 484 ps. The 5% derate acts on
+  top's registers see 422 ps of insertion at SS and the slices 482 to 497 ps. The 5% derate acts on
   all of it between the levels. A tree with the gate at the root was not tried
   (`doc/integration.rst`, section Clock insertion).
 - Crosstalk is timed nowhere. The buses into the slices are spaced on M4 to M7 and every net meets
   the slew limit with 15% in hand; the rest is left to the chip's own analysis
   (`doc/integration.rst`, section Crosstalk).
 - The pointer memories are clocked 42 ps after the top's registers' mean; their read path has
-  +101 ps in the flow at 800 ps.
+  +101 ps in the flow at 800 ps (layout run 22).
+- The reset handshake's proof holds `scan_mode` at 0, has no property for the counter read, and
+  proves pulses below the minimum only in a separate run; the review of the ECO proved `scan_mode`
+  at 1 on a copy of the harness (`doc/design_review.rst`, R33). The ECO'd design needs both resets
+  low together for 16 `fabric_clk` cycles at power-up; a power-up of 32 proof steps fails.
+- The spare cells of the fabric domain are scarce: the ECO took 2 of the top's 3 `fabric_clk`
+  spare flops.
 - Sign-off's default draws leave top 111 (the flip port's slot timer reset to 4) and slice 94
   (the root clock gate held open) as survivors, because its own mutant runs see neither. Top 111
   is proved equivalent by `make slot-timer-proof`: no port can see it with the specified clocks
@@ -144,30 +187,8 @@ Limits of this sign-off:
 - The kit's SRAM models are typical-only, so slacks, power and IR figures through them are
   estimates.
 - The clock-gate and reset-bypass cells are library cells instantiated in the RTL.
-- The idle-ratio check, the own cases, `make tag-proofs` and `make slot-timer-proof` do not run in
-  CI.
-
-## Release 1.5 in progress: spare cells and a metal-only ECO for short core resets
-
-Release 1.4 is the signed-off release (commit d3bb8c6), and the figures above are its own. The
-work tree on main is a release 1.5 base that is not signed off:
-
-- Both levels carry spare cells, placed by `flow/common/spares.tcl` (slice 292 cells with 4 spare
-  flops, top 266 with 38). `runs/spares.rst` records their cost. With them in, the slice's own
-  cells came to 19,610 against its goal of 19,550, and that goal is open in `signoff/pending`.
-  The top holds its goal (8,581 own cells against 9,700, 1,014 hold cells against 1,200).
-- Global route repairs hold again after each slew repair, so that the slew repair no longer undoes
-  it (`runs/slice_hold_margins.rst`: slice sign-off hold at FF +3.0 -> +11.1 ps on layout run 23's
-  tree). The interface now gives the slice's output hold as 35 ps, as the constraints do.
-- The ECO (eco/) is designed but not built. `eco/rtl.patch` adds a reset request and answer
-  between the core and fabric sides of the crossing, and `eco/streamer_tb.patch` sweeps short
-  resets inside the `core_reset_flip` run: it fails on the base RTL and passes with the patch. The
-  formal proof (`make reset-handshake-proof`, `runs/reset_handshake.rst`) still finds a
-  counterexample, in which a fabric reset makes the fabric answer one request twice, so the RTL
-  change must be reworked before `flow/common/eco.tcl` builds it from the spares. The sign-off
-  configurations `streamer_eco` and `streamer_eco_1250mhz` are drafts.
-- Only the slice at 1.25 GHz was signed off on this base (27 checks passed, goals failed on the
-  placed cells). The top and the 1.125 GHz grade were not run.
+- The idle-ratio check, the own cases, `make tag-proofs`, `make slot-timer-proof`,
+  `make reset-handshake-proof` and the ECO's checks do not run in CI.
 
 ## Release 1.2: counter-read ECO
 
@@ -199,12 +220,23 @@ The tools that name the team's synthesis, layout, simulation and equivalence pro
   mode and corner, the scan chains and the pin table of both levels into `build/handoff/`, then
   reads each grade's SDCs back against that grade's sign-off reports (`doc/integration.rst`
   describes the views).
-- `make signoff` rebuilds both levels and runs `signoff run` on the slice, then on the top, at
-  the 1250 and 1125 MHz grades, the hand-off read-back and the project's own checks
-  (`make own-checks`: SLVT share, idle ratio, four-state reset check, scan shift simulation,
-  flat timing, the slice budget check, the IR drop of both levels added up per rail, the counter
-  carry and wrap, and the slices' lockstep). The idle ratio, flat timing, budget and IR drop
-  checks run at both grades, and `OWN_GRADES=1125` limits them to one.
+- `make signoff` rebuilds both levels and their views, builds the ECO'd top (`make eco`), runs
+  `signoff run` on the slice, the top and the ECO'd top at the 1250 and 1125 MHz grades (six
+  configurations), both hand-off read-backs and the project's own checks on the base and on the
+  ECO'd top (`make own-checks`: SLVT share, idle ratio, four-state reset check, scan shift
+  simulation, flat timing, the slice budget check, the scan input proof, the IR drop of both
+  levels added up per rail, the counter carry and wrap, and the slices' lockstep;
+  `make eco-own-checks` adds the floorplan, scan and spare checks on the ECO'd top). The idle
+  ratio, flat timing, budget and IR drop checks run at both grades, and `OWN_GRADES=1125` limits
+  them to one.
+- `make eco` applies `eco/rtl.patch` and `eco/streamer_tb.patch` to copies of the sources in
+  `build/eco/src`, synthesizes the patched RTL for equivalence, runs the ECO stage on the base's
+  routed top and writes the ECO'd top's views into `build/eco/handoff/`. `make eco-handoff` reads
+  them back against the ECO's sign-off reports.
+- `make reset-handshake-proof` proves the reset request and answer of `eco/rtl.patch`, and
+  `eco/bench_check.sh` runs the patched bench's short-reset sweep (`eco/README.rst`).
+- `make check-spares-LEVEL` checks a level's spare cells: as listed, tied, on their ungated clock
+  and inside a chain of it.
 - `scripts/hold_buffer_trace.tcl` counts a level's hold buffers by the pins that they delay.
 
 `build/` is a link to a folder under `/var/cache` on the team's machines; a plain folder works
