@@ -36,12 +36,18 @@ Clocks and resets
        16 ``fabric_clk`` cycles.
    * - ``fabric_rst_n``
      - The AHB reset, active low. Assert it asynchronously and release it
-       on ``fabric_clk``. The block uses it directly as a synchronous reset
-       and serves a transfer in the first cycle after release.
+       on ``fabric_clk``. The block uses it directly as a synchronous reset,
+       so hold it low for at least one rising edge of ``fabric_clk``. The
+       block serves a transfer in the first cycle after release.
 
 Keep both clocks running while either reset is asserted, because all resets
 act on clock edges and the fabric domain sees a core reset only through
-the core's request and its synchronizer. You do not need to stop a clock to save power when the
+the core's request and its synchronizer. You may stop a clock while its side
+is idle and neither reset is asserted. The core side is idle while
+STATUS.BUSY and STATUS.RUNNING read 0, and the fabric side while no AHB
+transfer is in progress and CTRL.CLEAR reads 0. A counter read issued while
+``core_clk`` is stopped waits until it runs again (interface, section
+Control registers). You do not need to stop a clock to save power when the
 streamer is idle, since the block gates its clocks internally.
 
 The two resets are independent, and either may be asserted alone.

@@ -71,7 +71,10 @@ a slice input comes from a register up to about 250 um away (the broadcast
 register for slices 0 and 3), and an output goes to a register above it or
 in the centre column. The top takes 400 ps of the period on either side,
 which leaves the slice 373 ps after uncertainty at 1.25 GHz (462 ps at
-1.125 GHz). The slice needs that
+1.125 GHz). There are two exceptions. ``out_valid`` gets 600 ps, because it
+is captured by the enable of the top's root datapath clock gate, and the scan
+feed-throughs ``scan_in`` and ``scan_out`` get 500 ps, because they pass
+between a slice pin and a top port with no top register between. The slice needs that
 margin for ``cmd_valid`` and ``wr_valid``, which enable a clock gate whose
 clock arrives early.
 
@@ -90,20 +93,21 @@ clock arrives early.
    ``wr_valid``         in   1      ``core_clk``  in 400 ps   Write one word
    ``wr_addr``          in   11     ``core_clk``  in 400 ps   Word address
    ``wr_data``          in   128    ``core_clk``  in 400 ps   Word
-   ``out_valid``        out  1      ``core_clk``  out 400 ps  Group of updated fields
+   ``out_valid``        out  1      ``core_clk``  out 600 ps  Group of updated fields
    ``out_tag``          out  3      ``core_clk``  out 400 ps  Group g
    ``out_data``         out  320    ``core_clk``  out 400 ps  Lane l in bits [20l+19:20l]
    ``busy``             out  1      ``core_clk``  out 400 ps  A command or write is in the slice
    ``format_error``     out  1      ``core_clk``  out 400 ps  Sticky reserved width code
    ``scan_en``          in   1      ``core_clk``  in 400 ps   Scan enable
    ``scan_mode``        in   1      ``core_clk``  in 400 ps   Test mode
-   ``scan_in``          in   6      ``core_clk``  in 400 ps   Chain inputs
-   ``scan_out``         out  6      ``core_clk``  out 400 ps  Chain outputs
+   ``scan_in``          in   6      ``core_clk``  in 500 ps   Chain inputs
+   ``scan_out``         out  6      ``core_clk``  out 500 ps  Chain outputs
    ===================  ===  =====  ============  ==========  ==============================================
 
 For hold, an input arrives at the earliest 20 ps after the clock edge, and
 the slice must hold its outputs for 35 ps after the edge. In ``shift`` the
-budgets are 3.0 ns in and out.
+budgets are 3.0 ns in and out, and 4.0 ns for ``scan_in``, ``scan_out`` and
+``core_rst_n``.
 
 The slice samples a command at edge E (T3) and drives group 0 on ``out_*``
 after edge E+5 (T8). It takes a command at most once in GROUPS cycles, and
@@ -123,9 +127,9 @@ GROUPS cycles. There is no buffer behind the port, and a request that is
 withdrawn before it is accepted has no effect. The flip takes the INIT mode
 that the core sees at its accepting edge.
 
-The groups of a flip accepted at edge E leave at edges E+9 to E+9+GROUPS-1.
-At each of these edges ``field_valid`` is 1 and ``field_tag`` counts from 0
-to GROUPS-1. ``field_data[(16k+l)*20+19 : (16k+l)*20]`` is field 16g+l of
+The top's output register drives the groups of a flip accepted at edge E
+from edge E+9, so ``field_valid`` is 1 at edges E+10 to E+9+GROUPS. At these
+edges ``field_tag`` counts from 0 to GROUPS-1. ``field_data[(16k+l)*20+19 : (16k+l)*20]`` is field 16g+l of
 slice k after the update, where g is the tag. ``field_valid`` is 0 at all
 other edges, and ``field_tag`` and ``field_data`` are not defined while it
 is 0. The stream has no backpressure, so the receiver must take each group.
@@ -206,8 +210,9 @@ ignore writes.
    STATUS[1]    CORE_WAS_RESET  Sticky. Set while CORE_RESET is 1, cleared by writing 1.
                                 A set in the same cycle wins.
    STATUS[2]    RUNNING         The flip port is open or a flip is in flight.
-   STATUS[3]    BUSY            A flip, clear or packet is in flight, or a clear is
-                                pending in the core.
+   STATUS[3]    BUSY            A flip or clear is in flight, a packet is between its
+                                header and the write of its last beat, pauses included,
+                                or a clear is pending in the core.
    STATUS[4]    FORMAT_ERROR    Sticky. A slice decoded a reserved width code.
    STATUS[5]    LOAD_ERROR      Sticky. A packet was dropped for its header.
    ===========  ==============  =============================================================
@@ -225,9 +230,12 @@ CTRL and STATUS are served with no wait state, and IDLE and BUSY transfers
 get OKAY with no wait state. A counter read inserts wait
 states while a request crosses to the core, which copies both counters into
 a held snapshot and acknowledges. The value read is the count at a
-``core_clk`` edge between the address phase and the end of the transfer. A
-counter read completes within 16 ``fabric_clk`` cycles while the core is
-out of reset. A write to a counter is ignored with OKAY. These accesses get
+``core_clk`` edge between the address phase and the end of the transfer.
+FLIP_COUNT includes a flip from the edge after the one that accepts it, and
+LOAD_COUNT includes a data beat from the second edge after the one that
+accepts it. A counter read completes within 16 ``fabric_clk`` cycles while
+the core is out of reset and ``core_clk`` runs. A counter read issued while
+``core_clk`` is stopped holds the bus in wait states until it runs again. A write to a counter is ignored with OKAY. These accesses get
 the two-cycle ERROR response:
 
 * an address other than the four offsets, including an unaligned one,
@@ -311,7 +319,9 @@ can be accepted from edge E+11+GROUPS (E+19 at 128 fields).
    * - CLEAR while a packet is in progress, with RUN = 0, or with a header
        accepted on the edge at which the load port would close
      - The packet completes, then the clear runs and emits its zero groups.
-       The load port opens again once the clear has left the pipeline.
+       The load port opens again once the clear has left the pipeline, and
+       a beat can be accepted from edge C+11+GROUPS, where C is the edge at
+       which the clear entered.
    * - CLEAR written again while CTRL.CLEAR reads 1
      - A CLEAR written while CTRL.CLEAR reads 0 is sent to the core when its
        write completes, so a CLEAR written in a later transfer while

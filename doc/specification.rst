@@ -178,7 +178,11 @@ Pipeline and latency
 ====================
 
 A command (a flip or a clear) moves through ten register stations. The
-edges are counted from the edge that accepts the flip.
+edges are counted from the edge that accepts the flip, and each is the edge
+at which the station's register loads. A receiver samples that value at the
+next edge, so ``field_valid`` driven at T9 is sampled at T10 (interface,
+section Flip port and field stream). The worked timeline counts the same
+way.
 
 .. list-table:: Pipeline stations
    :header-rows: 1
