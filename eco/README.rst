@@ -6,15 +6,20 @@ From release 1.5 the minimum low time of ``core_rst_n`` is two ``core_clk`` cycl
 After every core reset that the core sees, it comes back stopped with CORE_WAS_RESET set, however
 short the reset. The flip port opens only on a RUN = 1 written after the fabric domain has seen the
 reset, a CLEAR written before that never runs after the reset, and a pulse below the minimum is a
-reset of both domains or of neither (interface, sections Control registers and Core reset). This
-folder holds the RTL fix, the bench check for these rules and the script that runs it.
+reset of both domains or of neither (interface, sections Control registers and Core reset). A core
+reset also stays visible across a fabric reset: if CORE_RESET is 1 at any ``fabric_clk`` edge,
+inside a fabric reset or outside one, CORE_WAS_RESET reads 1 once the fabric reset has ended, until
+software writes 1 to it, and only a fabric reset that begins after CORE_RESET has fallen returns it
+to 0. This folder holds the RTL fix, the bench check for these rules and the script that runs it.
 
 ``rtl.patch``
-   The RTL fix. Apply it with ``patch -p1`` to a copy of ``rtl/``.
+   The RTL fix, in its fifth version. Apply it with ``patch -p1`` to a copy of ``rtl/``. It does
+   not keep CORE_WAS_RESET across a fabric reset, and the run ``overlapping_resets`` fails with it
+   (section The overlapping_resets run).
 
 ``streamer_tb.patch``
-   A patch to ``tb/streamer_tb.sv`` that adds the run ``short_reset``. Apply it with ``patch -p1``
-   to a copy of ``tb/``.
+   A patch to ``tb/streamer_tb.sv`` that adds the runs ``short_reset`` and ``overlapping_resets``
+   and runs both inside ``core_reset_flip``. Apply it with ``patch -p1`` to a copy of ``tb/``.
 
 ``bench_check.sh``
    Copies ``rtl/`` and ``tb/`` to a work folder, applies the patches there and runs the bench
@@ -97,11 +102,14 @@ From the repository root::
    eco/bench_check.sh -rtl-patch eco/rtl.patch -work build/eco/src \
       -fault tests/faults/short_reset_fix_undone.patch
 
-``-period`` sets the core period in ns (default: the design's first clock, 0.889). ``-fault``
+``-run`` picks the run of the patched bench (default ``short_reset``); with ``-all`` it is added
+to the list when the list lacks it. ``-period`` sets the core period in ns (default: the design's
+first clock, 0.889). ``-fault``
 applies a fault patch after the fix. Its paths name files from the repository root, so they must
 lie in the work folder, and it is applied inside that folder, since ``patch`` follows no symbolic
 link in a path and ``build/`` may be one. ``-jobs`` runs that many simulations at once (default 1). The script prints the sweep's
-summary, then each run's verdict with its errors and times, and exits with:
+summary and the overlapping resets' STATUS reads when the run's log holds them, then each run's
+verdict with its errors and times, and exits with:
 
 * 0 when every run passes;
 * 1 when a run fails;
@@ -112,17 +120,21 @@ Results
 ~~~~~~~
 
 The sweep has 1,214 points and 56 pulses below the minimum, and it takes 118 us of simulated time
-at 889 ps, about 1 s through the simulator. Inside ``core_reset_flip`` the run ends at 133 us,
-within the bench's watchdog of 150 us. The figures below are for the fifth version of
-``eco/rtl.patch`` at 889 ps; the sweep was not run again at 800 ps with it.
+at 889 ps, about 1 s through the simulator. Inside ``core_reset_flip`` the sweep ends at 133 us
+and the overlapping resets that follow it at 135.5 us, within the bench's watchdog of 150 us. The
+figures below are for the fifth version of ``eco/rtl.patch`` at 889 ps. At 800 ps the sweep inside
+``core_reset_flip`` has no failing point, but that run fails on a check of the unpatched bench's
+counter read sweep: ``bench sequence: sweep LOAD_COUNT has no read that ends before core_rst_n
+falls``. It fails the same way with the work tree's RTL and ``tb/`` unpatched.
 
 ==================================  ==================================================
 Run at 889 ps                       Result
 ==================================  ==================================================
 Work tree's RTL, ``short_reset``    FAIL, 24 points: 12 come back running, 12 run a
                                     clear after the reset
-With ``rtl.patch``, all 13 runs     PASS; 5 or 6 points of each low time and write
-                                    taken after CORE_RESET fell again
+With ``rtl.patch``, all 13 runs     PASS but for ``core_reset_flip``, which fails on
+                                    the overlapping resets; 5 or 6 points of each low
+                                    time and write taken after CORE_RESET fell again
 With the fix and the fault          FAIL, 81 points: 41 come back running, 40 run a
                                     clear after the reset
 ==================================  ==================================================
@@ -131,3 +143,89 @@ With the fix and the fault          FAIL, 81 points: 41 come back running, 40 ru
 waiting for the fabric's answer. Sign-off runs the sweep inside ``core_reset_flip`` on the ECO'd
 top, with its gate-level runs and mutants (``runs/reset_eco.rst``), since sign-off allows twelve
 bench runs and ``designs/streamer.json`` already lists twelve.
+
+The overlapping_resets run
+--------------------------
+
+What the run drives
+~~~~~~~~~~~~~~~~~~~
+
+The run places 16 rows in every slice and takes four cases in turn, with the core period of
+``+period_ns`` and the fabric's 2.0 ns. Each case starts the same way: RUN = 1, 20 flips accepted,
+RUN = 0, FLIP_COUNT read against the model, fields that are not zero, CORE_WAS_RESET cleared by
+writing 1, and a flip request held at the port.
+
+============================================  ======================================================
+Case                                          Resets
+============================================  ======================================================
+Core reset inside a fabric reset, twice       ``fabric_rst_n`` low for 40 fabric cycles. Three
+                                              fabric cycles after its fall, ``core_rst_n`` low for
+                                              two core cycles and 40 ps (1.64 ns at 800 ps, 1.818 ns
+                                              at 889 ps), placed so that three core edges sample it
+                                              low in one pass and two in the other.
+                                              ``fabric_rst_n`` released just after a fabric edge,
+                                              about 70 ns after ``core_rst_n`` rose.
+Request raised before a fabric reset and      ``core_rst_n`` falls. ``fabric_rst_n`` falls once
+dropped inside it                             STATUS.CORE_RESET has read 1, and ``core_rst_n`` rises
+                                              two fabric cycles later. ``fabric_rst_n`` released
+                                              after 40 fabric cycles, about 75 ns after the rise.
+Fabric reset after CORE_RESET fell, as a      ``core_rst_n`` low for two core cycles and 40 ps.
+control                                       ``fabric_rst_n`` falls once STATUS reads CORE_RESET 0
+                                              and CORE_WAS_RESET 1, and is released after 40 fabric
+                                              cycles.
+============================================  ======================================================
+
+What the run judges
+~~~~~~~~~~~~~~~~~~~
+
+Six fabric cycles after ``fabric_rst_n`` rose, the run reads STATUS and the counters:
+
+* CORE_WAS_RESET reads 1 after the first three cases and 0 after the control, with CORE_RESET,
+  RUNNING and BUSY at 0;
+* FLIP_COUNT and LOAD_COUNT read 0, as the core reset left them;
+* after the first three cases CORE_WAS_RESET still reads 1 on a second read and after a write of 0
+  to STATUS, and reads 0 after a write of 1;
+* CTRL reads 0, and no flip is accepted until the bench writes RUN = 1, which must take the held
+  request within 200 core cycles. The flips that follow are checked against the model, whose fields
+  the core reset zeroed.
+
+The bench also checks its own sequence: the number of core edges that sample each short reset low,
+the 20 flips before each case and fields that are not zero. The bench's monitors take these cases
+unchanged. The run takes 2.8 us of simulated time at 889 ps, under 1 s through the simulator.
+
+Running it
+~~~~~~~~~~
+
+From the repository root::
+
+   eco/bench_check.sh -run overlapping_resets -rtl-patch eco/rtl.patch
+   eco/bench_check.sh -run overlapping_resets -period 0.8 -rtl-patch eco/rtl.patch
+   eco/bench_check.sh -run core_reset_flip -rtl-patch eco/rtl.patch
+   eco/bench_check.sh -run overlapping_resets -rtl-patch RTL_FIX -work build/eco/src \
+      -fault tests/faults/was_reset_kept_undone.patch
+
+``RTL_FIX`` is the sixth version of the fix, which adds to ``rtl.patch`` a change in
+``rtl/top/ahb_regs.sv`` that keeps CORE_WAS_RESET across a fabric reset. This folder does not hold
+it. ``tests/faults/was_reset_kept_undone.patch`` takes that change out again: it gives the fabric
+reset priority over the core reset in setting CORE_WAS_RESET. It applies to the sixth version only.
+
+Results
+~~~~~~~
+
+=================================  ==================================================================
+Run                                Result
+=================================  ==================================================================
+``rtl.patch``,                     FAIL at 889 and 800 ps: STATUS reads 0x00 after each of the first
+``overlapping_resets``             three cases, CORE_WAS_RESET 0 where 1 is required; the control
+                                   passes
+``rtl.patch``,                     FAIL at 889 ps, with the same errors
+``core_reset_flip``
+Sixth version,                     PASS at 889 and 800 ps: STATUS reads 0x02 after the first three
+``overlapping_resets``             cases and 0x00 after the control
+Sixth version,                     PASS at 889 ps. At 800 ps the sweep and the overlapping resets
+``core_reset_flip``                pass, and the run fails on the counter read sweep's check given
+                                   above
+Sixth version, all 13 runs         PASS at 889 ps
+Sixth version with the fault       FAIL at 889 and 800 ps (``overlapping_resets``) and at 889 ps
+                                   (``core_reset_flip``), with the errors of ``rtl.patch``
+=================================  ==================================================================

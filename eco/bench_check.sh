@@ -12,16 +12,17 @@ jobs=1
 tb_patch=eco/streamer_tb.patch
 design=designs/streamer.json
 simulator=tools/sim.sh
-sweep_run="+test=short_reset"
-usage="usage: bench_check.sh [-rtl-patch FILE] [-fault FILE] [-period NS] [-all] [-jobs N] [-work DIR]"
+run=short_reset
+usage="usage: bench_check.sh [-rtl-patch FILE] [-fault FILE] [-period NS] [-run NAME] [-all] [-jobs N] [-work DIR]"
 while [ $# -gt 0 ]; do
   case "$1" in
-    -rtl-patch|-fault|-period|-jobs|-work)
+    -rtl-patch|-fault|-period|-run|-jobs|-work)
       [ $# -ge 2 ] || { echo "bench_check: $1 needs a value" >&2; echo "$usage" >&2; exit 2; }
       case "$1" in
         -rtl-patch) rtl_patch=$2 ;;
         -fault) fault=$2 ;;
         -period) period=$2 ;;
+        -run) run=$2 ;;
         -jobs) jobs=$2 ;;
         -work) work=${2%/} ;;
       esac
@@ -52,6 +53,11 @@ case "$work" in
   build/?*) ;;
   *) broken "the work folder $work is not under build/" ;;
 esac
+case "$run" in
+  [a-z]*) ;;
+  *) broken "-run takes the name of a run of the patched bench, not $run" ;;
+esac
+sweep_run="+test=$run"
 case "$period" in
   ""|[0-9].[0-9]*|[0-9]) ;;
   *) broken "-period takes the core period in ns, not $period" ;;
@@ -101,6 +107,7 @@ mkdir -p "$work"
 cp -r rtl tb "$work"/ || broken "cannot copy rtl/ and tb/ to $work"
 apply "$work" "$tb_patch" "$work/tb_patch.log"
 grep -q 'task automatic run_short_reset' "$work/tb/streamer_tb.sv" || broken "the patched bench has no short_reset run"
+grep -q "^ *\"$run\": " "$work/tb/streamer_tb.sv" || broken "the patched bench has no run $run"
 if [ -n "$rtl_patch" ]; then
   apply "$work" "$rtl_patch" "$work/rtl_patch.log"
   cmp -s <(cd rtl && find . -type f -exec md5sum {} + | sort -k2) <(cd "$work/rtl" && find . -type f -exec md5sum {} + | sort -k2) \
@@ -157,12 +164,17 @@ wall=$((($(date +%s%N) - start) / 1000000))
 results=$(cat "$work/verdicts.txt")
 [ "$(echo "$results" | grep -c .)" -eq "$(echo "$runs" | grep -c .)" ] || broken "a run left no verdict in $work/verdicts.txt"
 
-# Report the sweep's summary, then each run's verdict and what failed
-log=$work/test=short_reset.log
-if [ -r "$log" ]; then
+# Report the sweep's summary and the overlapping resets' STATUS reads, then each run's verdict and
+# what failed
+log=$work/test=$run.log
+if [ -r "$log" ] && { [ "$run" = short_reset ] || grep -aq 'short_reset summary' "$log"; }; then
   echo "bench_check: short core resets in $log"
   grep -a 'short_reset summary' "$log" | sed 's/^[0-9.]* ns: short_reset summary: /  /'
   grep -aq 'short_reset summary' "$log" || echo "  no summary: the run stopped before the end of the sweep"
+fi
+if [ -r "$log" ] && grep -aq 'fabric cycles after fabric_rst_n rose' "$log"; then
+  echo "bench_check: overlapping resets in $log"
+  grep -a 'fabric cycles after fabric_rst_n rose' "$log" | sed 's/^[0-9.]* ns: /  /'
 fi
 bad=0
 broke=0

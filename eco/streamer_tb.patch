@@ -166,7 +166,7 @@
          report_error($sformatf("load_tready is still 0 at edge %0d after core_rst_n rose", RESET_READY_EDGE));
  
        // the two ports change over with an edge at which both readies are 0
-@@ -2157,6 +2273,392 @@
+@@ -2157,6 +2273,616 @@
      check_status("after the counter read sweeps", 0, 0, 1, 0);
    endtask
  
@@ -556,26 +556,253 @@
 +    check_status("after the short resets", 0, 0, 1, 0);
 +  endtask
 +
++  // Overlapping resets (Control registers, Fabric reset, Core reset). A fabric reset leaves the
++  // fields and counters alone, so CORE_WAS_RESET is all that tells software of a core reset around
++  // it: once STATUS.CORE_RESET has been 1 at a fabric edge, inside the fabric reset or before it,
++  // CORE_WAS_RESET reads 1 after the fabric reset until a write of 1 clears it. A fabric reset that
++  // begins after CORE_RESET has fallen returns it to 0. Each case first lets 20 flips in, stops,
++  // clears CORE_WAS_RESET and holds a flip request, which a core that comes back running would take.
++  // The monitors take these cases as they are: the core side follows core_rst_n alone, whose pulses
++  // here keep to the minimum, and the AHB master and the fabric monitor skip the fabric reset, in
++  // which no transfer is started.
++  localparam int OVERLAP_ROWS = 16;
++  localparam int OVERLAP_FLIPS = 20;
++  localparam int OVERLAP_FABRIC_CYCLES = 40;
++  localparam int OVERLAP_CORE_DELAY_CYCLES = 3;
++  localparam real OVERLAP_EXTRA_NS = 0.040;
++  localparam int OVERLAP_READ_CYCLES = 6;
++  localparam int OVERLAP_HOLD_CYCLES = 2;
++  localparam int OVERLAP_TRIES = 8;
++
++  // Step 1: 20 flips accepted, RUN = 0, the fields not zero, CORE_WAS_RESET cleared, a request held
++  task automatic overlap_prepare(string label);
++    int flips;
++    bit fields_set;
++    logic [31:0] value;
++    note($sformatf("overlapping resets, %s", label));
++    flips = accepted_flips;
++    set_run(1);
++    queue_random_flips(OVERLAP_FLIPS, 0, OVERLAP_ROWS - 1);
++    wait_flips_done();
++    set_run(0);
++    wait_quiet();
++    if (accepted_flips - flips != OVERLAP_FLIPS)
++      report_error($sformatf("bench sequence: %s: %0d flips accepted before the resets, expected %0d", label,
++                             accepted_flips - flips, OVERLAP_FLIPS));
++    ahb_read(REG_FLIP_COUNT, value);
++    note($sformatf("%s: FLIP_COUNT reads %0d before the resets", label, value));
++    if (value !== model.flip_count || value < OVERLAP_FLIPS)
++      report_error($sformatf("%s: FLIP_COUNT reads %0d before the resets, expected %0d", label, value,
++                             model.flip_count));
++    fields_set = 0;
++    foreach (model.field[k, f])
++      if (model.field[k][f] != 0)
++        fields_set = 1;
++    if (!fields_set)
++      report_error($sformatf("bench sequence: %s: the fields are zero before the resets", label));
++    ahb_write(REG_STATUS, 32'h1 << STATUS_CORE_WAS_RESET);
++    check_status({label, ": before the resets"}, 0, 0, 0, 0);
++    queue_flip(rng.below(OVERLAP_ROWS), rng.chance(50));
++    expect_no_accept = 1;
++  endtask
++
++  // Place a core reset of a low time after a time, its fall a lead before a core edge, so that the
++  // number of edges that sample it low is known, with both changes clear of both clocks' edges
++  function automatic void overlap_place(real after, real low, real lead, real fabric_known, output real fall,
++                                        output real rise);
++    real first_edge;
++    first_edge = edge_from(core_rise_ns, core_period_ns, after + lead, 0);
++    for (int i = 0; i < OVERLAP_TRIES; i++) begin
++      fall = first_edge + i * core_period_ns - lead;
++      rise = fall + low;
++      if (edge_distance(fabric_known, FABRIC_PERIOD_NS, fall) >= EDGE_CLEARANCE_NS
++          && edge_distance(fabric_known, FABRIC_PERIOD_NS, rise) >= EDGE_CLEARANCE_NS
++          && edge_distance(core_rise_ns, core_period_ns, rise) >= EDGE_CLEARANCE_NS)
++        return;
++    end
++    report_error("bench sequence: no place for the core reset clear of the clock edges");
++  endfunction
++
++  // Step 5: STATUS and the counters six fabric cycles after the release, CORE_WAS_RESET kept until a
++  // write of 1, then RUN = 1, which must take the held request and flip from zeroed fields
++  task automatic overlap_judge(string label, bit was_reset);
++    logic [31:0] value;
++    int flips;
++    wait_fabric(OVERLAP_READ_CYCLES - 1);
++    ahb_read(REG_STATUS, value);
++    note($sformatf("%s: STATUS reads %h %0d fabric cycles after fabric_rst_n rose", label, value, OVERLAP_READ_CYCLES));
++    if (value[STATUS_CORE_WAS_RESET] !== was_reset)
++      report_error($sformatf("%s: STATUS reads %h after the fabric reset, CORE_WAS_RESET %b, expected %0d", label, value,
++                             value[STATUS_CORE_WAS_RESET], was_reset));
++    if (value[STATUS_CORE_RESET] !== 1'b0 || value[STATUS_RUNNING] !== 1'b0 || value[STATUS_BUSY] !== 1'b0)
++      report_error($sformatf("%s: STATUS reads %h after the fabric reset, CORE_RESET, RUNNING and BUSY must be 0", label,
++                             value));
++    check_counters({label, ": after the fabric reset"});
++    check_status({label, ": second read"}, 0, was_reset, 0, 0);
++    if (was_reset) begin
++      ahb_write(REG_STATUS, 32'h0);
++      check_status({label, ": after writing 0 to STATUS"}, 0, 1, 0, 0);
++      ahb_write(REG_STATUS, 32'h1 << STATUS_CORE_WAS_RESET);
++      check_status({label, ": after clearing CORE_WAS_RESET"}, 0, 0, 0, 0);
++    end
++    check_ctrl({label, ": after the resets"}, 0);
++    expect_no_accept = 0;
++    if (flip_pending.size() == 0)
++      report_error($sformatf("bench sequence: %s: no request held after the resets", label));
++    flips = accepted_flips;
++    write_ctrl(1, 0);
++    wait_accepted(flips + 1, 200);
++    queue_random_flips(3, 0, OVERLAP_ROWS - 1);
++    wait_flips_done();
++    set_run(0);
++    wait_quiet();
++    check_counters({label, ": after the flips behind the resets"});
++    check_status({label, ": after the flips behind the resets"}, 0, 0, 0, 0);
++  endtask
++
++  // The case: a core reset of two core cycles and 40 ps, three fabric cycles into a fabric reset of
++  // 40 cycles, sampled low at two or three core edges
++  task automatic overlap_inside(int edges);
++    real fabric_known;
++    real fabric_fall;
++    real fall;
++    real rise;
++    string label;
++    label = $sformatf("core reset sampled at %0d core edges inside a fabric reset", edges);
++    overlap_prepare(label);
++    @(posedge fabric_clk);
++    fabric_known = $realtime;
++    fabric_reset_assert();
++    fabric_fall = $realtime;
++    overlap_place(fabric_fall + OVERLAP_CORE_DELAY_CYCLES * FABRIC_PERIOD_NS, 2 * core_period_ns + OVERLAP_EXTRA_NS,
++                  edges == 3 ? 2 * EDGE_CLEARANCE_NS : 0.3 * core_period_ns, fabric_known, fall, rise);
++    fork
++      begin
++        #(fall - $realtime);
++        core_rst_n = 0;
++        #(rise - $realtime);
++        core_rst_n = 1;
++      end
++      begin
++        wait_fabric(OVERLAP_FABRIC_CYCLES - 1);
++        fabric_reset_release();
++      end
++    join
++    note($sformatf("%s: core_rst_n low for %0.3f ns from %0.3f ns after fabric_rst_n fell, sampled low at %0d core edges, fabric_rst_n released %0.3f ns after core_rst_n rose",
++                   label, rise - fall, fall - fabric_fall, reset_rise - reset_fall, $realtime - rise));
++    if (reset_rise - reset_fall != edges)
++      report_error($sformatf("bench sequence: %s: core_rst_n sampled low at %0d core edges", label,
++                             reset_rise - reset_fall));
++    overlap_judge(label, 1);
++  endtask
++
++  // The core's request stands when the fabric reset begins and drops inside it: core_rst_n falls,
++  // fabric_rst_n falls once CORE_RESET has read 1, core_rst_n rises two fabric cycles later
++  task automatic overlap_across();
++    real fabric_known;
++    real rise;
++    string label;
++    label = "core reset request raised before a fabric reset and dropped inside it";
++    overlap_prepare(label);
++    @(posedge core_clk);
++    #(core_period_ns * rng.range(5, 95) / 100.0);
++    core_rst_n = 0;
++    wait_core_reset_status(1);
++    fabric_reset_assert();
++    fork
++      begin
++        wait_fabric(OVERLAP_HOLD_CYCLES);
++        fabric_known = $realtime;
++        rise = clear_of_edges($realtime + core_period_ns * rng.range(5, 95) / 100.0, fabric_known);
++        #(rise - $realtime);
++        core_rst_n = 1;
++      end
++      begin
++        wait_fabric(OVERLAP_FABRIC_CYCLES - 1);
++        fabric_reset_release();
++      end
++    join
++    note($sformatf("%s: core_rst_n low for %0d core edges, fabric_rst_n released %0.3f ns after core_rst_n rose", label,
++                   reset_rise - reset_fall, $realtime - rise));
++    overlap_judge(label, 1);
++  endtask
++
++  // The control: a fabric reset that begins once CORE_RESET has been seen to fall returns
++  // CORE_WAS_RESET to 0 (Fabric reset alone, STATUS)
++  task automatic overlap_after();
++    real fabric_known;
++    real fall;
++    real rise;
++    string label;
++    label = "fabric reset after CORE_RESET fell";
++    overlap_prepare(label);
++    @(posedge fabric_clk);
++    fabric_known = $realtime;
++    overlap_place($realtime + FABRIC_PERIOD_NS, 2 * core_period_ns + OVERLAP_EXTRA_NS, 2 * EDGE_CLEARANCE_NS, fabric_known,
++                  fall, rise);
++    #(fall - $realtime);
++    core_rst_n = 0;
++    #(rise - $realtime);
++    core_rst_n = 1;
++    wait_core(RESET_READY_EDGE);
++    wait_core_reset_status(0);
++    check_status({label, ": CORE_RESET seen to fall"}, 0, 1, 0, 0);
++    fabric_reset_assert();
++    wait_fabric(OVERLAP_FABRIC_CYCLES - 1);
++    fabric_reset_release();
++    overlap_judge(label, 0);
++  endtask
++
++  task automatic run_overlapping_resets();
++    int start[SLICES];
++    int finish[SLICES];
++    if (ctrl_run)
++      set_run(0);
++    wait_quiet();
++    note("overlapping resets: place 16 rows in every slice");
++    for (int k = 0; k < SLICES; k++) begin
++      start[k] = rng.below(SLICE_BYTES);
++      finish[k] = place_rows(k, 0, OVERLAP_ROWS, start[k], STYLE_MIXED, 2);
++    end
++    send_pointer_words(0, OVERLAP_ROWS / 2);
++    for (int k = 0; k < SLICES; k++)
++      send_slice_bytes(k, start[k], finish[k]);
++    wait_dma_done();
++    wait_core(SETTLE_CYCLES);
++    overlap_inside(3);
++    overlap_inside(2);
++    overlap_across();
++    overlap_after();
++    set_run(1);
++    queue_random_flips(6, 0, OVERLAP_ROWS - 1);
++    wait_quiet();
++    check_counters("after the overlapping resets");
++    check_status("after the overlapping resets", 0, 0, 1, 0);
++  endtask
++
    // Saturation, reserved codes, INIT mode, AHB errors, every load target and wrapping addresses
    task automatic run_limits();
      int start[SLICES];
-@@ -2741,11 +3243,18 @@
+@@ -2741,11 +3467,21 @@
        "clear": run_clear();
        "core_reset_load": run_core_reset_load();
        "fabric_reset": run_fabric_reset();
 -      "core_reset_flip": run_core_reset_flip();
-+      // The short-reset sweep runs with the core reset runs, since sign-off takes twelve runs
++      // The short-reset sweep and the overlapping resets run with the core reset runs, since sign-off
++      // takes twelve runs
 +      "core_reset_flip": begin
 +        run_core_reset_flip();
 +        set_run(0);
 +        wait_quiet();
 +        run_short_reset();
++        run_overlapping_resets();
 +      end
        "limits": run_limits();
        "random": run_random();
        "run_phase": run_run_phase();
        "power_up": run_power_up();
 +      "short_reset": run_short_reset();
++      "overlapping_resets": run_overlapping_resets();
        default: report_error($sformatf("unknown run %s", test_name));
      endcase
      finish_bench();
