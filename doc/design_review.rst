@@ -301,12 +301,14 @@ not the RTL or the pipeline.
        reset, and CORE_WAS_RESET could read 0 after a reset that the
        fabric had answered before its own reset.
      - moderate
-     - The core is no longer held. In the fifth version the fabric's view
-       and answer have no reset, so a fabric reset leaves the handshake
-       alone, and one that ends after the core reset clears CORE_WAS_RESET
-       as the interface's fabric reset section says.
+     - The core is no longer held. The fabric's view and answer have no
+       reset, so a fabric reset leaves the handshake alone. A fabric reset
+       returns CORE_WAS_RESET to 0 only if CORE_RESET was 0 at each of its
+       edges, so a core reset that the fabric saw only during its own reset
+       still reads 1 afterwards.
      - ``make reset-handshake-proof`` with fabric resets at any time
-       (proved, ``runs/reset_handshake.rst``).
+       (``runs/reset_handshake.rst``). The overlapping resets of the
+       patched bench's ``core_reset_flip`` run.
    * - R27
      - ECO review: X at power-up in four-state simulation passed through
        unreset handshake flops, and the answer rose on the same fabric

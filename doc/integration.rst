@@ -62,7 +62,8 @@ The two resets are independent, and either may be asserted alone.
                        table keep their contents. The core comes back stopped, with
                        RUN = 0 and STATUS.CORE_WAS_RESET set, and counter accesses
                        get ERROR while STATUS.CORE_RESET reads 1.
-   ``fabric_rst_n``    Clears CTRL and STATUS in the fabric domain. The core, its
+   ``fabric_rst_n``    Clears CTRL and STATUS in the fabric domain, except a
+                       CORE_WAS_RESET that a core reset set during it. The core, its
                        fields and its counters keep running and keep their values.
    ==================  =============================================================
 
@@ -371,12 +372,12 @@ flop, its clock.
 
 .. table:: Spares in the base layout (layout run 26)
 
-   ======  ======  =====  ======================================  ===================
-   Level   Groups  Cells  Flops                                   Used by the ECO
-   ======  ======  =====  ======================================  ===================
-   slice   24      292    4, on ``core_clk``                      none
-   top     19      266    38: 35 on ``core_clk``, 3 ``fabric_clk``  18: 6 flops, 12 gates
-   ======  ======  =====  ======================================  ===================
+   ======  ======  =====  ===========================================  =======================
+   Level   Groups  Cells  Flops                                        Used by the ECO
+   ======  ======  =====  ===========================================  =======================
+   slice   24      292    4, on ``core_clk``                           none
+   top     19      266    38: 35 on ``core_clk``, 3 on ``fabric_clk``  24: 7 flops, 17 gates
+   ======  ======  =====  ===========================================  =======================
 
 A spare gate's inputs are tied to the low or high tie cell of its group,
 and its output is open. A spare flop's data input is tied low. Its clock is
@@ -388,8 +389,9 @@ so the spares need no listing there. The idle ratio, IR drop and SLVT share
 count the spares with the design's cells.
 
 The block is delivered with one metal-only ECO on the base's routed top,
-the core reset fix of release 1.5 (interface, section Core reset). The ECO
-rewires 18 spares of the top and reroutes the 28 nets whose pins change. It
+the core reset fix of release 1.5 (interface, sections Core reset and
+Fabric reset). The ECO rewires 24 spares of the top, all three spare flops
+on ``fabric_clk`` among them, and reroutes the 39 nets whose pins change. It
 adds, removes, resizes and moves no cell and leaves the fill alone, and it
 changes metal 1 to 7 and via 1 to 6, while via 7, metal 8, via 8 and metal 9
 are untouched. The slice is not changed. ``make eco`` builds the ECO'd top

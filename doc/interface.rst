@@ -207,8 +207,9 @@ ignore writes.
                                 Writing 0 has no effect.
    STATUS[0]    CORE_RESET      The core's reset request, synchronized: 1 while the core
                                 asks the fabric domain to see a reset (section Core reset).
-   STATUS[1]    CORE_WAS_RESET  Sticky. Set while CORE_RESET is 1, cleared by writing 1.
-                                A set in the same cycle wins.
+   STATUS[1]    CORE_WAS_RESET  Sticky. Set while CORE_RESET is 1, also during a fabric
+                                reset, and cleared by writing 1. A set in the same cycle
+                                wins.
    STATUS[2]    RUNNING         The flip port is open or a flip is in flight.
    STATUS[3]    BUSY            A flip or clear is in flight, a packet is between its
                                 header and the write of its last beat, pauses included,
@@ -218,7 +219,8 @@ ignore writes.
    ===========  ==============  =============================================================
 
 All values are 0 after ``fabric_rst_n``, except CORE_RESET, which follows
-the core, and the core-side bits and counters, which keep their values. Bits
+the core, CORE_WAS_RESET, which is 1 if CORE_RESET was 1 during the reset,
+and the core-side bits and counters, which keep their values. Bits
 2 to 5 and CORE_RESET reach STATUS through two-flop synchronizers, two or
 three ``fabric_clk`` edges after they change in the core, and each bit is
 synchronized separately. A CLEAR and a core reset clear FORMAT_ERROR and
@@ -390,7 +392,8 @@ answer, and the fabric domain answers during its own reset too.
 
 At power-up, hold both resets low together for at least 16 ``fabric_clk``
 cycles with both clocks running. The request and answer pass through flops
-without a reset, and this time clears them.
+without a reset, and this time clears them. CORE_WAS_RESET then reads 1
+after power-up, whichever reset is released first.
 
 A core reset zeroes the fields and clears the counters, the sticky errors,
 the pipeline and the load parser. The banks and the pointer table keep their
@@ -467,4 +470,5 @@ takes effect like any other.
      - The fields, counters, sticky errors, memories and any packet or flip
        in progress are not affected.
    * - STATUS
-     - CORE_WAS_RESET returns to 0. The other bits follow the core.
+     - CORE_WAS_RESET returns to 0, unless CORE_RESET was 1 during the
+       reset. The other bits follow the core.

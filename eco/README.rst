@@ -7,15 +7,13 @@ After every core reset that the core sees, it comes back stopped with CORE_WAS_R
 short the reset. The flip port opens only on a RUN = 1 written after the fabric domain has seen the
 reset, a CLEAR written before that never runs after the reset, and a pulse below the minimum is a
 reset of both domains or of neither (interface, sections Control registers and Core reset). A core
-reset also stays visible across a fabric reset: if CORE_RESET is 1 at any ``fabric_clk`` edge,
+reset also stays visible across a fabric reset. If CORE_RESET is 1 at any ``fabric_clk`` edge,
 inside a fabric reset or outside one, CORE_WAS_RESET reads 1 once the fabric reset has ended, until
-software writes 1 to it, and only a fabric reset that begins after CORE_RESET has fallen returns it
-to 0. This folder holds the RTL fix, the bench check for these rules and the script that runs it.
+software writes 1 to it. Only a fabric reset that begins after CORE_RESET has fallen returns it to
+0. This folder holds the RTL fix, the bench check for these rules and the script that runs it.
 
 ``rtl.patch``
-   The RTL fix, in its fifth version. Apply it with ``patch -p1`` to a copy of ``rtl/``. It does
-   not keep CORE_WAS_RESET across a fabric reset, and the run ``overlapping_resets`` fails with it
-   (section The overlapping_resets run).
+   The RTL fix. Apply it with ``patch -p1`` to a copy of ``rtl/``.
 
 ``streamer_tb.patch``
    A patch to ``tb/streamer_tb.sv`` that adds the runs ``short_reset`` and ``overlapping_resets``
@@ -121,20 +119,21 @@ Results
 
 The sweep has 1,214 points and 56 pulses below the minimum, and it takes 118 us of simulated time
 at 889 ps, about 1 s through the simulator. Inside ``core_reset_flip`` the sweep ends at 133 us
-and the overlapping resets that follow it at 135.5 us, within the bench's watchdog of 150 us. The
-figures below are for the fifth version of ``eco/rtl.patch`` at 889 ps. At 800 ps the sweep inside
-``core_reset_flip`` has no failing point, but that run fails on a check of the unpatched bench's
-counter read sweep: ``bench sequence: sweep LOAD_COUNT has no read that ends before core_rst_n
-falls``. It fails the same way with the work tree's RTL and ``tb/`` unpatched.
+and the overlapping resets that follow it at 135.5 us, within the bench's watchdog of 150 us.
+
+At 800 ps the sweep inside ``core_reset_flip`` has no failing point, but that run fails on a check
+of the locked bench's own counter read sweep (``bench sequence: sweep LOAD_COUNT has no read that
+ends before core_rst_n falls``), whose offsets end 14 core cycles after the fall. It fails the same
+way with the work tree's RTL and ``tb/`` unpatched. Sign-off runs the bench at the design's 889 ps
+at both grades, so this miss is listed in the README's known limitations and not in a sign-off.
 
 ==================================  ==================================================
 Run at 889 ps                       Result
 ==================================  ==================================================
 Work tree's RTL, ``short_reset``    FAIL, 24 points: 12 come back running, 12 run a
                                     clear after the reset
-With ``rtl.patch``, all 13 runs     PASS but for ``core_reset_flip``, which fails on
-                                    the overlapping resets; 5 or 6 points of each low
-                                    time and write taken after CORE_RESET fell again
+With ``rtl.patch``, all 13 runs     PASS; 5 or 6 points of each low time and write
+                                    taken after CORE_RESET fell again
 With the fix and the fault          FAIL, 81 points: 41 come back running, 40 run a
                                     clear after the reset
 ==================================  ==================================================
@@ -201,13 +200,11 @@ From the repository root::
    eco/bench_check.sh -run overlapping_resets -rtl-patch eco/rtl.patch
    eco/bench_check.sh -run overlapping_resets -period 0.8 -rtl-patch eco/rtl.patch
    eco/bench_check.sh -run core_reset_flip -rtl-patch eco/rtl.patch
-   eco/bench_check.sh -run overlapping_resets -rtl-patch RTL_FIX -work build/eco/src \
+   eco/bench_check.sh -run overlapping_resets -rtl-patch eco/rtl.patch -work build/eco/src \
       -fault tests/faults/was_reset_kept_undone.patch
 
-``RTL_FIX`` is the sixth version of the fix, which adds to ``rtl.patch`` a change in
-``rtl/top/ahb_regs.sv`` that keeps CORE_WAS_RESET across a fabric reset. This folder does not hold
-it. ``tests/faults/was_reset_kept_undone.patch`` takes that change out again: it gives the fabric
-reset priority over the core reset in setting CORE_WAS_RESET. It applies to the sixth version only.
+``tests/faults/was_reset_kept_undone.patch`` takes the fix's change in ``rtl/top/ahb_regs.sv`` out
+again: it gives the fabric reset priority over CORE_RESET in setting CORE_WAS_RESET.
 
 Results
 ~~~~~~~
@@ -215,17 +212,12 @@ Results
 =================================  ==================================================================
 Run                                Result
 =================================  ==================================================================
-``rtl.patch``,                     FAIL at 889 and 800 ps: STATUS reads 0x00 after each of the first
-``overlapping_resets``             three cases, CORE_WAS_RESET 0 where 1 is required; the control
-                                   passes
-``rtl.patch``,                     FAIL at 889 ps, with the same errors
-``core_reset_flip``
-Sixth version,                     PASS at 889 and 800 ps: STATUS reads 0x02 after the first three
+``rtl.patch``,                     PASS at 889 and 800 ps: STATUS reads 0x02 after the first three
 ``overlapping_resets``             cases and 0x00 after the control
-Sixth version,                     PASS at 889 ps. At 800 ps the sweep and the overlapping resets
+``rtl.patch``,                     PASS at 889 ps. At 800 ps the sweep and the overlapping resets
 ``core_reset_flip``                pass, and the run fails on the counter read sweep's check given
                                    above
-Sixth version, all 13 runs         PASS at 889 ps
-Sixth version with the fault       FAIL at 889 and 800 ps (``overlapping_resets``) and at 889 ps
-                                   (``core_reset_flip``), with the errors of ``rtl.patch``
+``rtl.patch`` and the fault        FAIL at 889 and 800 ps (``overlapping_resets``) and at 889 ps
+                                   (``core_reset_flip``): STATUS reads 0x00 after each of the first
+                                   three cases, CORE_WAS_RESET 0 where 1 is required
 =================================  ==================================================================

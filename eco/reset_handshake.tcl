@@ -182,3 +182,87 @@ connect $clear_and A1 $not_clear_synced
 connect $clear_and A2 $not_waiting
 connect $clear_and Y eco_clear_dropped_answered
 connect $blocked_gate A2 eco_clear_dropped_answered
+
+# CORE_WAS_RESET through a fabric reset: keep_was_reset (the last free fabric_clk spare flop)
+# records a CORE_RESET of 1 since the fabric reset began, and the flag's next state becomes its
+# base function ORed with keep_was_reset's. With reset_n the fabric reset's complement:
+#   keep_was_reset <= !reset_n && (keep_was_reset || core_in_reset)
+#   core_was_reset <= base || that same term, where base is the old next state,
+#                     reset_n && (core_in_reset || (core_was_reset && !clear_write))
+set was_reset [cell {u_ahb.core_was_reset$_SDFFE_PP0P_}]
+set was_reset_name [$was_reset getName]
+
+# Net that a net follows through buffers and inverters, and the number of inversions on the way
+proc source_of {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 10} {incr depth} {
+    lassign [driver $net] name
+    if {$name eq ""} {
+      break
+    }
+    set master [[[cell $name] getMaster] getName]
+    if {[regexp {^(INV|CKINV)} $master]} {
+      incr inversions
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      break
+    }
+    set net [pin_net $name A]
+  }
+  return [list $net $inversions]
+}
+
+# Check the base's next-state gate: an OA331 whose A1 and B1 carry CORE_RESET and whose C1 carries
+# fabric_rst_n, each through an even number of inverters
+lassign [driver [pin_net $was_reset_name D]] was_reset_gate
+set master [[[cell $was_reset_gate] getMaster] getName]
+if {![string match OA331x* $master]} {
+  error "eco: $was_reset_name is driven by $was_reset_gate ($master), not OA331"
+}
+foreach pin {A1 B1} {
+  lassign [source_of [pin_net $was_reset_gate $pin]] net inversions
+  if {[$net getName] ne $core_in_reset || $inversions % 2} {
+    error "eco: $was_reset_gate/$pin does not follow CORE_RESET ($core_in_reset)"
+  }
+}
+set reset_n [pin_net $was_reset_gate C1]
+lassign [source_of $reset_n] net inversions
+if {[$net getBTerms] eq "" || [[lindex [$net getBTerms] 0] getName] ne "fabric_rst_n" || $inversions % 2} {
+  error "eco: $was_reset_gate/C1 does not follow fabric_rst_n"
+}
+set reset_n [$reset_n getName]
+set base [[pin_net $was_reset_name D] getName]
+
+# CORE_RESET's complement, from the base's inverter on the synchroniser's output
+set not_in_reset ""
+foreach iterm [[[ord::get_db_block] findNet $core_in_reset] getITerms] {
+  set instance [$iterm getInst]
+  if {[$iterm isInputSignal] && ![string match spare_* [$instance getName]]
+      && [string match INVx* [[$instance getMaster] getName]]} {
+    set not_in_reset [[pin_net [$instance getName] Y] getName]
+    break
+  }
+}
+if {$not_in_reset eq ""} {
+  error "eco: no inverter on CORE_RESET ($core_in_reset)"
+}
+puts "eco: CORE_WAS_RESET $was_reset_name, next state $was_reset_gate, fabric reset $reset_n, CORE_RESET complement $not_in_reset"
+
+# keep_was_reset and its next state, an AOI21 of its complement, CORE_RESET's and reset_n
+set was_reset_near [list $was_reset_name $was_reset_gate]
+set keep [take_spare SDFH* $was_reset_near fabric_clk]
+set keep_gate [take_spare AOI21x* $was_reset_near]
+connect $keep_gate A1 [[pin_net $keep QN] getName]
+connect $keep_gate A2 $not_in_reset
+connect $keep_gate B $reset_n
+connect $keep_gate Y eco_keep_was_reset_d
+connect $keep D eco_keep_was_reset_d
+
+# The flag's next state: the base's ORed with keep_was_reset's, a NOR2 and an inverter
+set was_reset_nor [take_spare NOR2x* $was_reset_near]
+connect $was_reset_nor A $base
+connect $was_reset_nor B eco_keep_was_reset_d
+connect $was_reset_nor Y eco_core_was_reset_kept_n
+set was_reset_inv [take_spare INVx* $was_reset_near]
+connect $was_reset_inv A eco_core_was_reset_kept_n
+connect $was_reset_inv Y eco_core_was_reset_d
+connect $was_reset_name D eco_core_was_reset_d

@@ -1,3 +1,35 @@
+--- a/rtl/top/ahb_regs.sv
++++ b/rtl/top/ahb_regs.sv
+@@ -56,6 +56,7 @@
+   logic read_load_count;
+   logic [31:0] count_data;
+   logic core_was_reset;
++  logic keep_was_reset;
+ 
+   // Decode the address phase
+   assign address_phase = ahb_hsel && ahb_htrans[1] && ahb_hready;
+@@ -121,12 +122,17 @@
+ 
+   assign clear_request = write_ctrl && ahb_hwdata[2];
+ 
+-  // Keep the sticky core reset flag until a write of 1 clears it
++  // Keep the sticky core reset flag until a write of 1 clears it. A fabric reset returns it to 0
++  // only if CORE_RESET was 0 at each of its edges, so keep_was_reset records a CORE_RESET of 1
++  // since the fabric reset began.
+   always_ff @(posedge clk)
+-    if (!reset_n)
+-      core_was_reset <= 1'b0;
+-    else if (core_in_reset)
++    keep_was_reset <= !reset_n && (keep_was_reset || core_in_reset);
++
++  always_ff @(posedge clk)
++    if (core_in_reset)
+       core_was_reset <= 1'b1;
++    else if (!reset_n)
++      core_was_reset <= keep_was_reset;
+     else if (write_status && ahb_hwdata[1])
+       core_was_reset <= 1'b0;
+ 
 --- a/rtl/top/core_control.sv
 +++ b/rtl/top/core_control.sv
 @@ -7,7 +7,6 @@

@@ -80,11 +80,11 @@ A monitor on the global clock samples where the domains' flops sample. A core re
 first core edge that samples the synchronized reset low while the core is out of reset, and that
 edge clears every flag. The flags are also held clear during power-up, because the fabric's view
 of the core starts at any value there. The fabric has seen the reset once a fabric edge reads
-CORE_IN_RESET at 1. CORE_WAS_RESET counts as read at 1 once a fabric edge reads it at 1, or once
-a fabric edge falls in a fabric reset, because a fabric reset after the core reset returns the
-flag to 0 (interface, section Fabric reset). Without that clause the 48-step and 80-step runs of
-the fifth version fail ``flip_open_after_was_reset`` on a core reset that the fabric sees only
-while its own reset is low. A RUN or CLEAR is taken when the fabric registers a CTRL write with RUN = 1
+CORE_IN_RESET at 1. CORE_WAS_RESET counts as read at 1 once a fabric edge out of fabric reset
+reads it at 1. It also counts as read once a fabric reset ends, if the fabric had seen the request
+before that reset and did not see it at any edge of the reset, because only such a fabric reset
+returns the flag to 0 (interface, section Fabric reset). A fabric reset during which the fabric
+saw the request is no read. A RUN or CLEAR is taken when the fabric registers a CTRL write with RUN = 1
 (or CLEAR = 1) out of fabric reset, while CORE_IN_RESET reads 0 and after it has seen the reset.
 
 .. table:: Properties, checked after the first reset
@@ -104,6 +104,33 @@ clear after a reset, so the assumptions are not vacuous.
 
 Results
 -------
+
+The sixth version of the patch (MD5 ``9e6a355372f45ec4bc5b347ae866690c``) keeps CORE_WAS_RESET through a fabric reset
+during which CORE_RESET was 1. In the fifth version the fabric reset had priority over the set
+from CORE_RESET, and the request and answer of a short core reset could pass entirely while
+``fabric_rst_n`` was low, so that CORE_WAS_RESET read 0 after it. The monitor hid this, because
+it counted every fabric edge inside a fabric reset as a read of the flag at 1. With the clause
+narrowed as in section Environment, the fifth version fails and the sixth proves. The runs were
+made with a sign-off run and simulator builds beside them on the machine.
+
+.. table:: Results of the sixth version (128-step power-up, fabric resets at any time)
+
+   ==============================================  =============================================  ======
+   Run                                             Result                                         Time
+   ==============================================  =============================================  ======
+   Sixth version, ``reset_handshake_proof.sh``     Proved (PDR); flip reached at step 182, clear  2194 s
+   (the make target)                               at step 186, three tasks in parallel
+   Fifth version, ``-prove-only``                  Assert failed, ``flip_open_after_was_reset``,  1221 s
+                                                   step 186
+   Sixth version, ``keep_was_reset`` held at 0     Assert failed, ``flip_open_after_was_reset``,  1558 s
+   (own case, ``-prove-only``)                     step 198
+   ==============================================  =============================================  ======
+
+The proof task alone took 572 s, the flip's reach 959 s and the clear's 2,193 s, within the limit
+of 2,400 s. The clear's trace came at step 186, against step 280 for the fifth version.
+
+Results of the fifth version
+----------------------------
 
 The fifth version of the patch (MD5 ``833fa7102d685db09fc2618fc15c096e``) answers the fourth
 version's failure (section The fabric reset failure). The fabric's view of the request is the
@@ -232,8 +259,9 @@ The proof covers the bridge, the core control, the flip port and the AHB registe
 ``sync_2ff`` given a late first stage, the fabric's view of the request included. The reset
 synchronizer of ``core_rst_n`` is the RTL's and has no late stage. Metastability is modelled as a
 late capture alone, and a late capture is allowed at any edge after a change, which is more than
-a real flop does. A power-up of 32 steps fails and one of 64 steps proves; 48 steps was not run
-with the final monitor. The power-up clause of the interface is therefore needed, with margin. The slices, the load port and the counter values are outside the harness, and the
+a real flop does. A power-up of 32 steps fails and one of 64 steps proves with the fifth
+version's monitor; 48 steps was not run with it, and the sixth version with the narrowed monitor
+was run with 128 steps alone. The power-up clause of the interface is therefore needed, with margin. The slices, the load port and the counter values are outside the harness, and the
 bench covers them (``eco/bench_check.sh``). The harness holds ``scan_mode`` at 0; a copy with the
 stretch bypassed proved the same properties in the design review (R33). The counter read has no
 property: one written in the review ran 18 minutes without a verdict. The CLEAR property asks

@@ -250,6 +250,9 @@ own-cases: $(OWN_CELLS)/cells.f
 	expect_fail reset_handshake_ack_ignored 'prove, Assert failed' bash tests/formal/reset_handshake_proof.sh -prove-only \
 	  -fabric-reset-once -patch $(RESET_FIX_PATCH) -fault tests/cases/formal/reset_ack_ignored.sed rtl \
 	  $(OWN)/cases/reset_handshake_ack_ignored; \
+	expect_fail reset_handshake_was_reset_not_kept 'prove, Assert failed: .*flip_open_after_was_reset' \
+	  bash tests/formal/reset_handshake_proof.sh -prove-only -patch $(RESET_FIX_PATCH) \
+	  -fault tests/cases/formal/was_reset_not_kept.sed rtl $(OWN)/cases/reset_handshake_was_reset_not_kept; \
 	expect_fail flat_timing 'setup WNS' env $(OWN_FLAT_ENV) SIGNOFF_MODE=func FLAT_CORNER=ss FLAT_CORE_PERIOD_PS=600 \
 	  sta -no_splash -exit scripts/flat_timing.tcl; \
 	mkdir -p $(OWN)/cases/scan_proof; \

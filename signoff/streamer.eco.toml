@@ -17,6 +17,11 @@ reason = "levels and four-phase request and acknowledge bits, each into a two-fl
 patch = "tests/faults/short_reset_fix_undone.patch"
 fails = "bench"
 
+# It must also catch CORE_WAS_RESET lost in a fabric reset during which CORE_RESET was 1
+[[fault]]
+patch = "tests/faults/was_reset_kept_undone.patch"
+fails = "bench"
+
 # Wires and vias only: the base's cells, fill, pins and outline stay
 [frozen]
 start = "build/flow/streamer/6_final.def"
@@ -40,8 +45,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The 30 nets that the ECO reconnects (the routed lines of build/eco/streamer/eco_changes.txt), and
+# The 39 nets that the ECO reconnects (the routed lines of build/eco/streamer/eco_changes.txt), and
 # an allowance of 2 for neighbours whose pin access the detailed router moves beside a rewired pin
 [[goal]]
 figure = "nets_rerouted"
-max = 32
+max = 41

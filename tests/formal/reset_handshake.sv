@@ -255,6 +255,8 @@ module reset_handshake
   logic checking = 1'b0;
   logic fabric_saw_reset = 1'b0;
   logic was_reset_read = 1'b0;
+  logic fabric_reset_on = 1'b0;
+  logic fabric_reset_saw_request = 1'b0;
   logic run_taken = 1'b0;
   logic clear_taken = 1'b0;
 
@@ -266,6 +268,13 @@ module reset_handshake
   always_ff @(posedge gclk)
     if (core_edge)
       core_held <= !core_reset_n;
+
+  // Follow each fabric reset, and whether the fabric saw the core's request during it
+  always_ff @(posedge gclk)
+    if (fabric_edge) begin
+      fabric_reset_on <= !fabric_rst_n;
+      fabric_reset_saw_request <= !fabric_rst_n && (fabric_reset_saw_request || core_in_reset);
+    end
 
   // Keep the flags clear through power-up, because the fabric's view of the core starts at any
   // value there and the fabric must see the core reset after its own
@@ -279,9 +288,11 @@ module reset_handshake
     end else if (fabric_edge) begin
       if (core_in_reset)
         fabric_saw_reset <= 1'b1;
-      // A fabric reset returns CORE_WAS_RESET to 0 (interface, section Fabric reset), so one
-      // after the core reset began ends the claim that the flag is read at 1
-      if (u_ahb.core_was_reset || !fabric_rst_n)
+      if (u_ahb.core_was_reset && fabric_rst_n)
+        was_reset_read <= 1'b1;
+      // A fabric reset that the request did not reach returns CORE_WAS_RESET to 0 (interface,
+      // section Fabric reset), so once it has ended the flag no longer has to read 1
+      if (fabric_rst_n && fabric_reset_on && !fabric_reset_saw_request && fabric_saw_reset)
         was_reset_read <= 1'b1;
       if (fabric_takes_write && u_ahb.write_ctrl && ahb_hwdata[0])
         run_taken <= 1'b1;
