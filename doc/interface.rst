@@ -70,11 +70,11 @@ The slice has one set of budgets, valid in all four placements. At the top,
 a slice input comes from a register up to about 250 um away (the broadcast
 register for slices 0 and 3), and an output goes to a register above it or
 in the centre column. The top takes 400 ps of the period on either side,
-which leaves the slice 373 ps after uncertainty at 1.25 GHz (462 ps at
-1.125 GHz). There are two exceptions. ``out_valid`` gets 600 ps, because it
-is captured by the enable of the top's root datapath clock gate, and the scan
-feed-throughs ``scan_in`` and ``scan_out`` get 500 ps, because they pass
-between a slice pin and a top port with no top register between. The slice needs that
+except 600 ps on ``out_valid``, which the enable of the top's root datapath
+clock gate captures, and 500 ps on the scan feed-throughs ``scan_in`` and
+``scan_out``, which pass between a slice pin and a top port with no top
+register between. The 400 ps leave the slice 373 ps after uncertainty at
+1.25 GHz (462 ps at 1.125 GHz). The slice needs that
 margin for ``cmd_valid`` and ``wr_valid``, which enable a clock gate whose
 clock arrives early.
 
