@@ -166,7 +166,7 @@
          report_error($sformatf("load_tready is still 0 at edge %0d after core_rst_n rose", RESET_READY_EDGE));
  
        // the two ports change over with an edge at which both readies are 0
-@@ -2157,6 +2273,616 @@
+@@ -2157,6 +2273,624 @@
      check_status("after the counter read sweeps", 0, 0, 1, 0);
    endtask
  
@@ -662,14 +662,11 @@
 +
 +  // The case: a core reset of two core cycles and 40 ps, three fabric cycles into a fabric reset of
 +  // 40 cycles, sampled low at two or three core edges
-+  task automatic overlap_inside(int edges);
++  task automatic overlap_inside(string label, int edges);
 +    real fabric_known;
 +    real fabric_fall;
 +    real fall;
 +    real rise;
-+    string label;
-+    label = $sformatf("core reset sampled at %0d core edges inside a fabric reset", edges);
-+    overlap_prepare(label);
 +    @(posedge fabric_clk);
 +    fabric_known = $realtime;
 +    fabric_reset_assert();
@@ -693,17 +690,13 @@
 +    if (reset_rise - reset_fall != edges)
 +      report_error($sformatf("bench sequence: %s: core_rst_n sampled low at %0d core edges", label,
 +                             reset_rise - reset_fall));
-+    overlap_judge(label, 1);
 +  endtask
 +
 +  // The core's request stands when the fabric reset begins and drops inside it: core_rst_n falls,
 +  // fabric_rst_n falls once CORE_RESET has read 1, core_rst_n rises two fabric cycles later
-+  task automatic overlap_across();
++  task automatic overlap_across(string label);
 +    real fabric_known;
 +    real rise;
-+    string label;
-+    label = "core reset request raised before a fabric reset and dropped inside it";
-+    overlap_prepare(label);
 +    @(posedge core_clk);
 +    #(core_period_ns * rng.range(5, 95) / 100.0);
 +    core_rst_n = 0;
@@ -724,18 +717,14 @@
 +    join
 +    note($sformatf("%s: core_rst_n low for %0d core edges, fabric_rst_n released %0.3f ns after core_rst_n rose", label,
 +                   reset_rise - reset_fall, $realtime - rise));
-+    overlap_judge(label, 1);
 +  endtask
 +
 +  // The control: a fabric reset that begins once CORE_RESET has been seen to fall returns
 +  // CORE_WAS_RESET to 0 (Fabric reset alone, STATUS)
-+  task automatic overlap_after();
++  task automatic overlap_after(string label);
 +    real fabric_known;
 +    real fall;
 +    real rise;
-+    string label;
-+    label = "fabric reset after CORE_RESET fell";
-+    overlap_prepare(label);
 +    @(posedge fabric_clk);
 +    fabric_known = $realtime;
 +    overlap_place($realtime + FABRIC_PERIOD_NS, 2 * core_period_ns + OVERLAP_EXTRA_NS, 2 * EDGE_CLEARANCE_NS, fabric_known,
@@ -750,7 +739,28 @@
 +    fabric_reset_assert();
 +    wait_fabric(OVERLAP_FABRIC_CYCLES - 1);
 +    fabric_reset_release();
-+    overlap_judge(label, 0);
++  endtask
++
++  // Run one case from its preparation to its judgement. Each task has one call site, because
++  // Verilator inlines a task at every call into the bench's initial process, whose compile in
++  // sign-off's coverage build otherwise ran out of time.
++  typedef enum {OVERLAP_INSIDE_3, OVERLAP_INSIDE_2, OVERLAP_ACROSS, OVERLAP_AFTER} overlap_case_t;
++
++  task automatic overlap_case(overlap_case_t kind);
++    string label;
++    case (kind)
++      OVERLAP_INSIDE_3: label = "core reset sampled at 3 core edges inside a fabric reset";
++      OVERLAP_INSIDE_2: label = "core reset sampled at 2 core edges inside a fabric reset";
++      OVERLAP_ACROSS:   label = "core reset request raised before a fabric reset and dropped inside it";
++      default:          label = "fabric reset after CORE_RESET fell";
++    endcase
++    overlap_prepare(label);
++    case (kind)
++      OVERLAP_INSIDE_3, OVERLAP_INSIDE_2: overlap_inside(label, kind == OVERLAP_INSIDE_3 ? 3 : 2);
++      OVERLAP_ACROSS:                     overlap_across(label);
++      default:                            overlap_after(label);
++    endcase
++    overlap_judge(label, kind != OVERLAP_AFTER);
 +  endtask
 +
 +  task automatic run_overlapping_resets();
@@ -769,10 +779,8 @@
 +      send_slice_bytes(k, start[k], finish[k]);
 +    wait_dma_done();
 +    wait_core(SETTLE_CYCLES);
-+    overlap_inside(3);
-+    overlap_inside(2);
-+    overlap_across();
-+    overlap_after();
++    for (int kind = OVERLAP_INSIDE_3; kind <= OVERLAP_AFTER; kind++)
++      overlap_case(overlap_case_t'(kind));
 +    set_run(1);
 +    queue_random_flips(6, 0, OVERLAP_ROWS - 1);
 +    wait_quiet();
@@ -783,26 +791,30 @@
    // Saturation, reserved codes, INIT mode, AHB errors, every load target and wrapping addresses
    task automatic run_limits();
      int start[SLICES];
-@@ -2741,11 +3467,21 @@
+@@ -2741,13 +3475,25 @@
        "clear": run_clear();
        "core_reset_load": run_core_reset_load();
        "fabric_reset": run_fabric_reset();
 -      "core_reset_flip": run_core_reset_flip();
-+      // The short-reset sweep and the overlapping resets run with the core reset runs, since sign-off
-+      // takes twelve runs
 +      "core_reset_flip": begin
 +        run_core_reset_flip();
 +        set_run(0);
 +        wait_quiet();
-+        run_short_reset();
-+        run_overlapping_resets();
 +      end
        "limits": run_limits();
        "random": run_random();
        "run_phase": run_run_phase();
        "power_up": run_power_up();
-+      "short_reset": run_short_reset();
-+      "overlapping_resets": run_overlapping_resets();
++      "short_reset": ;
++      "overlapping_resets": ;
        default: report_error($sformatf("unknown run %s", test_name));
      endcase
++    // The short-reset sweep and the overlapping resets run with the core reset runs, since sign-off
++    // takes twelve runs, and each has one call site for the reason given at overlap_case
++    if (test_name inside {"core_reset_flip", "short_reset"})
++      run_short_reset();
++    if (test_name inside {"core_reset_flip", "overlapping_resets"})
++      run_overlapping_resets();
      finish_bench();
+   end
+ 
