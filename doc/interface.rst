@@ -129,8 +129,9 @@ that the core sees at its accepting edge.
 
 The top's output register drives the groups of a flip accepted at edge E
 from edge E+9, so ``field_valid`` is 1 at edges E+10 to E+9+GROUPS. At these
-edges ``field_tag`` counts from 0 to GROUPS-1. ``field_data[(16k+l)*20+19 : (16k+l)*20]`` is field 16g+l of
-slice k after the update, where g is the tag. ``field_valid`` is 0 at all
+edges ``field_tag`` counts from 0 to GROUPS-1.
+``field_data[(16k+l)*20+19 : (16k+l)*20]`` is field 16g+l of slice k after
+the update, where g is the tag. ``field_valid`` is 0 at all
 other edges, and ``field_tag`` and ``field_data`` are not defined while it
 is 0. The stream has no backpressure, so the receiver must take each group.
 A clear produces the same pattern with all data zero.
@@ -237,8 +238,9 @@ FLIP_COUNT includes a flip from the edge after the one that accepts it, and
 LOAD_COUNT includes a data beat from the second edge after the one that
 accepts it. A counter read completes within 16 ``fabric_clk`` cycles while
 the core is out of reset and ``core_clk`` runs. A counter read issued while
-``core_clk`` is stopped holds the bus in wait states until it runs again. A write to a counter is ignored with OKAY. These accesses get
-the two-cycle ERROR response:
+``core_clk`` is stopped holds the bus in wait states until it runs again. A
+write to a counter is ignored with OKAY. These accesses get the two-cycle
+ERROR response:
 
 * an address other than the four offsets, including an unaligned one,
 * a size other than a word,
