@@ -741,9 +741,9 @@
 +    fabric_reset_release();
 +  endtask
 +
-+  // Run one case from its preparation to its judgement. Each task has one call site, because
-+  // Verilator inlines a task at every call into the bench's initial process, whose compile in
-+  // sign-off's coverage build otherwise ran out of time.
++  // Run one case from its preparation to its judgement. Each task has one call site, because the
++  // sign-off simulator inlines a task at every call into the bench's initial process, whose
++  // compile in the coverage build otherwise ran out of time.
 +  typedef enum {OVERLAP_INSIDE_3, OVERLAP_INSIDE_2, OVERLAP_ACROSS, OVERLAP_AFTER} overlap_case_t;
 +
 +  task automatic overlap_case(overlap_case_t kind);
