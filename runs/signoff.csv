@@ -94,14 +94,14 @@ streamer_eco,core_area_um2,147045
 streamer_eco,die_area_um2,148885
 streamer_eco,excepted_endpoints,209
 streamer_eco,exceptions,12
-streamer_eco,hold_slack_ns,0.01345
+streamer_eco,hold_slack_ns,0.013447
 streamer_eco,max_delays_ns,0.889
 streamer_eco,period_ns,0.889
-streamer_eco,power_mw,163.239
-streamer_eco,setup_slack_ns,0.108516
-streamer_eco,synth_cells,4386
-streamer_eco,timed_endpoints,11897
-streamer_eco,wire_length_um,204992
+streamer_eco,power_mw,163.24
+streamer_eco,setup_slack_ns,0.108484
+streamer_eco,synth_cells,4400
+streamer_eco,timed_endpoints,11899
+streamer_eco,wire_length_um,205410
 streamer_eco_1250mhz,bench_cycles,15871
 streamer_eco_1250mhz,bench_flip_interval_cycles,8
 streamer_eco_1250mhz,bench_flip_latency_cycles,9
@@ -115,11 +115,11 @@ streamer_eco_1250mhz,core_area_um2,147045
 streamer_eco_1250mhz,die_area_um2,148885
 streamer_eco_1250mhz,excepted_endpoints,209
 streamer_eco_1250mhz,exceptions,12
-streamer_eco_1250mhz,hold_slack_ns,0.01345
+streamer_eco_1250mhz,hold_slack_ns,0.013447
 streamer_eco_1250mhz,max_delays_ns,0.8
 streamer_eco_1250mhz,period_ns,0.8
-streamer_eco_1250mhz,power_mw,181.059
-streamer_eco_1250mhz,setup_slack_ns,0.019516
-streamer_eco_1250mhz,synth_cells,4386
-streamer_eco_1250mhz,timed_endpoints,11897
-streamer_eco_1250mhz,wire_length_um,204992
+streamer_eco_1250mhz,power_mw,181.06
+streamer_eco_1250mhz,setup_slack_ns,0.019485
+streamer_eco_1250mhz,synth_cells,4400
+streamer_eco_1250mhz,timed_endpoints,11899
+streamer_eco_1250mhz,wire_length_um,205410
