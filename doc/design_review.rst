@@ -390,5 +390,22 @@ not the RTL or the pipeline.
        part of the harness.
      - ``runs/reset_handshake.rst``, sections Results and What is not
        checked.
+   * - R34
+     - Defect report on the ECO'd RTL: a core reset whose request and
+       answer passed entirely while ``fabric_rst_n`` was low, or whose
+       request dropped inside a fabric reset, left CORE_WAS_RESET at 0,
+       because the fabric reset had priority over the set from
+       CORE_RESET. The proof's monitor counted every fabric edge inside a
+       fabric reset as a read of the flag, so it proved the case.
+     - serious
+     - ``keep_was_reset`` records a CORE_RESET of 1 since the fabric
+       reset began, and a fabric reset returns CORE_WAS_RESET to 0 only
+       if CORE_RESET was 0 at each of its edges. The monitor counts a
+       fabric reset as a read only if the fabric did not see the request
+       during it. Built from spares in ECO run E4.
+     - ``make reset-handshake-proof`` (proved; the earlier fix fails).
+       The patched bench's ``overlapping_resets`` cases, also inside
+       ``core_reset_flip``, and the fault
+       ``tests/faults/was_reset_kept_undone.patch``, which they catch.
 
 Results are those of the runs of the current layout, listed in the runs table.

@@ -605,7 +605,7 @@ Status
 ======
 
 The README gives the targets against the measured results of layout run 26
-and ECO run E3, the layout of release 1.5, at both grades, with the run
+and ECO run E4, the layout of release 1.5, at both grades, with the run
 behind each figure and release 1.4's figures beside them. Release 1.5 is not
 signed off: the slice's placed cells are 60 over their goal, so every
 sign-off run of release 1.5 ends OPEN. The runs table lists every layout

@@ -591,9 +591,9 @@ flop through an inverter, a NAND2 and an AO22 and back took 663 ps of the
 800 ps period with its cells spread over three groups 42 to 85 um apart
 (+27.6 ps of setup slack), and -19.4 ps with its flops in two groups. With
 both flops and their gates in one group, the worst path through the fix
-has +272 ps on layout run 26 (ECO run E3). A sequential fix must therefore keep each loop in
-one group and cross between groups only once per path. The ECO script picks
-its spares by query in that way.
+has +308.6 ps on layout run 26 (ECO runs E3 and E4). A sequential fix must
+therefore keep each loop in one group and cross between groups only once per
+path. The ECO script picks its spares by query in that way.
 
 Spare flops are the design's scan flop, since the design has no
 asynchronous reset. Each is clocked from the ungated clock of the logic

@@ -63,6 +63,7 @@ give the paths and the reasoning.
    streamer  25   6_final   +16.1                      0        38.7/5.8       n/r       0    8,847, 78.3%        spares.rst
    streamer  26   6_final   +16.1                      0        38.7/5.8       n/r       0    8,849, 78.3%        spares.rst
    streamer  E3   6_final   +16.2                      0        38.8/5.8       n/r       0    8,849, 78.3%        reset_eco.rst
+   streamer  E4   6_final   +16.2                      0        38.8/5.8       n/r       0    8,849, 78.3%        reset_eco.rst
    ========  ===  ========  =========================  =======  =============  ========  ===  ==================  =============================
 
 Figures marked * were timed without wire parasitics (the SPEF was not read back), except for
@@ -119,5 +120,6 @@ in the record of each sign-off run.
 Runs 25 and 26 are the release 1.5 base, with spare cells at both levels (``runs/spares.rst``).
 Their cell counts include the spares (slice 292, top 266). Run 26 keeps run 25's slice byte for
 byte and run 25's top up to the routed database, and its final stage buffers two top ports
-again. E3 is the metal-only ECO for short core resets on the routed top of run 26
-(``runs/reset_eco.rst``).
+again. E3 is the metal-only ECO for short core resets on the routed top of run 26, and E4 the
+same ECO with CORE_WAS_RESET kept through a fabric reset during which CORE_RESET was 1, also on
+run 26 (``runs/reset_eco.rst``). E4 is the ECO of release 1.5.

@@ -12,7 +12,7 @@ routed base.
 
 ![The routed top level with its four slices](doc/images/streamer_route.png)
 
-The routed top after the ECO (ECO run E3 on layout run 26), as `make streamer-image ECO=1` draws it
+The routed top after the ECO (ECO run E4 on layout run 26), as `make streamer-image ECO=1` draws it
 (`flow/common/image.tcl`), reduced to 1,200 pixels and 256 colours with ImageMagick
 (`convert IN -resize 1200x -colors 256 PNG8:OUT`); `doc/images/slice_route.png` is its slice,
 reduced to 480 pixels.
@@ -29,14 +29,17 @@ release 1.4's design are taken as taped out, so the fix is a metal-only ECO:
   section Spare cells; `runs/spares.rst`). Global route repairs hold after each slew repair
   (finding a of the release 1.4 review), and the final stage gives a port its buffer again where
   setup repair removed it.
-- The fix (`eco/rtl.patch`, fifth version) is a four-phase reset request and answer across the
-  crossing. `make reset-handshake-proof` proves the requirement with fabric resets at any time and
-  late first stages in every synchronizer (`runs/reset_handshake.rst`), and the patched bench's
-  short-reset sweep passes (`eco/streamer_tb.patch`; the base RTL and the fault fail it).
-- The ECO (`flow/common/eco.tcl`, plan `eco/reset_handshake.tcl`) takes 20 of the top's 266
-  spares (6 flops, 14 gates), reroutes the 30 nets whose pins change and one neighbour, and
-  changes metal 1 to 7 and via 1 to 6; via 7, metal 8, via 8 and metal 9 and every base layer are
-  untouched (`runs/reset_eco.rst`). No cell is added, removed, resized or moved.
+- The fix (`eco/rtl.patch`) is a four-phase reset request and answer across the crossing, and
+  CORE_WAS_RESET stays set through a fabric reset during which CORE_RESET was 1 (interface,
+  section Fabric reset), so software sees every core reset after either reset.
+  `make reset-handshake-proof` proves the requirement with fabric resets at any time and late
+  first stages in every synchronizer (`runs/reset_handshake.rst`). The patched bench's short-reset
+  sweep and its overlapping core and fabric resets pass (`eco/streamer_tb.patch`); the base RTL
+  fails both, and each of the two faults fails the part that it targets.
+- The ECO (`flow/common/eco.tcl`, plan `eco/reset_handshake.tcl`) takes 24 of the top's 266
+  spares (7 flops, 17 gates), reroutes the 39 nets whose pins change and no other, and changes metal 1
+  to 7 and via 1 to 6; via 7, metal 8, via 8 and metal 9 and every base layer are untouched
+  (`runs/reset_eco.rst`, ECO run E4). No cell is added, removed, resized or moved.
 
 The slice's own placed cells are 19,610 against the goal of 19,550 (60 over), an open row in
 `signoff/pending`, so every configuration ends OPEN rather than PASS: the slice's goals, and the
@@ -62,7 +65,7 @@ on all four configurations with the testbench lock judged (`runs/release.rst`, s
 | 1.3 | 966b220 | Counter-read fix folded into the RTL, hold padding recovered | yes, layout run 16 |
 | (1.3 candidate) | 34c70f9 | The same, with the first three changes at the padding | no: top placed cells 9,963 against the goal of 9,700, layout run 14 |
 | 1.4 | d3bb8c6 | 1.25 GHz grade on the same design, one layout signed off at both grades | yes, layout run 24 at both grades |
-| 1.5 (in progress) | main | Spare cells, findings a to c, metal-only ECO for short core resets | no: the slice's placed-cell goal is open, no release build yet |
+| 1.5 (in progress) | main | Spare cells, findings a to c, metal-only ECO for short core resets that keeps CORE_WAS_RESET through a fabric reset | no: the slice's placed-cell goal is open, no release build yet |
 
 Release 1.3 is rebuilt from its own commit: `git checkout 966b220`, then `make signoff` with
 `build/` empty and the lock beside it. That commit knows one grade only, 1.125 GHz, and builds
@@ -80,7 +83,7 @@ takes it out again, is a `[[fault]]` of the top's sign-off and the bench catches
 "Sign-off" is `signoff run` with the configuration of the grade, whose figures are in
 `runs/signoff.csv`: release 1.4's on layout run 23, release 1.5's on the slice of layout run 26
 (`slice`, `slice_1250mhz`), the base top of run 26 (`streamer`, `streamer_1250mhz`) and the
-ECO'd top, ECO run E3 (`streamer_eco`, `streamer_eco_1250mhz`). "Own checks" are the project's
+ECO'd top, ECO run E4 (`streamer_eco`, `streamer_eco_1250mhz`). "Own checks" are the project's
 checks at each grade: `make own-checks` on the base and `make eco-own-checks` on the ECO'd top.
 Where the base and the ECO'd top differ, both are given as base / ECO. The runs table is
 `runs/runs.rst`.
@@ -95,10 +98,10 @@ Where the base and the ECO'd top differ, both are given as base / ECO. The runs 
 | Slice setup slack at SS, extracted, 5% OCV | at least 0 | +20.1 ps | +32.8 ps | +121.8 ps | slice sign-off |
 | Slice hold slack, all corners | at least 0 | +3.0 ps | +9.4 ps | +9.4 ps | slice sign-off |
 | Top setup slack (slices by their views) | at least 0 | +15.9 ps | +20.0 / +19.5 ps | +109.0 / +108.5 ps | top sign-off |
-| Top hold slack, all modes and corners | at least 0 | +15.9 ps | +13.4 / +13.5 ps | +13.4 / +13.5 ps | top sign-off |
-| Flat setup, func, SS | at least 0 | +15.9 ps | +20.0 / +20.0 ps | +109.0 / +109.0 ps | own checks, flat timing |
-| Flat hold, func, SS and FF | at least 0 | +24.3 / +3.0 ps | +36.7 / +13.4 ps (ECO +13.5 at FF) | the same | own checks, flat timing |
-| Flat shift, setup SS | at least 0 | +517.9 ps | +532.9 ps | +621.9 ps | own checks, flat timing |
+| Top hold slack, all modes and corners | at least 0 | +15.9 ps | +13.4 / +13.4 ps | +13.4 / +13.4 ps | top sign-off |
+| Flat setup, func, SS | at least 0 | +15.9 ps | +20.0 / +20.1 ps | +109.0 / +109.1 ps | own checks, flat timing |
+| Flat hold, func, SS and FF | at least 0 | +24.3 / +3.0 ps | +36.7 / +13.4 ps (base and ECO) | the same | own checks, flat timing |
+| Flat shift, setup SS | at least 0 | +517.9 ps | +532.9 / +503.8 ps | +621.9 / +592.8 ps | own checks, flat timing |
 | Slice port budgets, four placements, func and shift | one set, `doc/integration.rst` | met | met; worst margins +102.2 ps input setup, +92.4 ps output setup, +31.5 ps input hold, +60.4 ps output hold | met | own checks, slice budget check |
 | Top port budgets | the interface's | met | met | met | top sign-off |
 | Clock insertion at the registers, SS, func | report | top 426.6 ps, slices 480.1 to 486.8 ps | top 422.0 ps (skew 61.9 ps), slices 481.6 to 496.8 ps | the same layout | own checks, flat timing |
@@ -106,15 +109,15 @@ Where the base and the ECO'd top differ, both are given as base / ECO. The runs 
 | Top placed cells | at most 9,700 own, 9,966 with spares | 8,526 | 8,849 (8,583 own and 266 spares) | the same layout | top sign-off, goals |
 | Slice placed cells | at most 19,550 own, 19,842 with spares | 19,525 | 19,902 (19,610 own and 292 spares), **open** | the same layout | slice sign-off, goals |
 | ECO: cells added, removed, moved, resized | 0 | - | 0, 0, 0, 0 | 0, 0, 0, 0 | ECO sign-off, frozen |
-| ECO: nets rerouted | the 30 reconnected and 2 | - | 31 | 31 | ECO sign-off, frozen |
+| ECO: nets rerouted | the 39 reconnected and 2 | - | 39 | 39 | ECO sign-off, frozen |
 | ECO: layers untouched | V7, M8, V8, M9 | - | untouched | untouched | ECO sign-off, frozen |
-| Spares used against placed | report | - | top 20 of 266 (6 of 38 flops), slice 0 of 292 | the same | `build/eco/streamer/eco_changes.txt` |
+| Spares used against placed | report | - | top 24 of 266 (7 of 38 flops, 3 of 3 on `fabric_clk`), slice 0 of 292 | the same | `build/eco/streamer/eco_changes.txt` |
 | Power of the top with its slices, TT, sustained | report | 180.4 mW | 181.1 / 181.1 mW | 163.2 / 163.2 mW | top sign-off |
 | Slice power, TT, sustained | report | 40.89 mW | 40.93 mW | 36.90 mW | slice sign-off |
 | Slice static IR drop | 1.0% | VDD 0.21%, VSS 0.24% | VDD 0.15%, VSS 0.15% | VDD 0.14%, VSS 0.13% | slice sign-off |
 | Top static IR drop, slices at their own power | 2.0% | VDD 1.34%, VSS 1.12% | VDD 1.34%, VSS 1.12% (base and ECO) | VDD 1.21%, VSS 1.01% (base and ECO) | top sign-off |
 | IR drop of both levels added up, per rail | 3.0% | VDD 1.55%, VSS 1.36% | VDD 1.49%, VSS 1.27% (base and ECO) | VDD 1.34%, VSS 1.14% (base and ECO) | own checks, IR drop |
-| Idle standard-cell power against sustained | at most 15% | 2.10% | 3.27% (1.993 mW idle, 60.97 mW sustained; the same on the ECO'd top) | 3.30% (1.810 mW idle, 54.88 mW sustained) | own checks, idle ratio |
+| Idle standard-cell power against sustained | at most 15% | 2.10% | 3.27% (1.993 mW idle, 60.97 mW sustained; ECO'd top 1.994 mW, 3.27%) | 3.30% (1.810 mW idle, 54.88 mW sustained; ECO'd top 1.811 mW, 3.30%) | own checks, idle ratio |
 | SLVT share of cells | at most 25% | slice 2.54%, top 13.52% | slice 3.37%, top 11.40% (own check, spares counted) | the same layout | own checks, SLVT share |
 | Slice cells, synthesized / routed | about 17,000 / 20,000 | 16,146 / 19,525 | 16,146 / 19,902 | the same layout | slice sign-off |
 | Top cells, synthesized / routed | about 4,400 / 10,000 | 4,375 / 8,526 | 4,375 / 8,849 (ECO synthesis of the patched RTL 4,386) | the same layout | top sign-off |
@@ -122,7 +125,7 @@ Where the base and the ECO'd top differ, both are given as base / ECO. The runs 
 | Slice die, from 52% utilization | at most 28,030 um2 | 28,026 um2 | 28,026 um2 | the same layout | slice sign-off |
 | Top die | at most 148,890 um2, aspect about 2.5:1 | 148,885 um2 | 148,885 um2, 2.499:1 | the same layout | top sign-off |
 | Scan chains, flushed in simulation | at most 1,000 flops a chain | slice 6, top 28 | slice 6 of at most 853, top 28 (base and ECO) | the same layout | own checks, scan shift |
-| Spare flops on their chains, none at an end | all | - | 38 of 38 top (20 spares taken), 4 of 4 slice | the same layout | `make check-spares-LEVEL`, `make eco-floorplan` |
+| Spare flops on their chains, none at an end | all | - | 38 of 38 top (24 spares taken), 4 of 4 slice | the same layout | `make check-spares-LEVEL`, `make eco-floorplan` |
 | Control outputs unknown after reset, four-state | 0 | 0 | 0 (base RTL and patched RTL) | the same | own checks, reset check |
 | Hand-off read-back against sign-off | within 1 ps | 16 of 16 | base 16 of 16, ECO'd top 8 of 8 | base 16 of 16, ECO'd top 8 of 8 | `make handoff`, `make eco-handoff` |
 | DRC on drawn windows | 0 markers | 0 | 0 in slice 62 of 308 and top 305 of 1,525 windows (default draw) | the same GDS | sign-off |
@@ -135,7 +138,7 @@ flops on the ungated clock move the root of its tree, which cost 24 more hold ce
 repair and clock cells than release 1.4. Six placements of the spare flops and an incremental
 placement around the spares were tried (`runs/spares.rst`); the count moves with the thread count
 alone by more than the miss. Every other target of both grades is met on layout run 26 and ECO
-run E3.
+run E4.
 
 Open for release 1.5: `make signoff` in a fresh clone of the final commit, which builds the base,
 applies the ECO and signs off all six configurations, and `--release` on all six. With the slice's
@@ -157,9 +160,23 @@ These weaknesses stay listed:
 - The reset handshake's proof holds `scan_mode` at 0, has no property for the counter read, and
   proves pulses below the minimum only in a separate run; the review of the ECO proved `scan_mode`
   at 1 on a copy of the harness (`doc/design_review.rst`, R33). The ECO'd design needs both resets
-  low together for 16 `fabric_clk` cycles at power-up; a power-up of 32 proof steps fails.
-- The spare cells of the fabric domain are scarce: the ECO took 2 of the top's 3 `fabric_clk`
-  spare flops.
+  low together for 16 `fabric_clk` cycles at power-up; a power-up of 32 proof steps fails (run
+  with the fix before `keep_was_reset`, whose proof was run with 128 steps alone).
+- The spare cells of the fabric domain are spent: the ECO took all 3 of the top's `fabric_clk`
+  spare flops, so a further fabric-side fix with a register needs a new layout.
+- `keep_was_reset`, the flop that keeps CORE_WAS_RESET through a fabric reset, has no reset, like
+  the rest of the request and answer: it starts at any value and is defined from the first fabric
+  edge out of a fabric reset, or from the first edge inside one at which CORE_RESET reads 1, which
+  the power-up with both resets low gives. The four-state reset check and the proof from random
+  start values pass with it.
+- The overlapping-resets cases place the core reset at fixed points of the fabric reset; a
+  CORE_RESET that is 1 only at the last edges of a fabric reset, or only at the edge before it, is
+  covered by the proof alone. FLIP_COUNT is checked at exactly 20 only in the first case, and
+  against the bench's model after it.
+- At 800 ps the patched bench's `core_reset_flip` run fails on a check of the locked bench's own
+  counter read sweep (`sweep LOAD_COUNT has no read that ends before core_rst_n falls`), with or
+  without the patches; sign-off runs the bench at 889 ps at both grades, where it passes
+  (`eco/README.rst`).
 - Sign-off's default draws leave top 111 (the flip port's slot timer reset to 4) and slice 94
   (the root clock gate held open) as survivors, because its own mutant runs see neither. Top 111
   is proved equivalent by `make slot-timer-proof`: no port can see it with the specified clocks
@@ -233,8 +250,9 @@ The tools that name the team's synthesis, layout, simulation and equivalence pro
   `build/eco/src`, synthesizes the patched RTL for equivalence, runs the ECO stage on the base's
   routed top and writes the ECO'd top's views into `build/eco/handoff/`. `make eco-handoff` reads
   them back against the ECO's sign-off reports.
-- `make reset-handshake-proof` proves the reset request and answer of `eco/rtl.patch`, and
-  `eco/bench_check.sh` runs the patched bench's short-reset sweep (`eco/README.rst`).
+- `make reset-handshake-proof` proves the reset request and answer of `eco/rtl.patch` and the
+  keeping of CORE_WAS_RESET, and `eco/bench_check.sh` runs the patched bench's short-reset sweep
+  or, with `-run overlapping_resets`, its overlapping resets (`eco/README.rst`).
 - `make check-spares-LEVEL` checks a level's spare cells: as listed, tied, on their ungated clock
   and inside a chain of it.
 - `scripts/hold_buffer_trace.tcl` counts a level's hold buffers by the pins that they delay.
