@@ -56,13 +56,15 @@ ci-function:
 	signoff run signoff/slice.toml --only lock,design,bench,mutants,coverage --out $(CI_FUNCTION_OUT)_slice
 
 # Own checks of the RTL that need no layout: the counters' carry and wrap, the slices' lockstep,
-# the pointer memories idle without an access and the slices' root clocks stopped while idle
+# the pointer memories idle without an access, the slices' root clocks stopped while idle and the
+# bus around a counter read that a core reset cuts
 ci-rtl-checks:
 	@mkdir -p $(CI_DIR)
 	@bash tests/count_wrap/run.sh -work $(CI_DIR)/count_wrap
 	@bash tests/lockstep/run.sh -work $(CI_DIR)/lockstep
 	@bash tests/pointer_idle/run.sh -work $(CI_DIR)/pointer_idle
 	@bash tests/root_gate_idle/run.sh -work $(CI_DIR)/root_gate_idle
+	@bash tests/count_read_reset/run.sh -work $(CI_DIR)/count_read_reset
 
 # Placed slice netlist against the slice RTL
 ci-equivalence:

@@ -18,7 +18,7 @@ OWN_GRADES ?= $(GRADES)
 OWN_GRADE_PERIOD_PS = $$(( (1000000 + $(1) / 2) / $(1) ))
 OWN_GRADE_LIST = $$(echo $(1) | sed 's/ / and /g') MHz
 
-.PHONY: own-checks own-cases $(OWN_CHECKS) pointer-idle root-gate-idle scan-shift-slice scan-shift-streamer own-cell-models \
+.PHONY: own-checks own-cases $(OWN_CHECKS) pointer-idle root-gate-idle count-read-reset scan-shift-slice scan-shift-streamer own-cell-models \
   tag-proofs slot-timer-proof reset-handshake-proof
 
 # Run every check, then a summary
@@ -99,6 +99,11 @@ pointer-idle:
 # 94 and 104 (the root gate enable held on); it runs in CI and on its own, not in make signoff
 root-gate-idle:
 	@bash tests/root_gate_idle/run.sh -work $(OWN)/root_gate_idle
+
+# Counter read cut by a core reset, on the RTL and on the release fix, each with and without a copy
+# whose wait for the counters outlasts the ERROR; it runs in CI and on its own, not in make signoff
+count-read-reset:
+	@bash tests/count_read_reset/run.sh -work $(OWN)/count_read_reset
 
 # Scan shift
 scan-shift:
