@@ -309,3 +309,68 @@ the minimum reset length. A reset of at least 16 steps (3.56 ns) already passes,
 6 ns required. The own case ``slot_timer_short_reset`` keeps the failure, and the proof also fails
 when ``sby`` is missing, when it times out (``SLOT_TIMER_PROOF_LIMIT_S``, 1,200 s by default) and
 when a task ends without a verdict line.
+
+
+Counter read cut by a core reset and the own check count-read-reset
+-------------------------------------------------------------------
+
+A counter read that CORE_RESET cuts in its wait states must end with the two-cycle ERROR, and the
+fabric domain must then serve IDLE transfers, CTRL and STATUS as usual while CORE_RESET reads 1
+(interface, sections Control registers and Core reset). With ``count_wait`` kept at 1 on that path
+(``ahb_regs.sv:83``, ``tests/cases/count_read_reset/count_wait_kept.sed``), the fabric domain
+answers every cycle with HRESP = 1 and HREADYOUT = 1 from the second ERROR cycle until after
+CORE_RESET falls, so transfers in that time are dropped with a one-cycle ERROR. All twelve runs of
+the bench pass with the fault in, in the simulator at 889 ps. Its ``core_reset_flip`` run cuts
+15 FLIP_COUNT and 16 LOAD_COUNT reads, but it starts no transfer while the fault answers ERROR.
+
+``tests/count_read_reset_tb.sv`` is a bench of its own, written from the interface. For each of
+120 points it loads a few beats and flips, issues a read of one counter and pulls ``core_rst_n``
+low 0 to 4 fabric edges, then 0 to 2 core edges, then 0.1 to 0.85 of a core cycle after the
+address phase, with the address phase on each of the four phases of a fabric edge against
+``core_clk``. Between transfers the master keeps HSEL at 1 with IDLE transfers. It checks:
+
+- a monitor at every ``fabric_clk`` edge: an ERROR has exactly its two cycles, and an IDLE
+  transfer gets OKAY with no wait state,
+- the swept read ends with OKAY and the count from before the reset (or 0), or with ERROR after
+  at least one wait state,
+- while CORE_RESET reads 1: STATUS reads with OKAY, no wait state and CORE_RESET = 1, INIT is
+  written and read back, and three counter accesses get the two-cycle ERROR,
+- once CORE_RESET reads 0: both counters read 0, CORE_WAS_RESET reads 1 and CTRL keeps INIT,
+- at least one read of each counter is cut in its wait states and at least one ends with OKAY.
+
+``tests/count_read_reset/run.sh`` runs it on a copy of the RTL, on a copy with ``eco/rtl.patch``
+applied, and on both with the fault, and checks that the sed changes that one line alone (line 83,
+and line 84 after the patch). It runs in CI (``make test``, step rtl-checks) and as
+``make count-read-reset``, and not in ``make signoff``. The lines below are from
+``make count-read-reset`` on the commit that adds it. The four simulations take about 1 s.
+
+.. code-block:: text
+
+   count_read_reset: rtl pass in 0.4 s (expected pass), log build/own/count_read_reset/rtl.log
+   count_read_reset:   120 sweep points, 40 reads cut in their wait states (20 FLIP_COUNT, 20 LOAD_COUNT), 80 ended with OKAY
+   count_read_reset: fault fail in 0.1 s (expected fail), log build/own/count_read_reset/fault.log
+   count_read_reset:   ERROR 383.370 ns: bus: second ERROR cycle after hresp 1, hreadyout 1
+   count_read_reset:   ERROR 383.370 ns: bus: IDLE transfer answered with hresp 1, hreadyout 1
+   count_read_reset: fixed pass in 0.2 s (expected pass), log build/own/count_read_reset/fixed.log
+   count_read_reset: fixed_fault fail in 0.1 s (expected fail), log build/own/count_read_reset/fixed_fault.log
+   count_read_reset: PASS, the RTL and the fixed RTL pass and the bench catches count_wait kept at 1 in both
+
+With the fault, the STATUS read after the cut read, the CTRL write and read and the STATUS read
+after the reset end with ERROR as well, and the bench stops after three failing points. The
+counter read after the reset returns 0 with OKAY in either design, so a check after the reset
+alone would not see the fault. The runner was also seen to fail on a time-out, on a missing log
+and on a work folder outside ``build/``.
+
+The check leaves these cases to the bench and the proofs, and has none of its own:
+
+- a core reset that falls before the address phase, or a read issued in the gap where
+  CORE_RESET reads 0 between two resets,
+- core resets shorter than 40 fabric cycles, a fabric reset during a cut read and a stopped
+  ``core_clk``,
+- the boundary between OKAY and ERROR at a finer step than a quarter of a core cycle,
+- the 800 ps grade. CI runs the bench at 889 ps only.
+
+Three points of the interface are read by the bench in one way where the text leaves room. The
+bench writes only INIT while CORE_RESET reads 1, because RUN is held at 0 there, while a read
+after a write is said to return the written value. It expects CTRL to keep that INIT after the
+reset. It counts the 16 ``fabric_clk`` cycles of a counter read as wait states.

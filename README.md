@@ -192,6 +192,14 @@ These weaknesses stay listed:
   LOAD_COUNT) by `make count-wrap`, and top 14 (the pointer table's read enable held on, seen only
   in the memories' idle power) by `make pointer-idle`; sign-off's own mutant runs cannot see them
   (`runs/mutants.rst`).
+- A counter read's wait kept after a core reset has ended the read with ERROR
+  (`tests/cases/count_read_reset/count_wait_kept.sed`) passes all twelve bench runs, which start
+  no transfer while CORE_RESET reads 1. `make count-read-reset` catches it on the RTL and on the
+  release fix: its bus monitor sees HRESP = 1 with HREADYOUT = 1 outside the two-cycle ERROR, and
+  STATUS and CTRL end with ERROR in the reset (`runs/mutants.rst`, section Counter read cut by a
+  core reset). Its sweep covers neither short core resets nor the 800 ps grade.
+- The own bench of `make count-wrap` releases the fabric reset about 3.5 `fabric_clk` cycles after
+  power-up, where the interface asks for both resets low for at least 16.
 - Slice mutants 7 and 106 are proved to change `out_tag` only while `out_valid` is low
   (`make tag-proofs`).
 - The flat timing reads no SRAM derate on the slices' banks, only the top's on its pointer
@@ -230,7 +238,7 @@ The tools that name the team's synthesis, layout, simulation and equivalence pro
   sign-off, the slice's flow through global placement with its checks, the equivalence of that
   netlist with the RTL, the early sign-off of both levels, the floorplan and scan check, and the
   own checks of the RTL that need no layout (`make count-wrap`, `make lockstep`,
-  `make pointer-idle` and `make root-gate-idle`).
+  `make pointer-idle`, `make root-gate-idle` and `make count-read-reset`).
 - `make slice-gds`, `make streamer-gds` build a level to GDS; every stage saves its database in
   `build/flow/LEVEL/` and reruns only when the content of its inputs changes.
 - `make handoff` writes GDS, LEF, Liberty per corner, netlist, SPEF, an SDC for each speed grade,
